@@ -1,0 +1,546 @@
+rotorua-vdec specification
+==========================
+
+rotorua-vdec decodes a JPEG XS codestream of 1080p30 video, 4:2:2 with 10 bits a sample, and drives it as 20-bit
+BT.1120 video with a forwarded clock. An external MAC strips the IP and RTP headers and hands us the codestream one
+byte at a time on an 8-bit source-synchronous port. The chip is one flat level with its pad ring, ``rotorua_vdec``, in
+IHP SG13G2. The core runs at 115 MHz and holds about 30,000 cells, 13 SRAM macros and 68 pads.
+
+This document is the plan of record: units, memories and their word layouts, the bank schedule, the codestream subset,
+clocks, resets, modes, staggered scan, the floorplan and the sizes and margins derived from them. The ports and
+registers are in ``doc/interface.rst``.
+
+Data flow
+---------
+
+A precinct is two picture lines. We transform it with one vertical 5/3 level and five horizontal 5/3 levels, so it
+carries 7,680 coefficients, or 1,920 code groups of four coefficients. The pipeline is:
+
+- ``in_fifo``: 32-entry byte FIFO from ``in_clk`` to the core clock, which raises ``in_hold``;
+- ``hdr_parser``: markers, picture, precinct and packet headers; it routes each packet's count bytes to the count
+  decoder and its data bytes to the unpacker;
+- ``bpc_decoder``: bitplane counts, one code group a cycle, raw or predicted from the precinct above, held in the
+  512x16 SRAM ``u_cnt_ram``;
+- ``unpack_dequant``: sign and magnitude bits of each group, deadzone or uniform dequantization, written into a bank;
+- ``precinct_buf``: two banks of four 512x64 SRAMs, their states and the access multiplexers;
+- ``lift53``: four lanes of inverse 5/3 lifting, five horizontal levels in place and then the vertical level against
+  the previous precinct's lines, which it keeps in four more 512x64 SRAMs;
+- ``out_fmt``: BT.1120 raster, timing reference codes, the 4:2:2 multiplex, the core-to-video FIFO and the
+  forwarded clock.
+
+``spi_regs`` holds the configuration and status registers, and ``scan_stagger`` drives the shift enables of the three
+scan groups. ``vdec_core`` joins the units, and ``rotorua_vdec`` adds the pads.
+
+A bank is filled by the unpacker, synthesized in place by the lifting engine and then read by the formatter. Precinct
+k uses bank k mod 2 (bank A for even k). The vertical pass on precinct k gives lines 2k-1 and 2k, because line 2k+1
+needs the next precinct, so the bank of precinct k drains lines 2k-1 and 2k. Precinct 0 gives line 0 alone. After the
+last precinct an end-of-frame pass computes the last line from the line memory into the bank of precinct K (K is the
+number of precincts), which the formatter then drains.
+
+Throughput
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+     - Derivation
+   * - Video line
+     - 29.63 us
+     - 2,200 clocks at 74.25 MHz, 1,125 lines a frame
+   * - Precinct window
+     - 6,815 core cycles
+     - two lines at 115 MHz
+   * - Count phases
+     - 1,920 cycles
+     - one count a cycle for each of the 1,920 groups
+   * - Data phases
+     - at most 1,920 cycles
+     - one nonzero group a cycle, four zero groups a cycle, and no faster than the bytes arrive
+   * - Horizontal synthesis
+     - about 2,000 cycles
+     - 7,440 lifting pairs over four lanes is 1,860 cycles, plus the pipeline drain between the 20 passes
+   * - Vertical pass
+     - about 1,920 cycles
+     - 960 column words, one access slot every other cycle
+   * - Drain
+     - 6,815 cycles
+     - two lines at the video rate
+   * - Compressed precinct
+     - 1,920 bytes at 4 bits a pixel
+     - 2,208 core cycles of ingress at 100 MHz
+
+The bank of precinct k is freed once the slot of line 2k-4 (the last line of precinct k-2) has ended. Line 2k-1 is due
+two lines later, and its slot event comes at the start of the horizontal blanking before it. So the fill and the
+horizontal synthesis of a precinct must fit in one window of 6,815 cycles, counted from the unpacker's first write to
+the bank. At four lanes the nominal figure is about 1,920 + 1,700 + 2,000 = 5,600 cycles, which leaves about 1,200
+cycles for headers and ingress stalls. The vertical pass may overlap the drain, because it runs in display order and
+the formatter reads only column words that the pass has finished. It finishes a column word every four cycles, and
+the formatter needs one every 6.2 cycles.
+
+Two lanes would need 3,720 cycles of horizontal synthesis and miss the window. More than four lanes gain nothing,
+because four lanes already read two words and write two words of a bank every cycle, which uses all four single-port
+macros. ``LANES`` is therefore 4.
+
+The largest precinct that the window allows follows from the same sum. A precinct of C count bytes and D data bytes,
+with G1 nonzero groups and G0 zero groups, takes about 150 + 1,920 + max(D / 0.87, G1 + G0 / 4) cycles to fill,
+since the ingress delivers 0.87 bytes a core cycle and the count phases hold the ingress back while its FIFO is full.
+With 2,000 cycles of synthesis the data phases may take 2,745 cycles, so up to about 2,380 data bytes a precinct fit.
+The smooth precinct of 2,400 bytes with 240 count bytes, 2,160 data bytes and three quarters of its groups empty takes
+about 150 + 1,920 + 2,483 + 2,000 = 6,553 cycles and fits.
+
+Ingress rules
+-------------
+
+The source must deliver each frame within its active lines, at least one precinct every two lines on average. The
+MAC must hold at least 2,048 bytes while ``in_hold`` is high. ``in_hold`` rises when the ingress FIFO has fewer than
+12 free entries, which covers the pad, the MAC's synchronizer and its stop latency of up to four ``in_clk`` cycles. It
+is also high while the ingress or the core domain is in reset. The MAC marks the first byte of every frame's codestream
+with ``in_sop`` and its last byte with ``in_eop``.
+
+The 2,048 bytes follow from the start rule below. When the bank of precinct k is freed, line 2k-4 has ended, and a
+source that spreads its precincts evenly has sent 960 (L - 3) bytes of precinct k, where L is the latency in lines from
+the first byte to line 0. With L at most 5 that is 1,920 bytes.
+
+Codestream subset
+-----------------
+
+The codestream follows the structure of ISO/IEC 21122-1 (JPEG XS Part 1: Core coding system): markers, a picture
+header, precincts of packets, bitplane counts coded raw or vertically predicted, and the reversible 5/3 wavelet of its
+Annex E (Discrete wavelet transformation). It is a subset with our own compact headers, so a conformant JPEG XS stream
+is not accepted as it is. No conformance streams were run. Bit strings run from the most significant bit of each
+byte.
+
+.. list-table:: Frame syntax
+   :header-rows: 1
+
+   * - Item
+     - Bytes
+     - Content
+   * - SOC
+     - 2
+     - ``FF 10``
+   * - PIH
+     - 10
+     - ``FF 12``, Lpih = 8, Wf (16 bits), Hf (16 bits), Qpih (8 bits), one zero byte
+   * - precincts
+     - each 4 + packets
+     - Lprc (24 bits, the bytes of the 24 packets that follow), Q (8 bits)
+   * - EOC
+     - 2
+     - ``FF 11``
+
+Wf must be 1920. Hf must be even, from 2 to 1080: 1080 for video, small heights for tests. K = Hf / 2. Qpih selects
+the dequantization of the picture: 0 is deadzone, 1 is uniform.
+
+A precinct holds 24 packets in the order p = 12v + 6c + b. v is the vertical band (0 for the low line L, 1 for the
+high line H), c the component class (0 luma Y, 1 chroma C) and b the horizontal band (0 LL5, 1 H5, 2 H4, 3 H3, 4 H2,
+5 H1). A packet has a flags byte (bit 0 set for predicted counts, other bits zero), Lcnt and Ldat (16 bits each), then
+Lcnt bytes of counts and Ldat bytes of data. Band b holds 15, 15, 30, 60, 120 or 240 code groups.
+
+Counts. The count M of a group is the number of bits of its largest quantized magnitude, 0 to 15. Raw counts take
+four bits each. A predicted count codes delta = M - M_above, where M_above is the count of the same group in the
+previous precinct (0 in precinct 0):
+
+.. list-table::
+   :header-rows: 1
+
+   * - delta
+     - Code
+   * - 0
+     - ``0``
+   * - positive
+     - ``10``, then delta - 1 ones, then ``0``
+   * - negative
+     - ``11``, then -delta - 1 ones, then ``0``
+
+Data. A group of count 0 takes no bits. A group of count M > 0 takes four sign bits (coefficient 0 first, 1 for
+negative) and then M bitplanes of four bits each, from plane M - 1 down to plane 0. Each sub-packet ends with zero
+bits up to its byte boundary.
+
+A stream error is any of: a wrong marker, Lpih other than 8, Wf other than 1920, a bad Hf or Qpih, flags bits 7 to 1
+set, packets that do not add up to Lprc, counts or data that do not fill their sub-packet exactly (codes running past
+its end, or whole bytes left over), ``in_sop`` inside a frame, and ``in_eop`` anywhere but on the last byte of EOC. A
+frame with a stream error is dropped.
+
+Reconstruction
+--------------
+
+The coefficient of a group is rebuilt from its quantized magnitude m and sign. The truncation of band b of line v is
+T = max(0, Q - G), with G from this table:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - LL5
+     - H5
+     - H4
+     - H3
+     - H2
+     - H1
+   * - L
+     - 5
+     - 5
+     - 4
+     - 3
+     - 2
+     - 1
+   * - H
+     - 4
+     - 4
+     - 3
+     - 2
+     - 1
+     - 0
+
+For m > 0 the magnitude is m * 2^T + 2^(T-1) with deadzone dequantization (T > 0) and m * 2^T with uniform
+dequantization, saturated at 32,767. The encoder quantizes to match: deadzone truncates, uniform rounds to the nearest
+step.
+
+The inverse transform is the 5/3 lifting of the standard's Annex E, applied per component and per line:
+
+- x[2n] = L[n] - floor((H[n-1] + H[n] + 2) / 4), with H[-1] = H[0];
+- x[2n+1] = H[n] + floor((x[2n] + x[2n+2]) / 2), with x[2N] = x[2N-2] at the end of a band of N pairs.
+
+Operands are 16-bit two's complement and each result is wrapped to 16 bits. The five horizontal levels run from LL5
+and H5 up to H1, on the L line and on the H line of the precinct. The vertical level then gives
+x[2k] = L[k] - floor((H[k-1] + H[k] + 2) / 4) with H[-1] = H[0], and x[2k-1] = H[k-1] + floor((x[2k-2] + x[2k]) / 2).
+The end-of-frame pass gives x[2K-1] = H[K-1] + x[2K-2]. An output sample is x + 512 clamped to 4 to 1019, so that no
+sample looks like a timing reference code.
+
+Memories
+--------
+
+Every SRAM is the kit's single-port RM_IHPSG13_1P macro behind a wrapper, with its BIST port tied off and A_DLY tied
+to 1. In shift mode every macro is disabled (A_MEN low while ``scan_en`` is high).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instances
+     - Macro
+     - Contents
+   * - ``u_bank_a0`` to ``u_bank_a3``, ``u_bank_b0`` to ``u_bank_b3``
+     - 512x64
+     - two banks of one precinct each
+   * - ``u_line0`` to ``u_line3``
+     - 512x64
+     - previous even line x[2k-2] and previous high line H[k-1]
+   * - ``u_cnt_ram``
+     - 512x16
+     - counts of the precinct being decoded over those of the precinct above
+
+A word is four 16-bit coefficients, coefficient j in bits 16j+15 to 16j. A luma word n holds Y[4n] to Y[4n+3]. A
+chroma word n holds Cb[2n], Cb[2n+1], Cr[2n] and Cr[2n+1], so that both classes have 480 words a line and 15, 15, 30,
+60, 120 and 240 words a band, and a word is one code group. The lanes lift a luma word as four neighbouring samples,
+and a chroma word as two Cb and two Cr samples.
+
+Bank layout
+~~~~~~~~~~~
+
+A bank has four macros of 512 rows. It holds four regions of 120 rows, LY, LC, HY and HC (rows 0, 120, 240 and 360),
+one for each line and class, and 32 rows are spare. The lifting engine reads two words and writes two words every
+cycle, and the four accesses must fall on four different macros. The map below guarantees that for every level and
+for the vertical pass, with an odd write-back delay.
+
+Within a region we number the macros logically, and the physical macro is the logical one XOR the region number
+(0 for LY, 1 for LC, 2 for HY, 3 for HC). Word n of a finished line sits at row n / 4 and logical macro n mod 4.
+
+At horizontal level j each index i has a lower and a higher location (i0 and i1 are bits 0 and 1 of i):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Lower: row, macro
+     - Higher: row, macro
+   * - 1
+     - i / 2, 2 i0
+     - i / 2, 2 i0 + 1
+   * - 2
+     - i, i0
+     - i, i0 + 2
+   * - 3
+     - 2i, 2 i0
+     - 2i + 1, 2 i0 + 1
+   * - 4
+     - 4i + i0, i0
+     - 4i + 2 + i0, i0 + 2
+   * - 5
+     - 8i + 2 i0, 2 i0
+     - 8i + 5 + 2 i0, 2 i0 + 1
+
+The low-band word of index i is at the lower location when i1 is 0, and at the higher one otherwise. The high-band
+word takes the other location. The lifting results of index i go back to the same two locations, the even output word
+2i to the lower one and the odd word 2i+1 to the higher one, and these are exactly the locations of the next level's
+low-band words 2i and 2i+1. The unpacker writes LL5 as the low band of level 5 and each band Hj as the high band of
+level j.
+
+The macro pairs of an index alternate with its parity between {0,1} and {2,3} at odd levels and between {0,2} and
+{1,3} at even levels. So the reads of index i and the writes of index i - d fall on four macros whenever d is odd. The
+four words of an aligned group of four indices lie on four macros, which lets the unpacker write four zero groups in
+one cycle. The vertical pass reads the luma word n of the L and H regions on macros {n, n XOR 2} and the chroma word n
+on the other pair, so it also alternates. ``model/test_model.py`` checks the map and the package ``vdec_pkg``
+implements it for the RTL.
+
+The line memory uses the same layout: the even line x[2k-2] in regions 0 (Y) and 1 (C), the high line H[k-1] in
+regions 2 and 3.
+
+Count memory
+~~~~~~~~~~~~
+
+``u_cnt_ram`` holds four counts a word. Packet p starts at word 242v + 121c + (0, 4, 8, 16, 31, 61) for its band,
+484 words in all. In the count phase the counts of the precinct above are read a word ahead and the new counts are
+written over them. In the data phase the unpacker takes them back a word at a time.
+
+Bank schedule
+-------------
+
+A bank moves through these states:
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Entered when
+     - Owner of the macros
+   * - FREE
+     - reset, a dropped frame, or release
+     - nobody
+   * - FILL(k)
+     - the parser asks for precinct k, k mod 2 is this bank and the bank is free
+     - unpacker
+   * - FULL(k)
+     - the last packet of the precinct is written
+     - nobody
+   * - HSYN(k)
+     - the lifting engine is idle and job k is next in precinct order
+     - lifting engine
+   * - VSYN(k)
+     - horizontal synthesis is done
+     - lifting engine on even cycles, formatter on odd cycles
+   * - DONE(k)
+     - the vertical pass is done
+     - formatter
+
+The bank is released when the slot of k's last line has ended and its vertical pass is done, in either order. A late
+precinct is always finished, because its vertical pass writes the line memory that the next precinct needs. The end
+pass of precinct K takes bank K mod 2 once it is free and goes straight to VSYN.
+
+Line n of a frame comes from precinct k = (n + 1) / 2 (rounded down): line 2k from the L regions and line 2k-1 from the
+H regions. At the slot event of line n the formatter checks that the bank of precinct k holds k with its horizontal
+synthesis done. If it does, the formatter reads Y word n and C word n in display order, never at or past the vertical
+pass's progress. Otherwise the line is an underflow: it is sent black, counted in UNDERFLOWS, and sets STATUS bit 0.
+Later lines are never delayed, so one late precinct costs its two lines and no more.
+
+The bench reports two figures from the registers: PRC_CYCLES, the most core cycles from a bank's first write to the
+end of its horizontal synthesis (the specification's limit is 6,815), and SYNTH_CYCLES, the longest horizontal
+synthesis.
+
+Video output
+------------
+
+``vid_data[19:10]`` carries Y and ``vid_data[9:0]`` carries C, Cb first. A line is 2,200 video clocks: 1,920 active
+samples, the EAV code (``3FF 000 000 XYZ`` on both halves) at samples 1920 to 1923, blanking (Y ``040``, C ``200``)
+and the SAV code at samples 2196 to 2199. XYZ is 1, F, V, H, then the protection bits P3 = V xor H, P2 = F xor H,
+P1 = F xor V, P0 = F xor V xor H, then two zeros, with F = 0. V is 1 on vertical blanking lines and H is 1 in EAV.
+
+Horizontal timing runs freely from the release of the video reset. Vertically the raster shows blanking lines until
+the core announces a frame, when the first byte of precinct 0's header has arrived. Active video then starts at the
+first line boundary that is at least the fifth boundary after the announcement reached the video domain and follows at
+least four blanking lines, which gives a latency of 4 to 5 lines from the first byte to the first pixel. After Hf
+active lines the raster returns to blanking. At 30 frames a second the source's frame period sets the number of
+blanking lines, nominally 45.
+
+The video domain sends a slot event for each active line n at the EAV of the line before it, and the core pushes that
+line's 960 FIFO entries, two video clocks each, from then on. The FIFO has 16 entries of 40 bits.
+
+``vid_clk`` is ``vid_refclk`` inverted and delayed by about 2 ns at the slow corner through a chain of delay cells, so
+that the data, launched on the rising edge, sits in the middle of the board's window of 5.4 ns setup and 1.0 ns hold
+at both corners.
+
+A frame is dropped on a stream error, on ``in_sop`` inside a frame, or on a neighbour's reset. The units abandon it at
+once and both banks are freed. If the raster has already been told of the frame, it runs to its end with black lines,
+which are not counted as underflows, and the next frame is announced only after it.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Modes
+   * - ``core_clk``
+     - pad ``core_clk``
+     - 8.696 ns
+     - func
+   * - ``in_clk``
+     - pad ``in_clk``, forwarded by the MAC
+     - 10.0 ns
+     - func
+   * - ``vid_refclk``
+     - pad ``vid_refclk``
+     - 13.468 ns
+     - func
+   * - ``vid_clk``
+     - output pad ``vid_clk``
+     - 13.468 ns
+     - func
+   * - ``test_clk``
+     - pad ``core_clk``
+     - 33.333 ns
+     - shift, capture
+
+The functional clocks are mutually asynchronous. Setup uncertainty is 3% of each period, hold uncertainty 50 ps.
+Insertion delay is at most 3.5 ns from each pad, and skew at most 0.6 ns per domain in every mode. Every register sits
+behind a unit clock gate.
+
+Each domain has its own reset pin: ``rst_core_n``, ``rst_in_n`` and ``rst_vid_n``. A reset is asserted asynchronously
+and released through a ``rst_sync`` in its domain. Each side of a crossing FIFO is reset by both of its domains'
+resets, combined and released through its own ``rst_sync``. Every reset must be held low for at least 250 ns, which is
+18 cycles of the video clock, the slowest clock that any reset must clear. A reset acts as follows:
+
+- ``rst_core_n``: the whole decoder restarts, ``in_hold`` is high, both crossing FIFOs are emptied and the raster
+  returns to vertical blanking. Registers return to their reset values.
+- ``rst_in_n``: the ingress FIFO is emptied and ``in_hold`` is high. The core drops the frame in progress, frees both
+  banks, and discards input until the ingress domain's released reset has come back through a synchronizer. The parser
+  then waits for the next frame's ``in_sop``.
+- ``rst_vid_n``: the raster restarts with blanking and the video FIFO is emptied. The core drops the frame in progress
+  and discards input until the video domain's released reset has come back through a synchronizer, so that no frame
+  starts while the raster cannot drain it.
+
+No port accepts a transfer while the logic behind it is in reset: ``in_hold`` is high, and SPI accesses are ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Clocks
+   * - func
+     - 0
+     - 0
+     - ``core_clk``, ``in_clk``, ``vid_refclk``, ``vid_clk``
+   * - shift
+     - 1
+     - 1
+     - ``test_clk`` on every register, through the stagger
+   * - capture
+     - 1
+     - 0
+     - ``test_clk`` on every register
+
+In test mode ``clk_mux`` cells put ``test_clk`` on the ingress and video domains, and each domain's reset comes straight
+from its pin.
+
+Staggered scan
+--------------
+
+Every scan flip-flop sits behind one unit clock gate (``clk_gate``, the kit's ``sg13g2_slgcp_1``), and each gate
+belongs to one of three groups, A, B and C. While ``scan_en`` is high, ``scan_stagger`` enables group A on one
+test-clock edge, group B on the next and group C on the one after. It is a three-state ring counter on the ungated test
+clock and stays out of the chains. A chain therefore shifts once every three test cycles. While ``scan_en`` is low the
+gates follow their functional enables, so capture clocks every group on the same edge.
+
+There are eight chains, from ``in_data[7:0]`` to ``vid_data[7:0]``. Chains 0 to 2 are group A, 3 to 5 group B, and 6
+and 7 group C, so no edge clocks more than about 40% of the scan flip-flops. A chain that passes from one clock tree to
+another does so through a lockup latch (``sg13g2_dllrq_1``). Shift is timed with ``test_clk`` alone, which treats
+every gated clock as if it pulsed on every edge. The test protocol (chain lengths and order) is written by the scan
+stage of the flow.
+
+Floorplan
+---------
+
+The 512x64 macros are strips of 784 by 191 um with every pin on one long edge. They lie in six rows of two, flush
+with the west and east core edges, leaving a vertical spine of about 140 um between them. From north to south:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row or band
+     - Contents
+     - Pins face
+   * - row 1, on the north core edge
+     - ``u_bank_a0``, ``u_bank_a1``
+     - south
+   * - band N
+     - bank A side of ``precinct_buf``, ``spi_regs``
+     -
+   * - row 2
+     - ``u_bank_a2``, ``u_bank_a3``
+     - north
+   * - row 3, back to back with row 2
+     - ``u_line0``, ``u_line1``
+     - south
+   * - band M
+     - ``in_fifo``, ``hdr_parser``, ``bpc_decoder`` with ``u_cnt_ram`` and ``unpack_dequant`` in the west,
+       ``lift53`` in the middle, ``out_fmt`` in the east
+     -
+   * - row 4
+     - ``u_line2``, ``u_line3``
+     - north
+   * - row 5, back to back with row 4
+     - ``u_bank_b0``, ``u_bank_b1``
+     - south
+   * - band S
+     - bank B side of ``precinct_buf``
+     -
+   * - row 6, on the south core edge
+     - ``u_bank_b2``, ``u_bank_b3``
+     - north
+
+The data flows from west to east along band M, from the ingress pads to the video pads. Each bank's read data is
+registered beside its macro and again in band M. Macro halos are at least 20 um, and the band edges beside the pin
+rows carry soft blockages. The power grid is a TopMetal1 and TopMetal2 ring fed from the core supply pads, stripes
+on both over the core, Metal1 rails, and Metal5 straps across the macros to their Metal4 supply pins. Its pitch is set
+from the drop budget of 1.6% of 1.2 V (19.2 mV) on each core rail.
+
+The first estimate is 0.8 mm2 of standard cells and 1.85 mm2 of macros, so at 53% utilization the core is about
+5.0 mm2, 1.71 by 2.92 mm, in a die of about 2.41 by 3.62 mm. The outline is recomputed from the measured cell area of
+the first full pass.
+
+Pads
+----
+
+There are 46 signal pads. With six pads on each core rail (two each on north and south, one each on east and west) and
+five on each I/O rail the chip has 68 pads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pads
+   * - west (17)
+     - ingress: ``in_clk``, ``in_data[7:0]``, ``in_valid``, ``in_sop``, ``in_eop``, ``in_hold``, with one VDD, one
+       VSS, one IOVDD and one IOVSS, centred on band M
+   * - east (27)
+     - video: ``vid_clk`` in the middle of ``vid_data[19:0]``, with one VDD, one VSS, two IOVDD and two IOVSS
+   * - north (13)
+     - ``core_clk`` at the centre, ``spi_sclk``, ``spi_cs_n``, ``spi_mosi``, ``spi_miso``, ``rst_core_n``,
+       ``irq``, two VDD, two VSS, one IOVDD, one IOVSS
+   * - south (11)
+     - ``vid_refclk`` towards the east, ``rst_in_n``, ``rst_vid_n``, ``test_mode``, ``scan_en``, two VDD, two VSS,
+       one IOVDD, one IOVSS
+
+The tester drives inputs 13.333 ns (40% of the test period) after the test-clock edge and strobes outputs 13.333 ns
+before the next edge. Every output is loaded with 8 pF.
+
+Timing budgets
+--------------
+
+- SRAM read: 8.696 - 0.261 (uncertainty) - 6.82 (clock to output with the 5% derate) - 0.19 (setup) leaves about
+  1.4 ns for the clock difference and the wire, so every ``A_DOUT`` bit goes straight into a flip-flop beside its
+  macro, on the macro's clock leaf.
+- Count loop: priority encoder, adder and funnel shifter in one cycle, about 8.4 ns after uncertainty.
+- Ingress: data changes 1.0 to 4.5 ns after ``in_clk`` at the pins and is captured on the next rising edge.
+- Video: with ``vid_clk`` delayed by about 2 ns the data at the pins lies within the window of -5.68 to +0.93 ns
+  around the clock's edge at both corners. The output pads drive 8 pF, beyond their Liberty limit, so their outside
+  pins are held to their tables' range.
+- Crossings: Gray pointers, toggles with held data, synchronized static configuration and the asynchronous inputs are
+  bounded by ``set_max_delay`` of at most 8.696 ns with ``set_false_path -hold``.
