@@ -125,8 +125,8 @@ byte.
      - 10
      - ``FF 12``, Lpih = 8, Wf (16 bits), Hf (16 bits), Qpih (8 bits), one zero byte
    * - precincts
-     - each 4 + packets
-     - Lprc (24 bits, the bytes of the 24 packets that follow), Q (8 bits)
+     - each 5 + packets
+     - Lprc (24 bits, the bytes of the 24 packets that follow), Q (8 bits), R (8 bits)
    * - EOC
      - 2
      - ``FF 11``
@@ -160,7 +160,7 @@ negative) and then M bitplanes of four bits each, from plane M - 1 down to plane
 bits up to its byte boundary.
 
 A stream error is any of: a wrong marker, Lpih other than 8, Wf other than 1920, a bad Hf or Qpih, flags bits 7 to 1
-set, packets that do not add up to Lprc, counts or data that do not fill their sub-packet exactly (codes running past
+set, Q above 15, R above 24, packets that do not add up to Lprc, counts or data that do not fill their sub-packet exactly (codes running past
 its end, or whole bytes left over), ``in_sop`` inside a frame, and ``in_eop`` anywhere but on the last byte of EOC. A
 frame with a stream error is dropped.
 
@@ -194,6 +194,10 @@ T = max(0, Q - G), with G from this table:
      - 2
      - 1
      - 0
+
+The refinement R of the precinct header keeps one more bitplane in the first R packets, as the refinement of a JPEG XS
+precinct header does: their truncation is one less, down to 0. Q runs from 0 to 15 and R from 0 to 24, so the encoder
+can meet a byte budget in steps of a few percent.
 
 For m > 0 the magnitude is m * 2^T + 2^(T-1) with deadzone dequantization (T > 0) and m * 2^T with uniform
 dequantization, saturated at 32,767. The encoder quantizes to match: deadzone truncates, uniform rounds to the nearest
@@ -282,7 +286,10 @@ The macro pairs of an index alternate with its parity between {0,1} and {2,3} at
 {1,3} at even levels. So the reads of index i and the writes of index i - d fall on four macros whenever d is odd. The
 four words of an aligned group of four indices lie on four macros, which lets the unpacker write four zero groups in
 one cycle. The vertical pass reads the luma word n of the L and H regions on macros {n, n XOR 2} and the chroma word n
-on the other pair, so it also alternates. ``model/test_model.py`` checks the map and the package ``vdec_pkg``
+on the other pair. It takes the column words in pairs in the order Y n, C n, C n+1, Y n+1, so that the pair of macros
+read alternates from slot to slot, and it writes back three slots after the read. The reads and writes of every slot
+then fall on four macros. ``model/test_model.py`` shows that the plainer
+order Y n, C n with an odd write-back distance collides in about half the slots. ``model/test_model.py`` checks the map and the package ``vdec_pkg``
 implements it for the RTL.
 
 The line memory uses the same layout: the even line x[2k-2] in regions 0 (Y) and 1 (C), the high line H[k-1] in
