@@ -23,6 +23,8 @@
     "rtl/unpack_dequant.sv",
     "rtl/precinct_buf.sv",
     "rtl/lift53.sv",
+    "rtl/vid_fifo.sv",
+    "rtl/bt1120_raster.sv",
     "rtl/out_fmt.sv",
     "rtl/spi_regs.sv",
     "rtl/scan_stagger.sv",

@@ -45,3 +45,8 @@ name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
 hold = { test_mode = 0, scan_en = 0 }
 stage = "layout"
 reason = "scan flip-flops, chains and lockup latches are added by the scan stage after synthesis"
+
+# BOARD DRIVERS
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"

@@ -1,0 +1,33 @@
+# CLOCKS
+# The tester drives the test clock on the core clock pad, and the clock muxes pass it to the ingress and video domains.
+create_clock -name test_clk -period 33.333 [get_ports core_clk]
+
+set_clock_uncertainty -setup 1.0 [get_clocks test_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks test_clk]
+
+# DERATES
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# MODE
+# Shift holds test_mode and scan_en high: the clock muxes select the test clock, every reset comes straight from its
+# pin, the clock gates pass only the shift enables of scan_stagger, the macros are disabled and the scan outputs are
+# selected onto vid_data[7:0].
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# TESTER
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 8.0 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+set tester_clock [at_mean_arrival test_clk]
+
+set tester_inputs [get_ports {in_clk in_data[*] in_valid in_sop in_eop vid_refclk spi_sclk spi_cs_n spi_mosi
+  rst_core_n rst_in_n rst_vid_n test_mode scan_en}]
+set_input_delay {*}$tester_clock -max 13.333 $tester_inputs
+set_input_delay {*}$tester_clock -min 13.333 $tester_inputs
+
+set_output_delay {*}$tester_clock -max 13.333 [all_outputs]
+set_output_delay {*}$tester_clock -min 0.0 [all_outputs]
