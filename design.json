@@ -79,7 +79,17 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=directed",
+      "+test=corrupt",
+      "+test=short",
+      "+test=resets +seed=1",
+      "+test=resets +seed=2",
+      "+test=reset_min +seed=3",
+      "+test=late",
+      "+test=spread",
+      "+test=spi",
+      "+test=shift"
     ],
     "timescale": "1ns/1ps"
   },

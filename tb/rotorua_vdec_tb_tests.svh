@@ -1,0 +1,757 @@
+  // SEQUENCES
+  real next_frame_ns;  // earliest start of the next frame, one frame period after the last
+  bit  traffic_done;
+  string figures [$];  // printed last, just before the verdict
+
+  // Runs whose length follows the case files move the limit once they are loaded.
+  function automatic real test_limit_ns(input string name);
+    case (name)
+      "late":      return 110.0 * LINE_NS;
+      "spread":    return 110.0 * LINE_NS;
+      "shift":     return 60.0 * LINE_NS;
+      default:     return 220.0 * LINE_NS;
+    endcase
+  endfunction
+
+  function automatic string line_list(input int lines [$]);
+    string text;
+
+    text = "";
+    foreach (lines[index])
+      text = {text, $sformatf(" %0d", lines[index])};
+    return text;
+  endfunction
+
+  task automatic extend_watchdog(input int lines);
+    watchdog_ns = $realtime + real'(lines + 40) * LINE_NS;
+  endtask
+
+  // A register whose reset is already low when the simulation starts sees no edge and acts only at its first clock
+  // edge, so the pin checks start 100 ns (seven video clocks) into the first reset.
+  task automatic power_on(input real length_ns);
+    #0.5;
+    rst_core_n = 1'b0;
+    rst_in_n = 1'b0;
+    rst_vid_n = 1'b0;
+    #100.0;
+    checks_armed = 1'b1;
+    #(length_ns - 100.0);
+    rst_core_n = 1'b1;
+    rst_in_n = 1'b1;
+    rst_vid_n = 1'b1;
+    next_frame_ns = $realtime;
+  endtask
+
+  task automatic reset_pulse(input bit core, input bit ingress, input bit video, input real length_ns);
+    video_disturb($realtime + length_ns + 2.0 * LINE_NS);
+    if (core)
+      rst_core_n = 1'b0;
+    if (ingress)
+      rst_in_n = 1'b0;
+    if (video)
+      rst_vid_n = 1'b0;
+    #(length_ns);
+    rst_core_n = 1'b1;
+    rst_in_n = 1'b1;
+    rst_vid_n = 1'b1;
+  endtask
+
+  // FRAMES
+  task automatic send_frame(input int frame, input int pace, input int kind, input bit check_latency,
+                            input bit allow_black);
+    real start_ns;
+
+    mac_wait();
+    start_ns = ($realtime > next_frame_ns) ? $realtime : next_frame_ns;
+    mac_start(frame, pace, start_ns);
+    if (kind != EXPECT_NONE) begin
+      expect_frame(kind, frame, mac_job, check_latency, allow_black);
+      next_frame_ns = start_ns + real'(frame_height[frame] + FRAME_GAP_LINES) * LINE_NS;
+    end
+  endtask
+
+  task automatic wait_quiet(input real lines, input string what);
+    real deadline;
+
+    deadline = $realtime + lines * LINE_NS;
+    while (mac_active || expect_queue.size() != 0 || raster_in_frame) begin
+      if ($realtime > deadline)
+        bench_fail($sformatf("%s: not done after %0.0f lines (MAC sent %0d of %0d bytes, %0d frames awaited, %s)",
+                             what, lines, mac_sent, mac_length, expect_queue.size(),
+                             raster_in_frame ? $sformatf("raster at line %0d", raster_line) : "raster idle"));
+      #(LINE_NS / 8.0);
+    end
+  endtask
+
+  task automatic wait_raster_line(input int line, input real lines);
+    real deadline;
+
+    deadline = $realtime + lines * LINE_NS;
+    while (!(raster_in_frame && raster_line >= line)) begin
+      if ($realtime > deadline)
+        bench_fail($sformatf("raster line %0d of the frame not reached", line));
+      #(VID_PERIOD * 64.0);
+    end
+  endtask
+
+  function automatic logic [9:0] edited(input int frame, input int offset, input logic [7:0] value);
+    return {stream[frame_first[frame] + offset][9:8], value};
+  endfunction
+
+  task automatic expect_irq(input bit level, input string what);
+    #(16.0 * core_period);
+    if (irq !== level)
+      bench_fail($sformatf("irq is %b, expected %b (%s)", irq, level, what));
+  endtask
+
+  task automatic check_counters(input int frames, input int errors, input int underflows, input string what);
+    register_expect(REG_FRAMES, 16'(frames), 16'hffff, {what, ": FRAMES"});
+    register_expect(REG_ERRORS, 16'(errors), 16'hffff, {what, ": ERRORS"});
+    register_expect(REG_UNDERFLOWS, 16'(underflows), 16'hffff, {what, ": UNDERFLOWS"});
+  endtask
+
+  function automatic int lines_of_frames(input string name);
+    int total;
+
+    total = 0;
+    for (int frame = 0; frame < frames_used; frame++)
+      if (frame_case[frame] == name)
+        total = total + frame_height[frame] + FRAME_GAP_LINES;
+    return total;
+  endfunction
+
+  task automatic run_test(input string name);
+    case (name)
+      "workload":  test_workload();
+      "directed":  test_directed();
+      "short":     test_short();
+      "corrupt":   test_corrupt();
+      "resets":    test_resets();
+      "reset_min": test_reset_min();
+      "late":      test_late();
+      "spread":    test_spread();
+      "spi":       test_spi();
+      "shift":     test_shift();
+      default:     bench_fail({"unknown test ", name});
+    endcase
+    if (expect_queue.size() != 0 || raster_in_frame || mac_active)
+      bench_fail("the test ended with frames still awaited");
+    $display("%s ends at %0.1f us, %0.0f core cycles, %0.1f video lines", name, $realtime / 1000.0,
+             $realtime / core_period, $realtime / LINE_NS);
+    foreach (figures[index])
+      $display("FIGURE %s", figures[index]);
+    bench_pass();
+  endtask
+
+  // WORKLOAD
+  // Back-to-back frames at the nominal pace. Underflows are counted, and the locked goal judges the figure.
+  task automatic test_workload();
+    int count;
+    int frame;
+    int underflows;
+    int precinct_cycles;
+    int synth_cycles;
+
+    load_case("workload");
+    count = case_frames("workload");
+    if (count > 2)
+      count = 2;
+    extend_watchdog(count * (frame_height[case_frame("workload", 0)] + FRAME_GAP_LINES));
+    power_on(1000.0);
+    #(1000.0);
+    for (int index = 0; index < count; index++) begin
+      frame = case_frame("workload", index);
+      send_frame(frame, PACE_NOMINAL, EXPECT_GOOD, 1'b1, 1'b1);
+    end
+    wait_quiet(real'(lines_of_frames("workload") + 10), "workload");
+
+    register_value(REG_UNDERFLOWS, underflows);
+    if (underflows != black_lines_total)
+      bench_fail($sformatf("UNDERFLOWS reads %0d, %0d black lines were seen", underflows, black_lines_total));
+    register_expect(REG_FRAMES, 16'(count), 16'hffff, "frames decoded");
+    register_expect(REG_ERRORS, 16'h0000, 16'hffff, "no stream errors");
+    register_expect(REG_STATUS, (underflows > 0) ? 16'h0009 : 16'h0008, 16'hffff, "frame done only");
+    register_value(REG_PRC_CYCLES, precinct_cycles);
+    register_value(REG_SYNTH_CYCLES, synth_cycles);
+    if (synth_cycles == 0 || precinct_cycles < synth_cycles)
+      bench_fail($sformatf("PRC_CYCLES %0d and SYNTH_CYCLES %0d", precinct_cycles, synth_cycles));
+    $display("workload: %0d frames of %0d lines, latency at most %0.2f lines, MAC held at most %0d bytes", count,
+             frame_height[case_frame("workload", 0)], latency_max_ns / LINE_NS, mac_backlog_max);
+    figures.push_back($sformatf("underflows %0d", underflows));
+    figures.push_back($sformatf("precinct_cycles %0d", precinct_cycles));
+    figures.push_back($sformatf("synth_cycles %0d", synth_cycles));
+  endtask
+
+  // DIRECTED AND SHORT FRAMES
+  // The directed frames and the smooth one have precincts beyond the 1,920 bytes of 4 bits a pixel, so they come at
+  // the nominal pace, and the MAC holds what in_hold keeps back.
+  task automatic test_directed();
+    int count;
+
+    load_case("directed");
+    load_case("smooth");
+    count = case_frames("directed") + case_frames("smooth");
+    extend_watchdog(lines_of_frames("directed") + lines_of_frames("smooth"));
+    power_on(1000.0);
+    #(1000.0);
+    for (int index = 0; index < case_frames("directed"); index++)
+      send_frame(case_frame("directed", index), PACE_NOMINAL, EXPECT_GOOD, 1'b1, 1'b0);
+    for (int index = 0; index < case_frames("smooth"); index++)
+      send_frame(case_frame("smooth", index), PACE_NOMINAL, EXPECT_GOOD, 1'b1, 1'b0);
+    wait_quiet(real'(lines_of_frames("directed") + lines_of_frames("smooth") + 10), "directed frames");
+    check_counters(count, 0, 0, "directed frames");
+    register_expect(REG_STATUS, 16'h0008, 16'hffff, "frame done only");
+    register_expect(REG_LEVEL, 16'h0000, 16'hffff, "idle");
+  endtask
+
+  // Short frames spread evenly over their active lines (the slowest source that the ingress rules allow, for which
+  // the MAC may hold at most 2,048 bytes), then the tallest again as fast as in_hold allows, each with another MAC
+  // stop latency.
+  task automatic test_short();
+    int count;
+    int tallest;
+
+    load_case("short");
+    count = case_frames("short");
+    find_frame(2, 1080, 1'b1, tallest);
+    extend_watchdog(lines_of_frames("short") + frame_height[tallest] + FRAME_GAP_LINES);
+    power_on(1000.0);
+    #(1000.0);
+    for (int index = 0; index < count; index++) begin
+      mac_wait();
+      mac_stop_latency = STOP_LATENCY_MAX - 3 * index;
+      if (mac_stop_latency < 0)
+        mac_stop_latency = 0;
+      send_frame(case_frame("short", index), PACE_EVEN, EXPECT_GOOD, 1'b1, 1'b0);
+    end
+    mac_wait();
+    mac_stop_latency = 0;
+    send_frame(tallest, PACE_BURST, EXPECT_GOOD, 1'b1, 1'b0);
+    mac_wait();
+    mac_stop_latency = STOP_LATENCY_MAX;
+    wait_quiet(real'(lines_of_frames("short") + frame_height[tallest] + 10), "short frames");
+    check_counters(count + 1, 0, 0, "short frames");
+    register_expect(REG_STATUS, 16'h0008, 16'hffff, "frame done only");
+    register_expect(REG_LEVEL, 16'h0000, 16'hffff, "idle");
+  endtask
+
+  // CORRUPT AND TRUNCATED STREAMS
+  // A bad picture header ends the frame before its announcement, so no raster frame follows. A later error drops a
+  // frame that the raster has been told of, and the raster runs it to its end in black. Either way the error is
+  // counted once and the next good frame decodes.
+  task automatic send_case_frame(input int frame);
+    if (!frame_dropped[frame])
+      send_frame(frame, PACE_NOMINAL, EXPECT_GOOD, 1'b1, 1'b0);
+    else
+      send_frame(frame, PACE_BURST, frame_announced[frame] ? EXPECT_DROPPED : EXPECT_NONE, 1'b0, 1'b0);
+  endtask
+
+  task automatic test_corrupt();
+    int frame;
+    int offset;
+    int size;
+    int good;
+    int errors;
+
+    load_case("corrupt");
+    load_case("short");
+    find_frame(2, 2, 1'b0, frame);
+    extend_watchdog(lines_of_frames("corrupt") + 12 * (frame_height[frame] + FRAME_GAP_LINES));
+    power_on(1000.0);
+    #(1000.0);
+    good = 0;
+    errors = 0;
+
+    // MODEL CASE
+    for (int index = 0; index < case_frames("corrupt"); index++) begin
+      send_case_frame(case_frame("corrupt", index));
+      if (frame_dropped[case_frame("corrupt", index)])
+        errors++;
+      else
+        good++;
+    end
+    wait_quiet(real'(lines_of_frames("corrupt") + 10), "corrupt case");
+    check_counters(good, errors, 0, "corrupt case");
+    register_expect(REG_STATUS, 16'h000a, 16'hffff, "stream error and frame done");
+    register_write(REG_STATUS, 16'h0002);
+    register_expect(REG_STATUS, 16'h0008, 16'hffff, "stream error cleared");
+
+    // PICTURE HEADER
+    plan_edit(5, edited(frame, 5, 8'h09));
+    send_frame(frame, PACE_BURST, EXPECT_NONE, 1'b0, 1'b0);
+    plan_edit(7, edited(frame, 7, frame_byte(frame, 7) ^ 8'h01));
+    send_frame(frame, PACE_BURST, EXPECT_NONE, 1'b0, 1'b0);
+    plan_edit(9, edited(frame, 9, frame_byte(frame, 9) | 8'h01));
+    send_frame(frame, PACE_BURST, EXPECT_NONE, 1'b0, 1'b0);
+    plan_edit(10, edited(frame, 10, 8'h02));
+    send_frame(frame, PACE_BURST, EXPECT_NONE, 1'b0, 1'b0);
+    errors = errors + 4;
+
+    // PRECINCT AND PACKET HEADERS, EOC
+    offset = precinct_offset[frame_precinct[frame]] + 4;
+    plan_edit(offset, edited(frame, offset, 8'd25));
+    send_frame(frame, PACE_BURST, EXPECT_DROPPED, 1'b0, 1'b0);
+    offset = packet_offset(frame, 0, 23);
+    plan_edit(offset, edited(frame, offset, frame_byte(frame, offset) | 8'h02));
+    send_frame(frame, PACE_BURST, EXPECT_DROPPED, 1'b0, 1'b0);
+    offset = packet_offset(frame, 0, 0) + 2;
+    plan_edit(offset, edited(frame, offset, frame_byte(frame, offset) + 8'h01));
+    send_frame(frame, PACE_BURST, EXPECT_DROPPED, 1'b0, 1'b0);
+    offset = frame_length[frame] - 1;
+    plan_edit(offset, edited(frame, offset, 8'h12));
+    send_frame(frame, PACE_BURST, EXPECT_DROPPED, 1'b0, 1'b0);
+    errors = errors + 4;
+    send_frame(frame, PACE_NOMINAL, EXPECT_GOOD, 1'b1, 1'b0);
+    good++;
+    wait_quiet(real'(5 * (frame_height[frame] + FRAME_GAP_LINES) + 6), "frame after header and EOC errors");
+    check_counters(good, errors, 0, "header and EOC errors");
+
+    // CUT FRAME, THE NEXT IN_SOP ARRIVES AT ONCE
+    // The in_sop byte that ends the cut frame begins the next one, which must decode.
+    size = precinct_offset[frame_precinct[frame] + 1] - precinct_offset[frame_precinct[frame]];
+    plan_truncate(precinct_offset[frame_precinct[frame]] + size / 2);
+    send_frame(frame, PACE_BURST, EXPECT_DROPPED, 1'b0, 1'b0);
+    mac_wait();
+    next_frame_ns = $realtime;
+    send_frame(frame, PACE_NOMINAL, EXPECT_GOOD, 1'b0, 1'b0);
+    errors++;
+    good++;
+    wait_quiet(real'(2 * (frame_height[frame] + FRAME_GAP_LINES) + 6), "frame after a cut frame");
+    check_counters(good, errors, 0, "cut frame");
+    register_expect(REG_STATUS, 16'h000a, 16'hffff, "stream error and frame done");
+  endtask
+
+  // RESETS
+  // Each reset alone while the MAC sends and the raster shows the frame, an access in the first cycle after it
+  // ends, then the next frame against the model.
+  task automatic reset_with_access(input int domain, input real length_ns);
+    logic [15:0] value;
+
+    video_disturb($realtime + length_ns + 2.0 * LINE_NS);
+    case (domain)
+      0:       rst_in_n = 1'b0;
+      1:       rst_vid_n = 1'b0;
+      default: rst_core_n = 1'b0;
+    endcase
+    #(length_ns);
+
+    // Release in mid-cycle with a byte already on the pins, and start an SPI read at once.
+    @(posedge in_clk);
+    #3.0;
+    if (domain != 1)
+      mac_force = 1'b1;
+    @(posedge in_clk);
+    #5.0;
+    rst_core_n = 1'b1;
+    rst_in_n = 1'b1;
+    rst_vid_n = 1'b1;
+    #0.1;
+    // The core logic stays in reset for a few cycles after the pin, so this read may be ignored, but it must not
+    // return anything else, and the next one must work.
+    if (domain == 2) begin
+      register_read(REG_ID, value);
+      if (value !== ID_VALUE && value !== 16'h0000)
+        bench_fail($sformatf("SPI read of ID begun in the first cycle after rst_core_n gives %04h", value));
+      register_expect(REG_ID, ID_VALUE, 16'hffff, "second read after rst_core_n");
+    end else begin
+      register_read(REG_STATUS, value);
+      if (value[2] !== 1'b1)
+        bench_fail($sformatf("STATUS %04h after %s alone shows no stream break", value,
+                             (domain == 0) ? "rst_in_n" : "rst_vid_n"));
+    end
+  endtask
+
+  task automatic test_resets();
+    int    busy;
+    int    short_frame;
+    int    order [3];
+    int    swap;
+    int    other;
+    int    frames;
+    string names [3];
+
+    names[0] = "rst_in_n";
+    names[1] = "rst_vid_n";
+    names[2] = "rst_core_n";
+    load_case("short");
+    load_case("directed");
+    find_frame(8, 8, 1'b1, busy);
+    find_frame(2, 4, 1'b0, short_frame);
+    for (int index = 0; index < 3; index++)
+      order[index] = index;
+    for (int index = 2; index > 0; index--) begin
+      other = random_between(0, index);
+      swap = order[index];
+      order[index] = order[other];
+      order[other] = swap;
+    end
+    power_on(1000.0);
+    #(1000.0);
+    frames = 0;
+
+    // At the even pace the MAC is still sending the last precinct while the raster shows lines 1 and 2.
+    for (int step = 0; step < 3; step++) begin
+      send_frame(busy, PACE_EVEN, EXPECT_GOOD, 1'b1, 1'b0);
+      wait_raster_line(1, real'(frame_height[busy] + 8));
+      #(random_time(0.0, LINE_NS));
+      if (!mac_active)
+        $display("note: the MAC had finished the frame before %s", names[order[step]]);
+      video_drop_current((order[step] == 0) ? EXPECT_DROPPED : EXPECT_CUT);
+      $display("%s alone at %0.1f ns, raster line %0d", names[order[step]], $realtime, raster_line);
+      reset_with_access(order[step], random_time(RESET_MIN_NS, 4.0 * RESET_MIN_NS));
+      if (order[step] == 2)
+        frames = 0;
+      else
+        register_write(REG_STATUS, 16'h0004);
+      mac_hurry();
+      wait_quiet(real'(frame_height[busy] + 8), {"frame cut by ", names[order[step]]});
+      register_expect(REG_STATUS, 16'h0000, 16'h0004, "stream break cleared");
+
+      next_frame_ns = $realtime;
+      send_frame(short_frame, PACE_NOMINAL, EXPECT_GOOD, 1'b1, 1'b0);
+      frames++;
+      wait_quiet(real'(frame_height[short_frame] + 10), {"frame after ", names[order[step]]});
+      check_counters(frames, 0, 0, {"after ", names[order[step]]});
+    end
+  endtask
+
+  // Resets at their minimum length: all three from the start state, then alone and together at random points.
+  task automatic test_reset_min();
+    int          short_frame;
+    int          busy;
+    int          masks [6];
+    int          swap;
+    int          other;
+    real         span;
+
+    load_case("short");
+    load_case("directed");
+    find_frame(2, 4, 1'b0, short_frame);
+    find_frame(4, 8, 1'b1, busy);
+    power_on(RESET_MIN_NS);
+    send_frame(short_frame, PACE_NOMINAL, EXPECT_GOOD, 1'b1, 1'b0);
+    wait_quiet(real'(frame_height[short_frame] + 10), "frame after the first reset");
+    check_counters(1, 0, 0, "after the first reset");
+
+    // RANDOM POINTS
+    masks[0] = 7;
+    masks[1] = 1;
+    masks[2] = 2;
+    masks[3] = 4;
+    masks[4] = random_between(1, 7);
+    masks[5] = random_between(1, 7);
+    for (int index = 5; index > 0; index--) begin
+      other = random_between(0, index);
+      swap = masks[index];
+      masks[index] = masks[other];
+      masks[other] = swap;
+    end
+    monitor_lenient = 1'b1;
+    chaos = 1'b1;
+    send_frame(busy, PACE_NOMINAL, EXPECT_NONE, 1'b0, 1'b0);
+    span = real'(frame_height[busy] + 4) * LINE_NS / 6.0;
+    traffic_done = 1'b0;
+    fork
+      begin : traffic
+        logic [15:0] word;
+        for (int index = 0; index < 40; index++) begin
+          register_read(REG_ID, word);
+          #(random_time(0.0, 2000.0));
+        end
+        traffic_done = 1'b1;
+      end
+    join_none
+    for (int index = 0; index < 6; index++) begin
+      #(random_time(0.0, span));
+      $display("minimum reset of%s%s%s at %0.1f ns", masks[index][2] ? " core" : "", masks[index][0] ? " ingress" : "",
+               masks[index][1] ? " video" : "", $realtime);
+      reset_pulse(masks[index][2], masks[index][0], masks[index][1], RESET_MIN_NS);
+    end
+    mac_hurry();
+    mac_wait();
+    wait (traffic_done);
+    #(real'(frame_height[busy] + 8) * LINE_NS);
+    wait_quiet(real'(frame_height[busy] + 8), "raster after the minimum resets");
+    chaos = 1'b0;
+    monitor_lenient = 1'b0;
+
+    // NEXT FRAME
+    register_expect(REG_ID, ID_VALUE, 16'hffff, "after the minimum resets");
+    register_expect(REG_CTRL, 16'h0001, 16'hffff, "reset value after rst_core_n");
+    register_write(REG_STATUS, 16'h000f);
+    register_write(REG_FRAMES, 16'h0000);
+    register_write(REG_ERRORS, 16'h0000);
+    register_write(REG_UNDERFLOWS, 16'h0000);
+    next_frame_ns = $realtime;
+    send_frame(short_frame, PACE_NOMINAL, EXPECT_GOOD, 1'b1, 1'b0);
+    wait_quiet(real'(frame_height[short_frame] + 10), "frame after the minimum resets");
+    check_counters(1, 0, 0, "after the minimum resets");
+  endtask
+
+  // LATE PRECINCT
+  // One precinct is held back three lines and then sent at once. Lines are black from its first line until the
+  // decoder has caught up, every one of them is counted, no line is shifted, and the next frame decodes on time.
+  // The architecture's decode rate lets the decoder catch up within four precincts.
+  task automatic test_late();
+    int big;
+    int short_frame;
+    int late;
+    int underflows;
+    int first;
+
+    load_case("workload");
+    load_case("short");
+    find_frame(16, 1080, 1'b1, big);
+    find_frame(2, 4, 1'b0, short_frame);
+    late = (frame_precincts(big) > 8) ? 3 : frame_precincts(big) / 2;
+    power_on(1000.0);
+    #(1000.0);
+    register_write(REG_CTRL, 16'h0003);
+    plan_pause(late, 3.0 * LINE_NS);
+    send_frame(big, PACE_PAUSE, EXPECT_GOOD, 1'b1, 1'b1);
+    wait_quiet(real'(frame_height[big] + 12), "frame with a late precinct");
+
+    if (last_black.size() == 0)
+      bench_fail("no line underflowed after a precinct three lines late");
+    first = last_black[0];
+    $display("late precinct %0d: black lines%s", late, line_list(last_black));
+    if (first != 2 * late - 1)
+      bench_fail($sformatf("the first black line is %0d, the late precinct begins at line %0d", first, 2 * late - 1));
+    if (last_black[last_black.size() - 1] >= first + 8)
+      bench_fail($sformatf("line %0d is black, the decoder did not catch up within four precincts",
+                           last_black[last_black.size() - 1]));
+    register_value(REG_UNDERFLOWS, underflows);
+    if (underflows != last_black.size())
+      bench_fail($sformatf("UNDERFLOWS reads %0d for %0d black lines", underflows, last_black.size()));
+    register_expect(REG_STATUS, 16'h0009, 16'hffff, "underflow and frame done");
+    expect_irq(1'b1, "underflow with its enable set");
+    register_write(REG_STATUS, 16'h0001);
+    expect_irq(1'b0, "underflow cleared");
+    register_write(REG_UNDERFLOWS, 16'h0000);
+
+    send_frame(short_frame, PACE_NOMINAL, EXPECT_GOOD, 1'b1, 1'b0);
+    wait_quiet(real'(frame_height[short_frame] + 10), "frame after the late one");
+    check_counters(2, 0, 0, "after the late precinct");
+  endtask
+
+  // SPREAD FRAME
+  // A frame spread over its whole period instead of its active lines falls behind the raster.
+  task automatic test_spread();
+    int big;
+    int short_frame;
+    int underflows;
+
+    load_case("workload");
+    load_case("short");
+    find_frame(16, 1080, 1'b1, big);
+    find_frame(2, 4, 1'b0, short_frame);
+    power_on(1000.0);
+    #(1000.0);
+    register_write(REG_CTRL, 16'h0003);
+    send_frame(big, PACE_SPREAD, EXPECT_GOOD, 1'b1, 1'b1);
+    wait_quiet(real'(frame_height[big] + 16), "spread frame");
+    $display("spread frame: %0d black lines of %0d", last_black.size(), frame_height[big]);
+    if (last_black.size() == 0)
+      bench_fail("a frame spread over its whole period did not underflow");
+    register_value(REG_UNDERFLOWS, underflows);
+    if (underflows != last_black.size())
+      bench_fail($sformatf("UNDERFLOWS reads %0d for %0d black lines", underflows, last_black.size()));
+    expect_irq(1'b1, "underflow with its enable set");
+    register_write(REG_STATUS, 16'h0001);
+    expect_irq(1'b0, "underflow cleared");
+    register_write(REG_UNDERFLOWS, 16'h0000);
+
+    send_frame(short_frame, PACE_NOMINAL, EXPECT_GOOD, 1'b1, 1'b0);
+    wait_quiet(real'(frame_height[short_frame] + 10), "frame after the spread one");
+    check_counters(2, 0, 0, "after the spread frame");
+  endtask
+
+  // REGISTERS
+  task automatic test_spi();
+    int          tiny;
+    int          busy;
+    int          precinct_cycles;
+    int          synth_cycles;
+    int          unmapped [8];
+    logic [15:0] value;
+
+    load_case("short");
+    load_case("directed");
+    find_frame(2, 2, 1'b0, tiny);
+    find_frame(6, 8, 1'b1, busy);
+    power_on(1000.0);
+    #(1000.0);
+
+    // RESET VALUES
+    register_expect(REG_ID, ID_VALUE, 16'hffff, "ID");
+    register_expect(REG_CTRL, 16'h0001, 16'hffff, "CTRL reset value");
+    register_expect(REG_STATUS, 16'h0000, 16'hffff, "STATUS reset value");
+    check_counters(0, 0, 0, "reset values");
+    register_expect(REG_LEVEL, 16'h0000, 16'hffff, "LEVEL reset value");
+    register_expect(REG_PRC_CYCLES, 16'h0000, 16'hffff, "PRC_CYCLES reset value");
+    register_expect(REG_SYNTH_CYCLES, 16'h0000, 16'hffff, "SYNTH_CYCLES reset value");
+    unmapped = '{'h09, 'h0a, 'h0f, 'h10, 'h3f, 'h40, 'h55, 'h7f};
+    foreach (unmapped[index])
+      register_expect(unmapped[index], 16'h0000, 16'hffff, "unmapped address");
+
+    // WRITES
+    register_write(REG_ID, 16'hffff);
+    register_expect(REG_ID, ID_VALUE, 16'hffff, "ID after a write");
+    register_write(REG_LEVEL, 16'hffff);
+    register_expect(REG_LEVEL, 16'h0000, 16'hffff, "LEVEL after a write");
+    register_write(REG_CTRL, 16'hfffe);
+    register_expect(REG_CTRL, 16'h000e, 16'hffff, "CTRL written, unused bits read 0");
+    register_write(REG_CTRL, 16'h0001);
+    register_expect(REG_CTRL, 16'h0001, 16'hffff, "CTRL written back");
+    register_write('h7f, 16'h1234);
+    register_write('h09, 16'hffff);
+    register_expect('h7f, 16'h0000, 16'hffff, "unmapped address after a write");
+    register_expect('h09, 16'h0000, 16'hffff, "unmapped address after a write");
+    register_expect(REG_CTRL, 16'h0001, 16'hffff, "CTRL after unmapped writes");
+    expect_irq(1'b0, "nothing pending");
+
+    // STREAM ERROR
+    plan_edit(10, edited(tiny, 10, 8'h02));
+    send_frame(tiny, PACE_BURST, EXPECT_NONE, 1'b0, 1'b0);
+    mac_wait();
+    #(2000.0);
+    register_expect(REG_STATUS, 16'h0002, 16'hffff, "stream error");
+    register_expect(REG_ERRORS, 16'h0001, 16'hffff, "one stream error");
+    expect_irq(1'b0, "stream error, enable clear");
+    register_write(REG_CTRL, 16'h0005);
+    expect_irq(1'b1, "stream error, enable set");
+    register_write(REG_STATUS, 16'h0002);
+    expect_irq(1'b0, "stream error cleared");
+    register_expect(REG_STATUS, 16'h0000, 16'hffff, "stream error cleared");
+
+    // STREAM BREAK
+    register_write(REG_CTRL, 16'h0001);
+    reset_pulse(1'b0, 1'b1, 1'b0, RESET_MIN_NS);
+    #(2000.0);
+    register_expect(REG_STATUS, 16'h0004, 16'hffff, "stream break");
+    expect_irq(1'b0, "stream break, enable clear");
+    register_write(REG_CTRL, 16'h0009);
+    expect_irq(1'b1, "stream break, enable set");
+    register_write(REG_STATUS, 16'h0004);
+    expect_irq(1'b0, "stream break cleared");
+    register_write(REG_CTRL, 16'h0001);
+
+    // UNDERFLOW
+    // The EOC is held back six lines, so the end-of-frame pass misses the slot of the last line.
+    plan_pause(frame_precincts(tiny), 6.0 * LINE_NS);
+    next_frame_ns = $realtime;
+    send_frame(tiny, PACE_PAUSE, EXPECT_GOOD, 1'b1, 1'b1);
+    wait_quiet(real'(frame_height[tiny] + 16), "frame with a late EOC");
+    mac_wait();
+    #(LINE_NS);
+    if (last_black.size() != 1 || last_black[0] != frame_height[tiny] - 1)
+      bench_fail($sformatf("%0d black lines with a late EOC, expected the last line alone", last_black.size()));
+    register_expect(REG_UNDERFLOWS, 16'h0001, 16'hffff, "one underflow");
+    register_expect(REG_FRAMES, 16'h0001, 16'hffff, "late frame completed");
+    register_expect(REG_STATUS, 16'h0009, 16'hffff, "underflow and frame done");
+    expect_irq(1'b0, "underflow, enable clear");
+    register_write(REG_CTRL, 16'h0003);
+    expect_irq(1'b1, "underflow, enable set");
+    register_write(REG_STATUS, 16'h0001);
+    expect_irq(1'b0, "underflow cleared");
+    register_write(REG_CTRL, 16'h000f);
+    expect_irq(1'b0, "frame done has no interrupt");
+    register_write(REG_STATUS, 16'h0008);
+    register_expect(REG_STATUS, 16'h0000, 16'hffff, "all cleared");
+    register_write(REG_CTRL, 16'h0001);
+
+    // CLEAR ON WRITE
+    register_write(REG_FRAMES, 16'h5a5a);
+    register_write(REG_ERRORS, 16'h0000);
+    register_write(REG_UNDERFLOWS, 16'hffff);
+    check_counters(0, 0, 0, "cleared by writes");
+    register_value(REG_PRC_CYCLES, precinct_cycles);
+    register_value(REG_SYNTH_CYCLES, synth_cycles);
+    if (synth_cycles == 0 || precinct_cycles < synth_cycles)
+      bench_fail($sformatf("PRC_CYCLES %0d and SYNTH_CYCLES %0d after a frame", precinct_cycles, synth_cycles));
+    register_write(REG_PRC_CYCLES, 16'h0001);
+    register_expect(REG_PRC_CYCLES, 16'h0000, 16'hffff, "PRC_CYCLES cleared");
+    register_expect(REG_SYNTH_CYCLES, 16'(synth_cycles), 16'hffff, "SYNTH_CYCLES kept");
+    register_write(REG_SYNTH_CYCLES, 16'h0001);
+    register_expect(REG_SYNTH_CYCLES, 16'h0000, 16'hffff, "SYNTH_CYCLES cleared");
+
+    // LEVEL UNDER LOAD
+    // Sent as fast as in_hold allows, the third precinct waits for the bank of the first, which is held until the
+    // slot of line 0 ends, at least 4.87 lines after the start.
+    send_frame(busy, PACE_BURST, EXPECT_GOOD, 1'b1, 1'b0);
+    #(mac_start_ns + 4.0 * LINE_NS - $realtime);
+    if (in_hold !== 1'b1)
+      bench_fail("in_hold is low while both banks are held and the MAC has bytes");
+    register_read(REG_LEVEL, value);
+    if (value[9:8] !== 2'b11 || value[5:0] < 16)
+      bench_fail($sformatf("LEVEL reads %04h with both banks held and the FIFO full", value));
+    wait_quiet(real'(frame_height[busy] + 10), "frame sent at once");
+    register_expect(REG_LEVEL, 16'h0000, 16'hffff, "LEVEL when idle");
+
+    // DECODE ENABLE
+    register_write(REG_CTRL, 16'h0000);
+    send_frame(tiny, PACE_NOMINAL, EXPECT_NONE, 1'b0, 1'b0);
+    mac_wait();
+    #(real'(frame_height[tiny] + FRAME_GAP_LINES) * LINE_NS);
+    check_counters(1, 0, 0, "frame sent while decoding is off");
+    register_write(REG_CTRL, 16'h0001);
+    next_frame_ns = $realtime;
+    send_frame(tiny, PACE_NOMINAL, EXPECT_GOOD, 1'b1, 1'b0);
+    wait_quiet(real'(frame_height[tiny] + 10), "frame after decoding is on again");
+    send_frame(busy, PACE_NOMINAL, EXPECT_GOOD, 1'b1, 1'b0);
+    wait (mac_sent > precinct_offset[frame_precinct[busy] + 1]);
+    register_write(REG_CTRL, 16'h0000);
+    wait_quiet(real'(frame_height[busy] + 10), "frame in progress when decoding is turned off");
+    check_counters(3, 0, 0, "frames decoded");
+    register_write(REG_CTRL, 16'h0001);
+  endtask
+
+  // SHIFT MODE
+  task automatic test_shift();
+    int short_frame;
+
+    load_case("short");
+    find_frame(2, 4, 1'b0, short_frame);
+    power_on(1000.0);
+    #(1000.0);
+
+    checks_armed = 1'b0;
+    test_mode = 1'b1;
+    core_half = TEST_PERIOD / 2.0;
+    for (int round = 0; round < 4; round++) begin
+      scan_en = 1'b1;
+      for (int cycle = 0; cycle < 60; cycle++) begin
+        @(posedge core_clk);
+        #(0.4 * TEST_PERIOD);
+        in_data = 8'(random_word());
+      end
+      @(posedge core_clk);
+      #(0.4 * TEST_PERIOD);
+      scan_en = 1'b0;
+      @(posedge core_clk);
+      #(0.4 * TEST_PERIOD);
+    end
+
+    // Back to functional mode through a full reset.
+    rst_core_n = 1'b0;
+    rst_in_n = 1'b0;
+    rst_vid_n = 1'b0;
+    #(100.0);
+    test_mode = 1'b0;
+    core_half = core_period / 2.0;
+    #(100.0);
+    checks_armed = 1'b1;
+    #(800.0);
+    rst_core_n = 1'b1;
+    rst_in_n = 1'b1;
+    rst_vid_n = 1'b1;
+    #(1000.0);
+    register_expect(REG_ID, ID_VALUE, 16'hffff, "ID after shift");
+    register_expect(REG_CTRL, 16'h0001, 16'hffff, "CTRL after shift");
+    register_expect(REG_STATUS, 16'h0000, 16'hffff, "STATUS after shift");
+    check_counters(0, 0, 0, "after shift");
+    next_frame_ns = $realtime;
+    send_frame(short_frame, PACE_NOMINAL, EXPECT_GOOD, 1'b1, 1'b0);
+    wait_quiet(real'(frame_height[short_frame] + 10), "frame after shift");
+    check_counters(1, 0, 0, "frame after shift");
+  endtask
