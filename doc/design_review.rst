@@ -65,7 +65,10 @@ First review
      - high
      - A bank is freed when the slot of its last line has ended and its vertical pass is done. Late lines are
        skipped, never slipped.
-     - ``late``: one precinct paused for three lines; two black lines, later lines on time.
+     - ``late``: the stream paused for three lines inside precinct 3. Lines 5 and 7 are black and counted, line 6
+       and all later lines are on time and unshifted. Line 7 belongs to precinct 4, whose bytes come behind the
+       pause, so the plan's "two lines and no more" holds only when the next precinct's bytes are not delayed too.
+       This is listed as open in the README.
    * - 8
      - Clocking the macros 0.8 ns early breaks the 0.6 ns skew limit and is not needed.
      - medium

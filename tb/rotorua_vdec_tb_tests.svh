@@ -210,6 +210,8 @@
   task automatic test_short();
     int count;
     int tallest;
+    int precinct_cycles;
+    int synth_cycles;
 
     load_case("short");
     count = case_frames("short");
@@ -223,6 +225,15 @@
       if (mac_stop_latency < 0)
         mac_stop_latency = 0;
       send_frame(case_frame("short", index), PACE_EVEN, EXPECT_GOOD, 1'b1, 1'b0);
+      // A two-line frame synthesizes one precinct, in bank A alone, so both maxima come from that bank.
+      if (index == 0) begin
+        mac_wait();
+        wait_quiet(real'(frame_height[case_frame("short", 0)] + 10), "first short frame");
+        register_value(REG_PRC_CYCLES, precinct_cycles);
+        register_value(REG_SYNTH_CYCLES, synth_cycles);
+        if (synth_cycles == 0 || precinct_cycles < synth_cycles)
+          bench_fail($sformatf("bank A alone: PRC_CYCLES %0d and SYNTH_CYCLES %0d", precinct_cycles, synth_cycles));
+      end
     end
     mac_wait();
     mac_stop_latency = 0;

@@ -256,6 +256,9 @@
         bench_fail($sformatf("vid_clk period %0.3f ns", period));
     end
     vid_edge_ns = test_mode ? -1.0 : $realtime;
+    // The forwarded clock is the inverse of the reference, so it rises while the reference is low.
+    if (checks_armed && !test_mode && rst_vid_n && vid_refclk !== 1'b0)
+      bench_fail("vid_clk rises while vid_refclk is high");
 
     if (!checks_armed || test_mode || !rst_vid_n) begin
       video_unlock();
