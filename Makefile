@@ -9,7 +9,17 @@ export PDK_ROOT ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
 export TMPDIR := /tmp
 
-.PHONY: all cases model-test bench reset-x ci synth floorplan pdn place early check-floorplan signoff clean
+.PHONY: all test cases model-test bench reset-x ci early check-scan signoff clean FORCE
+
+# CONTENT STAMPS
+# A stage depends on the stamp of its inputs, which changes only when their content does, so a fresh checkout with new
+# file dates does not redo a stage whose inputs are unchanged.
+STAMPS := $(BUILD)/stamps
+define content_stamp
+@mkdir -p $(STAMPS)
+@cat $(1) | md5sum > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
 
 all: place
 
@@ -22,7 +32,7 @@ model-test:
 
 # FUNCTION
 bench:
-	signoff run signoff/rotorua_vdec.toml --only lock,design,bench
+	signoff run signoff/rotorua_vdec.toml --only lock,design,bench,coverage,mutants
 
 reset-x:
 	bash tb/reset_x.sh
@@ -30,7 +40,16 @@ reset-x:
 include flow/synth.mk
 include flow/pnr.mk
 
+# EARLY SIGN-OFF AND FLOORPLAN RULES ON THE PLACED, SCAN-STITCHED DATABASE
+early: $(PNR_DIR)/3_scan.odb
+	signoff run signoff/rotorua_vdec.toml --early $(PNR_DIR)/3_scan.odb
+
+check-scan: $(PNR_DIR)/3_scan.odb
+	ODB=$(PNR_DIR)/3_scan.odb $(PNR_OPENROAD) scripts/scan_groups.tcl
+
 # CI
+test: model-test bench reset-x check-floorplan check-scan early
+
 ci:
 	bash .ci/run
 

@@ -103,9 +103,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/func.sdc",
-      "constraints/shift.sdc",
-      "constraints/capture.sdc"
+      "constraints/func.sdc"
     ]
   },
   "goal": {

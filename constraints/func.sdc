@@ -68,9 +68,9 @@ set_max_delay 8.696 -ignore_clock_latency -to [get_ports {spi_miso irq}]
 set_false_path -hold -to [get_ports {spi_miso irq}]
 
 # SCAN DATA
-# With scan_en low every scan flip-flop takes D, and its SCD path only matters in the test modes. The chains join
-# registers of different domains at SCD, so those paths keep the crossing bound. The netlist has no scan pins before
-# the scan stage of the flow.
+# In func mode scan_en is 0 by the case analysis above and drives the SCE pin of every scan flip-flop, so SCD never
+# reaches a register and the hold check on SCD is false by structure. The chains join registers of different domains
+# at SCD, so those paths keep the crossing bound. The netlist has no scan pins before the scan stage of the flow.
 set scan_data [get_pins -quiet */SCD]
 if {[llength $scan_data] > 0} {
   set_max_delay 8.696 -ignore_clock_latency -to $scan_data

@@ -424,6 +424,24 @@
       wait_quiet(real'(frame_height[short_frame] + 10), {"frame after ", names[order[step]]});
       check_counters(frames, 0, 0, {"after ", names[order[step]]});
     end
+
+    // VIDEO RESET HELD OVER A PICTURE HEADER
+    // A whole frame arrives while rst_vid_n is low. The core must discard it, since no raster could drain its banks,
+    // and decode the next frame once the video domain is out of reset.
+    rst_vid_n = 1'b0;
+    #(RESET_MIN_NS);
+    send_frame(short_frame, PACE_BURST, EXPECT_NONE, 1'b0, 1'b0);
+    mac_wait();
+    #(2.0 * LINE_NS);
+    register_expect(REG_LEVEL, 16'h0000, 16'h0300, "no bank taken during a video reset");
+    rst_vid_n = 1'b1;
+    #(2.0 * LINE_NS);
+    register_write(REG_STATUS, 16'h0004);
+    next_frame_ns = $realtime;
+    send_frame(short_frame, PACE_NOMINAL, EXPECT_GOOD, 1'b1, 1'b0);
+    frames++;
+    wait_quiet(real'(frame_height[short_frame] + 10), "frame after a long video reset");
+    check_counters(frames, 0, 0, "after a long video reset");
   endtask
 
   // Resets at their minimum length: all three from the start state, then alone and together at random points.

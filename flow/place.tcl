@@ -1,0 +1,141 @@
+source [file dirname [info script]]/common.tcl
+
+read_libraries
+read_db $pnr_dir/2_pdn.odb
+set block [ord::get_db_block]
+set_dont_use $dont_use_cells
+routing_settings
+
+# CONSTRAINTS
+set timed [file exists $sdc_file]
+if {$timed} {
+  read_sdc $sdc_file
+  set_timing_derate -early 0.95
+  set_timing_derate -late 1.05
+} else {
+  puts "WARNING: $sdc_file not found, so placement is not timing driven and no slack is reported"
+}
+
+# The pads drive the board directly: their outer nets are left as they are.
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] eq "SIGNAL"} {
+    [$bterm getNet] setDoNotTouch 1
+  }
+}
+
+# The SRAM views give A_DOUT a max_capacitance of 6.4e-14 pF, which the repair refuses (RSZ-0169). Each read-data
+# bit drives exactly one flip-flop beside its macro, so these nets are left as they are.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        [$iterm getNet] setDoNotTouch 1
+      }
+    }
+  }
+}
+
+# NETLIST CLEAN-UP
+# ABC's buffers are dropped here and rebuilt by the repair below. Only sg13g2_buf cells are named, since an empty
+# list would strip every buffer of the design.
+set abc_buffers {}
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_buf_* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+    lappend abc_buffers [$inst getName]
+  }
+}
+if {[llength $abc_buffers] > 0} {
+  remove_buffers {*}$abc_buffers
+}
+
+# One tie cell per load, placed beside it: most ties hold the SRAMs' BIST and mask pins.
+repair_tie_fanout -separation 5 [get_lib_pins */sg13g2_tielo/L_LO]
+repair_tie_fanout -separation 5 [get_lib_pins */sg13g2_tiehi/L_HI]
+
+# GLOBAL PLACEMENT
+set density [env_or PLACE_DENSITY 0.50]
+set placement_options [list -density $density -routability_driven -pad_left 1 -pad_right 1]
+if {$timed} {
+  lappend placement_options -timing_driven
+}
+global_placement {*}$placement_options
+
+# REPAIR
+estimate_parasitics -placement
+repair_design
+global_connect
+
+# DETAILED PLACEMENT
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+set_placement_padding -global -left 0 -right 0
+check_placement
+check_supply_pins
+foreach net {VDD VSS IOVDD IOVSS} {
+  check_power_grid -net $net
+}
+
+write_db $pnr_dir/3_place.odb
+
+# REPORTS
+set report [open $pnr_dir/3_place.rpt w]
+
+set core [$block getCoreArea]
+set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+set cell_area 0.0
+set cell_count 0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } elseif {[$master isCore]} {
+    set cell_area [expr {$cell_area + $area}]
+    incr cell_count
+  }
+}
+puts $report [format "core area          %10.0f um2" $core_area]
+puts $report [format "standard cells     %10d" $cell_count]
+puts $report [format "cell area          %10.0f um2" $cell_area]
+puts $report [format "macro area         %10.0f um2" $macro_area]
+puts $report [format "utilization        %10.1f %%" [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+
+estimate_parasitics -placement
+if {$timed} {
+  puts $report [format "worst setup slack  %10.3f ns (slow corner, 5%% derate)" [expr {[sta::worst_slack_cmd max] * 1e9}]]
+  puts $report [format "setup TNS          %10.3f ns" [expr {[sta::total_negative_slack_cmd max] * 1e9}]]
+  report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $pnr_dir/3_place_paths.rpt
+  report_checks -path_delay max -group_path_count 1 -format end > $pnr_dir/3_place_groups.rpt
+  puts $report "worst setup slack by path group (ideal clocks):"
+  set file [open $pnr_dir/3_place_groups.rpt]
+  puts $report [string trimright [read $file]]
+  close $file
+} else {
+  puts $report "worst setup slack  not timed: no SDC"
+}
+
+# The congestion estimate routes globally once with overflow allowed; the guides are not kept. Five rounds of
+# rip-up settle what can be settled: on a trial netlist the stock fifty took 12 minutes and ended no better.
+tee -file $pnr_dir/3_place_groute.log [list global_route -allow_congestion -verbose -congestion_iterations 5 \
+  -congestion_report_file $pnr_dir/3_place_congestion.rpt]
+set file [open $pnr_dir/3_place_groute.log]
+set table 0
+foreach line [split [read $file] \n] {
+  if {[string match *GRT-0096* $line]} {
+    set table 1
+  }
+  if {$table} {
+    puts $report $line
+  }
+  if {$table && [string match Total* [string trim $line]]} {
+    set table 0
+  }
+}
+close $file
+close $report
+puts [exec cat $pnr_dir/3_place.rpt]
+
+# PICTURE
+exec openroad -python -exit -no_init [file dirname [info script]]/picture.py \
+  $pnr_dir/3_place.odb $pnr_dir/3_place.png >@ stdout 2>@ stderr

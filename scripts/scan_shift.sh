@@ -1,0 +1,83 @@
+#!/bin/bash
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+cd "$root"
+
+pnr_dir=${PNR_DIR:-build/pnr}
+database=${SHIFT_DB:-$pnr_dir/final.odb}
+chain_report=${CHAIN_REPORT:-$pnr_dir/scan_chains.rpt}
+out=${SHIFT_DIR:-build/scan}
+threads=${THREADS:-4}
+kit=$PDK_ROOT/ihp-sg13g2/libs.ref
+libs=(
+  "$kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+  "$kit/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"
+)
+macro_libs=(
+  "$kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib"
+  "$kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x16_c2_bm_bist_typ_1p20V_25C.lib"
+)
+
+fail() {
+  echo "SCAN SHIFT FAIL: $*" >&2
+  exit 1
+}
+
+for file in "$database" "$chain_report"; do
+  [ -f "$file" ] || fail "no $file"
+done
+mkdir -p "$out"
+
+# CHAINS
+# Rows of the report's chain table: chain, group, length, lockups, scan input, scan output.
+plusargs=()
+chains=0
+while IFS=$'\t' read -r chain group length lockups scan_in scan_out; do
+  if [ "$scan_in" != "in_data[$chain]" ] || [ "$scan_out" != "vid_data[$chain]" ]; then
+    fail "chain $chain runs from $scan_in to $scan_out"
+  fi
+  plusargs+=("+length$chain=$length" "+group$chain=$group")
+  chains=$((chains + 1))
+done < <(awk -F'\t' '$1 == "chain" && $3 == "length" { table = 1; next } NF < 6 { table = 0 } table' "$chain_report")
+[ "$chains" -eq 8 ] || fail "$chain_report lists $chains chains, not 8"
+
+# NETLIST
+# Bond pads, I/O fillers and corners have no Liberty view and no function, so the netlist leaves them out.
+cat > "$out/write_netlist.tcl" <<EOF
+read_db $database
+foreach lib {${libs[*]} ${macro_libs[*]}} {
+  read_liberty \$lib
+}
+set physical {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[\$inst getMaster] getName]
+  if {[llength [get_lib_cells -quiet \$master]] == 0} {
+    lappend physical \$master
+  }
+}
+write_verilog -remove_cells [lsort -unique \$physical] $out/rotorua_vdec.v
+EOF
+openroad -no_init -exit "$out/write_netlist.tcl" > "$out/write_netlist.log" 2>&1 \
+  || fail "openroad could not write the netlist, see $out/write_netlist.log"
+
+# CELL MODELS
+# Functions and registers come from Liberty. The clock gate is a statetable there, so its model is the bench's own.
+yosys -q -l "$out/cells.log" -p "
+  read_liberty -ignore_miss_func ${libs[*]}
+  write_verilog -noattr $out/cells.v
+  design -reset
+  read_liberty -lib ${macro_libs[*]}
+  write_verilog -noattr -blackboxes $out/macros.v
+" || fail "yosys could not write the cell models, see $out/cells.log"
+
+# SIMULATION
+verilator --binary --timing --trace-saif --trace-underscore -Wno-fatal -Wno-lint -Wno-style -j "$threads" \
+  --Mdir "$out/obj" --top-module scan_shift_tb -o scan_shift \
+  tb/scan_shift_tb.sv tb/sg13g2_slgcp_1.v "$out/cells.v" "$out/macros.v" "$out/rotorua_vdec.v" \
+  > "$out/verilator.log" 2>&1 || fail "verilator could not build the bench, see $out/verilator.log"
+
+# Activity of the shift run for the power of shift mode. The netlist is flat, so no name holds a slash. Most of its
+# nets begin with an underscore, which Verilator leaves out of a trace unless told.
+"$out/obj/scan_shift" "${plusargs[@]}" "+activity=$out/shift.saif" | tee "$out/scan_shift.log"
+grep -qx "SCAN SHIFT PASS" "$out/scan_shift.log"
