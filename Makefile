@@ -53,5 +53,13 @@ test: model-test bench reset-x check-floorplan check-scan early
 ci:
 	bash .ci/run
 
+# FULL RUN
+# The clock tree, routing and GDS stages are not in the flow yet, so the sign-off run fails on the missing routed
+# database and GDS; its report lists every check that could run.
+signoff: $(PNR_DIR)/3_scan.odb
+	SHIFT_DB=$(PNR_DIR)/3_scan.odb CHAIN_REPORT=$(PNR_DIR)/scan_chains.rpt bash scripts/scan_shift.sh
+	ODB=$(PNR_DIR)/3_scan.odb $(PNR_OPENROAD) scripts/utilization.tcl
+	signoff run signoff/rotorua_vdec.toml
+
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/pnr

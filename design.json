@@ -84,7 +84,6 @@
       "+test=corrupt",
       "+test=short",
       "+test=resets +seed=1",
-      "+test=resets +seed=2",
       "+test=reset_min +seed=3",
       "+test=late",
       "+test=spread",

@@ -1,0 +1,54 @@
+Runs
+====
+
+One row for each run that decided something. Figures are at the slow corner with 5% derates and the SDC's uncertainty;
+setup slack is per clock, with ideal clocks unless the row says otherwise. Each run has a record beside this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - GR overflow
+     - DRC
+     - Cell area (um2)
+   * - :doc:`01-first-synthesis`
+     - fd10aaf
+     - synthesis
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - none
+     - 418,787 (30,287 cells)
+   * - :doc:`02-placement` A, plan outline
+     - 15e6ca5 with ``CELL_AREA_UM2=800000``
+     - placement
+     - core_clk +0.45; vid_data -3.91 (ideal)
+     - -74.2 (vid_data only)
+     - not timed
+     - 7,682
+     - none
+     - 444,543 (45.9% utilization)
+   * - :doc:`02-placement` B, measured outline
+     - 15e6ca5
+     - placement and scan stitching
+     - core_clk +0.38; vid_data -3.87 ideal, +1.10 propagated
+     - -74.2 ideal (vid_data only)
+     - vid_data +3.78 propagated
+     - 10,911
+     - none
+     - 442,187 (51.2% utilization)
+   * - :doc:`02-placement` C, 240 um spine
+     - 15e6ca5 with the spine at 240 um
+     - placement
+     - core_clk +0.38
+     - not recorded
+     - not timed
+     - 1,005
+     - none
+     - about 445,000
