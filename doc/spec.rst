@@ -508,9 +508,15 @@ rows carry soft blockages. The power grid is a TopMetal1 and TopMetal2 ring fed 
 on both over the core, Metal1 rails, and Metal5 straps across the macros to their Metal4 supply pins. Its pitch is set
 from the drop budget of 1.6% of 1.2 V (19.2 mV) on each core rail.
 
-The first estimate is 0.8 mm2 of standard cells and 1.85 mm2 of macros, so at 53% utilization the core is about
-5.0 mm2, 1.71 by 2.92 mm, in a die of about 2.41 by 3.62 mm. The outline is recomputed from the measured cell area of
-the first full pass.
+The first estimate was 0.8 mm2 of standard cells and 1.85 mm2 of macros, which at 53% utilization gives a core of
+about 5.0 mm2. The first placement measured 0.445 mm2 of cells. With 17% added for scan, the clock tree and hold
+repair (0.52 mm2), the core at 53% is 4.47 mm2: 1,709 um wide (two 784 um strips and the 140 um spine) and 2,616 um
+high, in a die of 2,410 by 3,316 um, which is 1.38:1. The bands are 403, 651 and 403 um. The outline is recomputed once
+more from the measured area of the first full pass.
+
+The first placement also showed that the spine and the TopMetal1 tracks over the back-to-back rows are too few for the
+bus traffic between the bands: global routing overflows there and along the pad ring. A 240 um spine removes most of
+it, but then 3:2 and 53% cannot both hold. This is open (``runs/02-placement.rst``).
 
 Pads
 ----
@@ -534,6 +540,16 @@ five on each I/O rail the chip has 68 pads.
    * - south (11)
      - ``vid_refclk`` towards the east, ``rst_in_n``, ``rst_vid_n``, ``test_mode``, ``scan_en``, two VDD, two VSS,
        one IOVDD, one IOVSS
+
+The pad order of the hand-off, west and east edges from south to north, north and south edges from west to east:
+
+- west: ``in_hold``, ``in_eop``, IOVSS, ``in_data[0]`` to ``in_data[3]``, VSS, ``in_clk``, VDD, ``in_data[4]`` to
+  ``in_data[7]``, IOVDD, ``in_sop``, ``in_valid``;
+- east: ``vid_data[0]`` to ``vid_data[4]``, IOVDD, IOVSS, ``vid_data[5]`` to ``vid_data[9]``, VSS, ``vid_clk``, VDD,
+  ``vid_data[10]`` to ``vid_data[14]``, IOVSS, IOVDD, ``vid_data[15]`` to ``vid_data[19]``;
+- north: ``spi_sclk``, ``spi_cs_n``, VDD, VSS, ``spi_mosi``, IOVSS, ``core_clk``, IOVDD, ``spi_miso``, VSS, VDD,
+  ``irq``, ``rst_core_n``;
+- south: ``test_mode``, ``scan_en``, VDD, VSS, ``rst_in_n``, IOVSS, IOVDD, VSS, VDD, ``rst_vid_n``, ``vid_refclk``.
 
 The tester drives inputs 13.333 ns (40% of the test period) after the test-clock edge and strobes outputs 13.333 ns
 before the next edge. Every output is loaded with 8 pF.

@@ -28,6 +28,16 @@ read paths keep about 1 ns::
 
     u_core.u_lift.even_q[31]_reg/D (sg13g2_dfrbpq_1)    8.23    7.84    0.38 (MET)
 
+The paths that the plan asked to read, from the stitched database of run B with placement parasitics::
+
+    count loop     u_core.u_bpc.window[23]_reg/D                                  8.08    3.70    4.39 (MET)
+    bank read      u_core.u_pbuf.g_bank_clock[0].g_macro_clock[0].captured[0]_reg/D   8.10    6.74    1.36 (MET)
+    line read      u_core.u_lift.g_line_rdata[0].rdata_q[0]_reg/D                 8.10    6.74    1.36 (MET)
+    ingress        u_core.u_in_fifo.in_word[0]_reg/D (in_clk)                     9.31    5.53    3.78 (MET)
+
+The SRAM read keeps the 1.4 ns that the plan derived, less the wire to the flip-flop beside the macro, and the count
+loop, the plan's first worry, has half its period to spare.
+
 ``vid_data`` fails with ideal clocks, because the delay of ``clk_fwd`` and of the ``vid_clk`` pad is not counted. With
 the clocks propagated, the 8 pF pad delay of 4.08 ns sits inside the window::
 
