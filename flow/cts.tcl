@@ -1,0 +1,678 @@
+source [file dirname [info script]]/common.tcl
+
+# CORNERS AND MODES
+set fast_libs [list \
+  $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $platform_dir/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+  $platform_dir/lib/${bank_master}_fast_1p32V_m55C.lib \
+  $sram_dir/lib/${count_master}_fast_1p32V_m55C.lib]
+foreach lib [concat $slow_libs $fast_libs] {
+  read_liberty $lib
+}
+read_db [env_or CTS_INPUT $pnr_dir/3_place.odb]
+set block [ord::get_db_block]
+set_dont_use $dont_use_cells
+
+proc library_names {files} {
+  set names {}
+  foreach file $files {
+    lappend names [file rootname [file tail $file]]
+  }
+  return $names
+}
+
+# Setup is repaired in the functional mode at the slow corner, hold in every mode at the fast corner. The tree is
+# built and balanced in the functional mode; the test modes get their constraints after it.
+set constraints_dir [file dirname $sdc_file]
+read_sdc -mode func $constraints_dir/func.sdc
+foreach mode {capture shift} {
+  sta::set_mode_cmd $mode
+}
+define_scene func_slow -mode func -liberty [library_names $slow_libs]
+define_scene func_fast -mode func -liberty [library_names $fast_libs]
+define_scene capture_slow -mode capture -liberty [library_names $slow_libs]
+define_scene capture_fast -mode capture -liberty [library_names $fast_libs]
+define_scene shift_fast -mode shift -liberty [library_names $fast_libs]
+sta::set_cmd_scene [sta::find_scene func_slow]
+
+# The wire parasitics are kept for each scene, so they are set once the scenes exist.
+routing_settings
+
+# NETLIST TRACING
+proc is_buffer {inst} {
+  return [regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]
+}
+
+proc is_clock_cell {inst} {
+  return [expr {[[$inst getMaster] getName] in {sg13g2_slgcp_1 sg13g2_mux2_2}}]
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+proc loads {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend found $iterm
+    }
+  }
+  return $found
+}
+
+# Sinks of the tree on a net: the first pins below it that are not buffers (clock gates, clock muxes, registers,
+# macros and the forwarding chain).
+proc tree_sinks {net} {
+  set found {}
+  foreach iterm [loads $net] {
+    set inst [$iterm getInst]
+    if {[is_buffer $inst]} {
+      set next [output_net $inst]
+      if {$next ne "NULL"} {
+        lappend found {*}[tree_sinks $next]
+      }
+    } else {
+      lappend found $iterm
+    }
+  }
+  return $found
+}
+
+# Clock pins of the registers and macros below a tree pin, through buffers, clock gates and clock muxes.
+proc register_pins {iterm} {
+  set inst [$iterm getInst]
+  set master [$inst getMaster]
+  if {[$master isPad]} {
+    return {}
+  }
+  if {[is_buffer $inst] || [is_clock_cell $inst]} {
+    set net [output_net $inst]
+    if {$net eq "NULL"} {
+      return {}
+    }
+    set found {}
+    foreach load [loads $net] {
+      lappend found {*}[register_pins $load]
+    }
+    return $found
+  }
+  if {[is_register_clock $iterm]} {
+    return [list $iterm]
+  }
+  return {}
+}
+
+proc pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc is_register_clock {iterm} {
+  return [get_property [sta::find_pin [pin_name $iterm]] is_register_clock]
+}
+
+proc location {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list $x $y]
+}
+
+proc pad_output_net {port} {
+  set bterm [[ord::get_db_block] findBTerm $port]
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isPad]} {
+      return [[$inst findITerm p2c] getNet]
+    }
+  }
+  error "port $port has no input pad"
+}
+
+# CLOCK ARRIVALS
+# Latest rising edge at a pin in one scene, in ns; empty where no propagated clock arrives.
+proc clock_arrival {iterm scene} {
+  set vertex [lindex [[sta::find_pin [pin_name $iterm]] vertices] 0]
+  set latest ""
+  set paths [$vertex path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[regexp "^\\S+ $scene \\S+ \\S+ \\^ \\(clock prop\\)" [$path tag]]} {
+      set time [expr {[$path arrival] * 1e9}]
+      if {$latest eq "" || $time > $latest} {
+        set latest $time
+      }
+    }
+  }
+  $paths finish
+  return $latest
+}
+
+# Midpoint between the earliest and the latest arrival at a set of pins: branches are aligned on it, which keeps
+# the spread of the whole tree smallest.
+proc middle_arrival {pins scene} {
+  set times {}
+  foreach pin $pins {
+    set time [clock_arrival $pin $scene]
+    if {$time ne ""} {
+      lappend times $time
+    }
+  }
+  if {![llength $times]} {
+    return ""
+  }
+  return [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2}]
+}
+
+# GEOMETRY
+# Bands are the gaps between the rows of bank macros, the spine is the gap between their columns.
+set core [$block getCoreArea]
+set spans {}
+set west_edge {}
+set east_edge {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $bank_master} {
+    continue
+  }
+  set box [$inst getBBox]
+  lappend spans [list [$box yMin] [$box yMax]]
+  if {[$box xMin] == [$core xMin]} {
+    lappend west_edge [$box xMax]
+  } else {
+    lappend east_edge [$box xMin]
+  }
+}
+set rows {}
+foreach span [lsort -integer -index 0 $spans] {
+  lassign $span low high
+  if {[llength $rows] && $low <= [lindex $rows end 1] + [ord::microns_to_dbu 20]} {
+    lset rows end 1 [expr {max($high, [lindex $rows end 1])}]
+  } else {
+    lappend rows $span
+  }
+}
+set band_centres {}
+for {set index 1} {$index < [llength $rows]} {incr index} {
+  lappend band_centres [expr {([lindex $rows [expr {$index - 1}] 1] + [lindex $rows $index 0]) / 2}]
+}
+set band_centres [lsort -integer -decreasing $band_centres]
+set band_names [lrange {north middle south} 0 [expr {[llength $band_centres] - 1}]]
+
+set site [ord::microns_to_dbu 0.48]
+set row_height [ord::microns_to_dbu 3.78]
+set spine_x [expr {(([tcl::mathfunc::max {*}$west_edge] + [tcl::mathfunc::min {*}$east_edge]) / 2) / $site * $site}]
+
+proc snap_y {y} {
+  set core_y [[[ord::get_db_block] getCoreArea] yMin]
+  return [expr {$core_y + ($y - $core_y) / $::row_height * $::row_height}]
+}
+
+proc add_buffer {name master x y input output} {
+  set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+  $inst setLocation $x [snap_y $y]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  [$inst findITerm X] connect $output
+  return $inst
+}
+
+proc add_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+# CORE CLOCK TRUNK
+# The core clock pad sits at the north end of the spine. The trunk runs down the spine and feeds one tap in each
+# band; each sink of the pad net moves to the tap of the nearest band. The test inputs of the clock muxes hang on the
+# trunk itself at the middle band, so that the test clock reaches the ingress and video trees as early as it can.
+set trunk_master sg13g2_buf_16
+set trunk_pitch [ord::microns_to_dbu [env_or CTS_TRUNK_PITCH 600]]
+set root_net [pad_output_net core_clk]
+
+set stops {}
+set top [expr {[$core yMax] - $row_height}]
+set previous $top
+foreach centre $band_centres name $band_names {
+  set gap [expr {$previous - $centre}]
+  set pieces [expr {int(ceil(double($gap) / $trunk_pitch))}]
+  for {set piece 1} {$piece < $pieces} {incr piece} {
+    lappend stops [list [expr {$previous - $gap * $piece / $pieces}] {}]
+  }
+  set taps [list $name]
+  if {$name eq "middle"} {
+    lappend taps test
+  }
+  lappend stops [list $centre $taps]
+  set previous $centre
+}
+if {$top - [lindex $band_centres 0] > $trunk_pitch} {
+  set stops [linsert $stops 0 [list $top {}]]
+}
+
+foreach name [concat $band_names test] {
+  set tap_sinks($name) {}
+}
+foreach iterm [loads $root_net] {
+  if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_mux2_2"} {
+    lappend tap_sinks(test) $iterm
+    continue
+  }
+  set y [lindex [location $iterm] 1]
+  set nearest ""
+  foreach centre $band_centres name $band_names {
+    if {$nearest eq "" || abs($y - $centre) < $distance} {
+      set nearest $name
+      set distance [expr {abs($y - $centre)}]
+    }
+  }
+  lappend tap_sinks($nearest) $iterm
+}
+
+set input $root_net
+set index 0
+set trunk_cells {}
+foreach stop $stops {
+  lassign $stop y taps
+  set output [add_net clk_trunk_$index]
+  lappend trunk_cells [add_buffer clk_trunk_$index $trunk_master $spine_x $y $input $output]
+  set offset 10
+  foreach name $taps {
+    if {$name eq "test"} {
+      foreach iterm $tap_sinks(test) {
+        $iterm disconnect
+        $iterm connect $output
+      }
+      continue
+    }
+    set tap [add_net clk_tap_$name]
+    set tap_cell [add_buffer clk_tap_$name $trunk_master [expr {$spine_x + $offset * $site}] $y $output $tap]
+    lappend trunk_cells $tap_cell
+    foreach iterm $tap_sinks($name) {
+      $iterm disconnect
+      $iterm connect $tap
+    }
+    set tap_input($name) [$tap_cell findITerm A]
+    set tap_net($name) $tap
+    incr offset 10
+    puts [format "core clock tap %s at y %.1f um: %d sinks" $name [microns $y] [llength $tap_sinks($name)]]
+  }
+  set input $output
+  incr index
+}
+# MACRO LEAVES
+# A bank macro shares its gated clock with its read-data registers. It is taken off that net here and joined to
+# the leaf nearest its clock pin once the tree is built, so that the builder does not give it a tree of its own.
+set macro_clock {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![is_register_clock $iterm]} {
+      continue
+    }
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver ne "" && [[$driver getMaster] getName] eq "sg13g2_slgcp_1" && [llength [loads $net]] > 1} {
+      lappend macro_clock [list $iterm $net]
+      $iterm disconnect
+    }
+  }
+}
+
+# CLOCK NETS
+# Every net behind a clock gate or a clock mux gets a tree of its own, the core clock's below its taps.
+proc clock_nets_below {net} {
+  set found {}
+  foreach iterm [loads $net] {
+    set inst [$iterm getInst]
+    if {[is_clock_cell $inst] || [is_buffer $inst]} {
+      set next [output_net $inst]
+      if {$next ne "NULL" && [llength [loads $next]] > 0} {
+        if {[is_clock_cell $inst]} {
+          lappend found $next
+        }
+        lappend found {*}[clock_nets_below $next]
+      }
+    }
+  }
+  return $found
+}
+
+set clock_nets {}
+foreach name $band_names {
+  lappend clock_nets $tap_net($name)
+}
+foreach port {core_clk in_clk vid_refclk} {
+  lappend clock_nets {*}[clock_nets_below [pad_output_net $port]]
+}
+set clock_nets [lsort -unique $clock_nets]
+set clock_net_names {}
+foreach net $clock_nets {
+  lappend clock_net_names [$net getName]
+}
+puts "clock nets for the tree builder: [llength $clock_net_names]"
+
+detailed_placement
+estimate_parasitics -placement
+
+# TREE
+# IHP's fanout limit of 8 binds the clock too. Leaves take at most 7 registers, so that a bank macro can join one.
+clock_tree_synthesis -clk_nets [join $clock_net_names " "] \
+  -buf_list [env_or CTS_BUFFERS {sg13g2_buf_8 sg13g2_buf_16}] -root_buf [env_or CTS_ROOT sg13g2_buf_16] \
+  -sink_clustering_enable -sink_clustering_size 7 -sink_clustering_max_diameter [env_or CTS_DIAMETER 60] \
+  -macro_clustering_size 8 -distance_between_buffers [env_or CTS_DISTANCE 250]
+
+foreach entry $macro_clock {
+  lassign $entry iterm net
+  lassign [location $iterm] x y
+  set best ""
+  foreach sink [tree_sinks $net] {
+    set leaf [$sink getNet]
+    if {[llength [loads $leaf]] >= 8} {
+      continue
+    }
+    lassign [location $sink] sx sy
+    set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "no leaf of [$net getName] has room for [pin_name $iterm]"
+  }
+  $iterm connect $best
+  puts [format "%s joins leaf %s, %.1f um away" [pin_name $iterm] [$best getName] [microns $best_distance]]
+}
+
+set_propagated_clock [all_clocks]
+detailed_placement
+estimate_parasitics -placement
+
+# BALANCING
+# The builder balances each net on its own, so the latency below each clock gate, mux and tap is evened out here
+# with delay cells in front of the early ones, at the slow corner. The stage delays are upper bounds, so that each
+# pass stays below its target and the next one adds the rest.
+set balance_scene func_slow
+set latency_tolerance [env_or CTS_TOLERANCE 0.06]
+set delay_cells {sg13g2_dlygate4sd3_1 0.70 sg13g2_dlygate4sd1_1 0.28 sg13g2_buf_2 0.15}  ;# cell, stage delay in ns
+set delay_count 0
+
+# Latency of the registers below a tree pin. The test input of a clock mux carries no clock in the functional
+# mode, so its latency is the arrival at that input plus the latency below the mux from its functional input.
+proc sink_latency {iterm} {
+  set pins [register_pins $iterm]
+  if {![llength $pins]} {
+    return ""
+  }
+  set latency [middle_arrival $pins $::balance_scene]
+  set inst [$iterm getInst]
+  if {$latency ne "" && [[$inst getMaster] getName] eq "sg13g2_mux2_2"} {
+    set test_arrival [clock_arrival $iterm $::balance_scene]
+    set functional_arrival [clock_arrival [$inst findITerm A0] $::balance_scene]
+    set latency [expr {$latency - $functional_arrival + $test_arrival}]
+  }
+  return $latency
+}
+
+proc add_delay {iterm amount} {
+  lassign [location $iterm] x y
+  set location [list [microns $x] [microns $y]]
+  set pin [sta::find_pin [pin_name $iterm]]
+  foreach {cell stage} $::delay_cells {
+    set count [expr {int($amount / $stage)}]
+    for {set step 0} {$step < $count} {incr step} {
+      incr ::delay_count
+      set buffer [insert_buffer -buffer_cell $cell -load_pins $pin -location $location -buffer_name clk_delay \
+        -net_name clk_delay]
+      set pin [sta::find_pin [get_full_name $buffer]/A]
+    }
+    set amount [expr {$amount - $count * $stage}]
+  }
+  if {$amount > $::latency_tolerance} {
+    incr ::delay_count
+    insert_buffer -buffer_cell $cell -load_pins $pin -location $location -buffer_name clk_delay -net_name clk_delay
+  }
+}
+
+# Raises every sink below a net to the latest of them. Each target is kept from the first pass, so that a delay
+# which overshoots does not pull the rest up in the next one.
+proc balance_sinks {net} {
+  sta::worst_slack_cmd max
+  set found {}
+  foreach sink [tree_sinks $net] {
+    set latency [sink_latency $sink]
+    if {$latency ne ""} {
+      lappend found [list $sink $latency]
+    }
+  }
+  set name [$net getName]
+  if {![info exists ::net_target($name)]} {
+    set ::net_target($name) [tcl::mathfunc::max {*}[lmap entry $found {lindex $entry 1}]]
+  }
+  set added 0
+  foreach entry $found {
+    lassign $entry sink latency
+    set amount [expr {$::net_target($name) - $latency}]
+    if {$amount > $::latency_tolerance} {
+      add_delay $sink $amount
+      incr added
+      puts [format "  delay %.3f ns before %s" $amount [pin_name $sink]]
+    }
+  }
+  return $added
+}
+
+set mux_nets {}
+foreach iterm $tap_sinks(test) {
+  lappend mux_nets [output_net [$iterm getInst]]
+}
+for {set pass 1} {$pass <= 4} {incr pass} {
+  set added 0
+  foreach net $mux_nets {
+    incr added [balance_sinks $net]
+  }
+  foreach name $band_names {
+    incr added [balance_sinks $tap_net($name)]
+  }
+  estimate_parasitics -placement
+
+  # The taps against each other, then the clock muxes' test inputs against the taps.
+  sta::worst_slack_cmd max
+  set pending {}
+  foreach name $band_names {
+    set latency [sink_latency $tap_input($name)]
+    lappend pending $tap_input($name) $latency
+    puts [format "tap %s: %.3f ns" $name $latency]
+  }
+  foreach iterm $tap_sinks(test) {
+    lappend pending $iterm [sink_latency $iterm]
+  }
+  if {$pass == 1} {
+    set target [tcl::mathfunc::max {*}[lmap name $band_names {sink_latency $tap_input($name)}]]
+  }
+  foreach {iterm latency} $pending {
+    if {$target - $latency > $latency_tolerance} {
+      add_delay $iterm [expr {$target - $latency}]
+      incr added
+    }
+  }
+  estimate_parasitics -placement
+  puts [format "balancing pass %d: %d delays, target %.3f ns" $pass $added $target]
+  if {$added == 0} {
+    break
+  }
+}
+puts "delay cells in the tree: $delay_count"
+detailed_placement
+
+# The repairs below leave the trunk as built.
+foreach inst $trunk_cells {
+  $inst setDoNotTouch 1
+}
+
+# CONSTRAINTS AFTER THE TREE
+# Port budgets count from the mean arrival at the registers, so the functional constraints are read again now,
+# while the test modes are still empty: the arrival measure takes every clock that it finds at a register for one
+# of the mode being read. The test modes follow with the flag cleared, and their port budgets of 13.3 ns count from
+# the pad's edge, which leaves margins of several nanoseconds at those ports either way. The measure's record of
+# ports with a reference pin does not tell modes apart, and each mode holds its own port delays, so it is cleared.
+# read_sdc -mode only selects a mode that it creates, so each mode is selected through one of its scenes.
+set ::clock_tree_built 1
+sta::set_cmd_scene [sta::find_scene func_slow]
+read_sdc $constraints_dir/func.sdc
+set ::clock_tree_built 0
+foreach {mode scene} {capture capture_slow shift shift_fast} {
+  set ::clock_arrival::referenced {}
+  sta::set_cmd_scene [sta::find_scene $scene]
+  read_sdc $constraints_dir/$mode.sdc
+}
+foreach scene {func_slow capture_slow shift_fast} {
+  sta::set_cmd_scene [sta::find_scene $scene]
+  set_propagated_clock [all_clocks]
+}
+sta::set_cmd_scene [sta::find_scene func_slow]
+estimate_parasitics -placement
+
+# REPAIR
+repair_clock_nets
+estimate_parasitics -placement
+
+# The clock network and the video outputs are kept out of the repairs. The forwarded video clock reaches the
+# vid_clk port as data, and with both corners loaded its latency mixes them (slow data against a fast clock edge),
+# so the repairs would put hold buffers into the video tree; the interface is judged one corner at a time.
+proc hold_clock_network {net} {
+  if {$net eq "NULL" || [$net isDoNotTouch]} {
+    return
+  }
+  $net setDoNotTouch 1
+  foreach iterm [loads $net] {
+    set inst [$iterm getInst]
+    if {[regexp {^sg13g2_(buf|inv|dlygate|slgcp|mux2_2)} [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 1
+      hold_clock_network [output_net $inst]
+    }
+  }
+}
+
+foreach port {core_clk in_clk vid_refclk} {
+  set net [pad_output_net $port]
+  $net setDoNotTouch 0
+  hold_clock_network $net
+}
+foreach bterm [$block getBTerms] {
+  if {![string match {vid_data*} [$bterm getName]]} {
+    continue
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] isPad]} {
+      set net [[[$iterm getInst] findITerm c2p] getNet]
+    }
+  }
+  while {$net ne "NULL"} {
+    $net setDoNotTouch 1
+    set driver NULL
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      break
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match sg13g2_buf_* $master]} {
+      set net [[$driver findITerm A] getNet]
+    } elseif {[string match sg13g2_mux2_* $master]} {
+      foreach pin {A0 A1} {
+        set input [[$driver findITerm $pin] getNet]
+        if {$input ne "NULL"} {
+          $input setDoNotTouch 1
+        }
+      }
+      break
+    } else {
+      break
+    }
+  }
+}
+
+repair_design
+estimate_parasitics -placement
+repair_timing -setup -setup_margin [env_or SETUP_MARGIN 0.05] -repair_tns 100
+repair_timing -hold -hold_margin [env_or HOLD_MARGIN 0.08]
+
+detailed_placement
+check_placement
+global_connect
+estimate_parasitics -placement
+
+write_db $pnr_dir/4_cts.odb
+
+# REPORTS
+# Latency of each clock at its registers, in each scene.
+proc clock_spread {scene} {
+  sta::worst_slack_cmd max
+  set found {}
+  foreach pin [sta::all_registers -clock_pins] {
+    set vertex [lindex [$pin vertices] 0]
+    set paths [$vertex path_iterator rise max]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[regexp "^\\S+ $scene \\S+ (\\S+) \\^ \\(clock prop\\)" [$path tag] -> clock]} {
+        dict lappend found $clock [expr {[$path arrival] * 1e9}]
+      }
+    }
+    $paths finish
+  }
+  return $found
+}
+
+set report [open $pnr_dir/4_cts.rpt w]
+puts $report "clock latency at the registers, from the clock pad (ns)"
+puts $report [format "%-14s %-12s %6s %7s %7s %7s %7s" scene clock registers min mean max skew]
+foreach scene {func_slow func_fast capture_slow capture_fast} {
+  dict for {clock times} [clock_spread $scene] {
+    set low [tcl::mathfunc::min {*}$times]
+    set high [tcl::mathfunc::max {*}$times]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    puts $report [format "%-14s %-12s %6d %7.3f %7.3f %7.3f %7.3f" $scene $clock [llength $times] $low $mean $high \
+      [expr {$high - $low}]]
+  }
+}
+puts $report ""
+puts $report [format "%-14s %9s %9s %9s %9s" scene "setup WNS" "setup TNS" "hold WNS" "hold TNS"]
+foreach scene {func_slow func_fast capture_slow capture_fast shift_fast} {
+  puts $report [format "%-14s %9.3f %9.3f %9.3f %9.3f" $scene \
+    [expr {[sta::worst_slack_scene [sta::find_scene $scene] max] * 1e9}] \
+    [expr {[sta::total_negative_slack_scene_cmd [sta::find_scene $scene] max] * 1e9}] \
+    [expr {[sta::worst_slack_scene [sta::find_scene $scene] min] * 1e9}] \
+    [expr {[sta::total_negative_slack_scene_cmd [sta::find_scene $scene] min] * 1e9}]]
+}
+puts $report "\nThe vid_clk group and the vid_clk port compare a forwarded clock with itself across corners here; they"
+puts $report "are judged with one corner loaded, as sign-off does."
+close $report
+puts [exec cat $pnr_dir/4_cts.rpt]
+
+set paths [open $pnr_dir/4_cts_paths.rpt w]
+close $paths
+foreach {scene delay} {func_slow max func_fast min capture_fast min shift_fast min} {
+  report_checks -scenes $scene -path_delay $delay -group_path_count 3 -format end >> $pnr_dir/4_cts_paths.rpt
+}
+report_checks -scenes func_slow -path_delay max -group_path_count 1 -format full_clock_expanded \
+  >> $pnr_dir/4_cts_paths.rpt

@@ -46,6 +46,9 @@ cell count of the first synthesis (`fd10aaf`).
 - **No clock tree, routing, GDS or full sign-off run yet.** `signoff run` has been run with `--only
   lock,design,bench,coverage,mutants` and with `--early` on the placed database, both passing; every other check has
   not run, so there is no `signoff/pending` list of a full run yet. `make signoff` runs the flow through scan stitching, the shift simulation on that database and a whole sign-off run, which fails on the missing routed database and GDS.
+- **Clock tree and routing scripts are drafts.** `flow/cts.tcl` and `flow/route.tcl` are committed as first drafts,
+  not in the make flow and not yet run to completion on a committed database; they still read the placed database
+  before scan stitching and must move onto `3_scan.odb`. No figure in this README comes from them.
 - **A late precinct costs three lines, not two,** when the stream itself pauses: the next precinct's bytes come behind
   the pause (bench run `late`, `doc/design_review.rst`).
 - **Mutant survivors** (the bars pass; each wants a better test): the stagger ring bit 1 inverted (shift only, no chain
