@@ -39,6 +39,7 @@ reset-x:
 
 include flow/synth.mk
 include flow/pnr.mk
+include flow/backend.mk
 
 # EARLY SIGN-OFF AND FLOORPLAN RULES ON THE PLACED, SCAN-STITCHED DATABASE
 early: $(PNR_DIR)/3_scan.odb
@@ -54,9 +55,8 @@ ci:
 	bash .ci/run
 
 # FULL RUN
-# The clock tree, routing and GDS stages are not in the flow yet, so the sign-off run fails on the missing routed
-# database and GDS; its report lists every check that could run.
-signoff: $(PNR_DIR)/3_scan.odb
+# The routing stage stops while global routing overflows, so a full run ends there for now.
+signoff: $(PNR_DIR)/final.gds
 	SHIFT_DB=$(PNR_DIR)/3_scan.odb CHAIN_REPORT=$(PNR_DIR)/scan_chains.rpt bash scripts/scan_shift.sh
 	ODB=$(PNR_DIR)/3_scan.odb $(PNR_OPENROAD) scripts/utilization.tcl
 	signoff run signoff/rotorua_vdec.toml

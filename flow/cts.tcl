@@ -9,7 +9,7 @@ set fast_libs [list \
 foreach lib [concat $slow_libs $fast_libs] {
   read_liberty $lib
 }
-read_db [env_or CTS_INPUT $pnr_dir/3_place.odb]
+read_db [env_or CTS_INPUT $pnr_dir/3_scan.odb]
 set block [ord::get_db_block]
 set_dont_use $dont_use_cells
 
@@ -41,6 +41,10 @@ routing_settings
 # NETLIST TRACING
 proc is_buffer {inst} {
   return [regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]
+}
+
+proc is_buffer_master {master} {
+  return [string match sg13g2_buf_* [$master getName]]
 }
 
 proc is_clock_cell {inst} {
@@ -235,7 +239,7 @@ proc add_net {name} {
 # band; each sink of the pad net moves to the tap of the nearest band. The test inputs of the clock muxes hang on the
 # trunk itself at the middle band, so that the test clock reaches the ingress and video trees as early as it can.
 set trunk_master sg13g2_buf_16
-set trunk_pitch [ord::microns_to_dbu [env_or CTS_TRUNK_PITCH 600]]
+set trunk_pitch [ord::microns_to_dbu 600]
 set root_net [pad_output_net core_clk]
 
 set stops {}
@@ -254,7 +258,7 @@ foreach centre $band_centres name $band_names {
   lappend stops [list $centre $taps]
   set previous $centre
 }
-if {$top - [lindex $band_centres 0] > $trunk_pitch} {
+if {$top - [lindex $band_centres 0] > $row_height} {
   set stops [linsert $stops 0 [list $top {}]]
 }
 
@@ -282,8 +286,8 @@ set index 0
 set trunk_cells {}
 foreach stop $stops {
   lassign $stop y taps
-  set output [add_net clk_trunk_$index]
-  lappend trunk_cells [add_buffer clk_trunk_$index $trunk_master $spine_x $y $input $output]
+  set output [add_net clknet_trunk_$index]
+  lappend trunk_cells [add_buffer clkbuf_trunk_$index $trunk_master $spine_x $y $input $output]
   set offset 10
   foreach name $taps {
     if {$name eq "test"} {
@@ -293,8 +297,8 @@ foreach stop $stops {
       }
       continue
     }
-    set tap [add_net clk_tap_$name]
-    set tap_cell [add_buffer clk_tap_$name $trunk_master [expr {$spine_x + $offset * $site}] $y $output $tap]
+    set tap [add_net clknet_tap_$name]
+    set tap_cell [add_buffer clkbuf_tap_$name $trunk_master [expr {$spine_x + $offset * $site}] $y $output $tap]
     lappend trunk_cells $tap_cell
     foreach iterm $tap_sinks($name) {
       $iterm disconnect
@@ -308,6 +312,7 @@ foreach stop $stops {
   set input $output
   incr index
 }
+
 # MACRO LEAVES
 # A bank macro shares its gated clock with its read-data registers. It is taken off that net here and joined to
 # the leaf nearest its clock pin once the tree is built, so that the builder does not give it a tree of its own.
@@ -372,10 +377,12 @@ estimate_parasitics -placement
 
 # TREE
 # IHP's fanout limit of 8 binds the clock too. Leaves take at most 7 registers, so that a bank macro can join one.
-clock_tree_synthesis -clk_nets [join $clock_net_names " "] \
-  -buf_list [env_or CTS_BUFFERS {sg13g2_buf_8 sg13g2_buf_16}] -root_buf [env_or CTS_ROOT sg13g2_buf_16] \
-  -sink_clustering_enable -sink_clustering_size 7 -sink_clustering_max_diameter [env_or CTS_DIAMETER 60] \
-  -macro_clustering_size 8 -distance_between_buffers [env_or CTS_DISTANCE 250]
+# Buffers every 250 um kept the gated trees two to three stages shallower than every 100 um. The tree gets no wider
+# rules: with the bank buses crossing the macro rows, global routing dropped them one net per round of iterations.
+clock_tree_synthesis -clk_nets [join $clock_net_names " "] -apply_ndr none \
+  -buf_list {sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
+  -sink_clustering_enable -sink_clustering_size 7 -sink_clustering_max_diameter 60 \
+  -macro_clustering_size 8 -distance_between_buffers 250
 
 foreach entry $macro_clock {
   lassign $entry iterm net
@@ -400,6 +407,67 @@ foreach entry $macro_clock {
   puts [format "%s joins leaf %s, %.1f um away" [pin_name $iterm] [$best getName] [microns $best_distance]]
 }
 
+# FANOUT
+# The builder can hang 16 or 32 branches on the root of a small tree. Such loads are split into groups of eight by
+# halving along the longer side, each group behind a buffer of the driver's type at its centre.
+proc groups_of_eight {items} {
+  if {[llength $items] <= 8} {
+    return [list $items]
+  }
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$wide ? 1 : 2}] $items]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [groups_of_eight [lrange $sorted 0 [expr {$half - 1}]]] \
+    [groups_of_eight [lrange $sorted $half end]]]
+}
+
+proc clock_network_nets {net} {
+  set found [list $net]
+  foreach iterm [loads $net] {
+    set inst [$iterm getInst]
+    if {[is_buffer $inst] || [is_clock_cell $inst]} {
+      set next [output_net $inst]
+      if {$next ne "NULL"} {
+        lappend found {*}[clock_network_nets $next]
+      }
+    }
+  }
+  return $found
+}
+
+set split 0
+foreach port {core_clk in_clk vid_refclk} {
+  foreach net [clock_network_nets [pad_output_net $port]] {
+    set sinks [loads $net]
+    if {[llength $sinks] <= 8} {
+      continue
+    }
+    set items {}
+    foreach iterm $sinks {
+      lappend items [list $iterm {*}[location $iterm]]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [[$iterm getInst] getMaster]
+      }
+    }
+    set cell [expr {$driver ne "" && [is_buffer_master $driver] ? [$driver getName] : "sg13g2_buf_16"}]
+    foreach group [groups_of_eight $items] {
+      set pins [lmap item $group {sta::find_pin [pin_name [lindex $item 0]]}]
+      set x [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / [llength $group]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]] / [llength $group]}]
+      insert_buffer -buffer_cell $cell -load_pins $pins -location [list [microns $x] [microns $y]] \
+        -buffer_name clkbuf_split -net_name clknet_split
+      incr split
+    }
+  }
+}
+puts "fanout splits in the tree: $split buffers"
+
 set_propagated_clock [all_clocks]
 detailed_placement
 estimate_parasitics -placement
@@ -409,7 +477,7 @@ estimate_parasitics -placement
 # with delay cells in front of the early ones, at the slow corner. The stage delays are upper bounds, so that each
 # pass stays below its target and the next one adds the rest.
 set balance_scene func_slow
-set latency_tolerance [env_or CTS_TOLERANCE 0.06]
+set latency_tolerance 0.06
 set delay_cells {sg13g2_dlygate4sd3_1 0.70 sg13g2_dlygate4sd1_1 0.28 sg13g2_buf_2 0.15}  ;# cell, stage delay in ns
 set delay_count 0
 
@@ -438,15 +506,16 @@ proc add_delay {iterm amount} {
     set count [expr {int($amount / $stage)}]
     for {set step 0} {$step < $count} {incr step} {
       incr ::delay_count
-      set buffer [insert_buffer -buffer_cell $cell -load_pins $pin -location $location -buffer_name clk_delay \
-        -net_name clk_delay]
+      set buffer [insert_buffer -buffer_cell $cell -load_pins $pin -location $location -buffer_name clkbuf_delay \
+        -net_name clknet_delay]
       set pin [sta::find_pin [get_full_name $buffer]/A]
     }
     set amount [expr {$amount - $count * $stage}]
   }
   if {$amount > $::latency_tolerance} {
     incr ::delay_count
-    insert_buffer -buffer_cell $cell -load_pins $pin -location $location -buffer_name clk_delay -net_name clk_delay
+    insert_buffer -buffer_cell $cell -load_pins $pin -location $location -buffer_name clkbuf_delay \
+      -net_name clknet_delay
   }
 }
 
@@ -460,6 +529,9 @@ proc balance_sinks {net} {
     if {$latency ne ""} {
       lappend found [list $sink $latency]
     }
+  }
+  if {![llength $found]} {
+    return 0
   }
   set name [$net getName]
   if {![info exists ::net_target($name)]} {
@@ -553,9 +625,16 @@ estimate_parasitics -placement
 repair_clock_nets
 estimate_parasitics -placement
 
-# The clock network and the video outputs are kept out of the repairs. The forwarded video clock reaches the
-# vid_clk port as data, and with both corners loaded its latency mixes them (slow data against a fast clock edge),
-# so the repairs would put hold buffers into the video tree; the interface is judged one corner at a time.
+# The video interface is kept out of the repairs. The forwarded clock reaches the vid_clk port as data, and with both
+# corners loaded its latency mixes them (slow data against a fast clock edge), so the repairs would chase misses that
+# do not exist and put hold buffers into the video tree. The interface is timed with one corner loaded, as sign-off
+# does; these exceptions live in this session only. The clock network is held as built.
+foreach {scene ports} {func_slow {vid_clk vid_data[*]} capture_slow vid_clk shift_fast vid_clk} {
+  sta::set_cmd_scene [sta::find_scene $scene]
+  set_false_path -to [get_ports $ports]
+}
+sta::set_cmd_scene [sta::find_scene func_slow]
+
 proc hold_clock_network {net} {
   if {$net eq "NULL" || [$net isDoNotTouch]} {
     return
@@ -575,47 +654,69 @@ foreach port {core_clk in_clk vid_refclk} {
   $net setDoNotTouch 0
   hold_clock_network $net
 }
-foreach bterm [$block getBTerms] {
-  if {![string match {vid_data*} [$bterm getName]]} {
-    continue
-  }
-  foreach iterm [[$bterm getNet] getITerms] {
-    if {[[[$iterm getInst] getMaster] isPad]} {
-      set net [[[$iterm getInst] findITerm c2p] getNet]
+
+# repair_timing can string dozens of buffers on one net and then fail on the path, so any chain of four or more is
+# taken out again.
+proc remove_buffer_chains {} {
+  set chains {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match rebuffer* [$inst getName]] || [chained_driver $inst] ne ""} {
+      continue
+    }
+    set chain [list [$inst getName]]
+    set current $inst
+    while {[set next [chained_load $current]] ne ""} {
+      set current $next
+      lappend chain [$current getName]
+    }
+    if {[llength $chain] >= 4} {
+      lappend chains {*}$chain
     }
   }
-  while {$net ne "NULL"} {
-    $net setDoNotTouch 1
-    set driver NULL
-    foreach other [$net getITerms] {
-      if {[$other isOutputSignal]} {
-        set driver [$other getInst]
-      }
-    }
-    if {$driver eq "NULL"} {
-      break
-    }
-    set master [[$driver getMaster] getName]
-    if {[string match sg13g2_buf_* $master]} {
-      set net [[$driver findITerm A] getNet]
-    } elseif {[string match sg13g2_mux2_* $master]} {
-      foreach pin {A0 A1} {
-        set input [[$driver findITerm $pin] getNet]
-        if {$input ne "NULL"} {
-          $input setDoNotTouch 1
+  # remove_buffers without names strips every buffer, the clock tree too.
+  if {[llength $chains] > 0} {
+    remove_buffers {*}$chains
+  }
+  puts "buffer chains removed: [llength $chains] cells"
+  return [llength $chains]
+}
+
+# The rebuffer cell that a rebuffer cell alone drives, or the one that drives it alone.
+proc chained_load {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set loads {}
+      foreach load [[$iterm getNet] getITerms] {
+        if {[$load isInputSignal]} {
+          lappend loads [$load getInst]
         }
       }
-      break
-    } else {
-      break
+      if {[llength $loads] == 1 && [string match rebuffer* [[lindex $loads 0] getName]]} {
+        return [lindex $loads 0]
+      }
     }
   }
+  return ""
+}
+
+proc chained_driver {inst} {
+  foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [string match rebuffer* [[$iterm getInst] getName]] \
+        && [chained_load [$iterm getInst]] eq $inst} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
 }
 
 repair_design
 estimate_parasitics -placement
-repair_timing -setup -setup_margin [env_or SETUP_MARGIN 0.05] -repair_tns 100
-repair_timing -hold -hold_margin [env_or HOLD_MARGIN 0.08]
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
+if {[remove_buffer_chains] > 0} {
+  estimate_parasitics -placement
+  repair_timing -setup -setup_margin 0.05 -repair_tns 100
+}
+repair_timing -hold -hold_margin 0.08
 
 detailed_placement
 check_placement
@@ -664,8 +765,35 @@ foreach scene {func_slow func_fast capture_slow capture_fast shift_fast} {
     [expr {[sta::worst_slack_scene [sta::find_scene $scene] min] * 1e9}] \
     [expr {[sta::total_negative_slack_scene_cmd [sta::find_scene $scene] min] * 1e9}]]
 }
-puts $report "\nThe vid_clk group and the vid_clk port compare a forwarded clock with itself across corners here; they"
-puts $report "are judged with one corner loaded, as sign-off does."
+puts $report "\nThe video ports are left untimed here: the forwarded clock is judged with one corner loaded."
+
+# Cell area of the tree (builder, trunk, splits and delays) and of the hold buffers, against all standard cells.
+foreach kind {all tree hold} {
+  set count($kind) 0
+  set area($kind) 0.0
+}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isCore]} {
+    continue
+  }
+  set cell_area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+  set kinds all
+  if {[regexp {^clk(buf|load)} [$inst getName]]} {
+    lappend kinds tree
+  } elseif {[regexp {^hold[0-9]} [$inst getName]]} {
+    lappend kinds hold
+  }
+  foreach kind $kinds {
+    incr count($kind)
+    set area($kind) [expr {$area($kind) + $cell_area}]
+  }
+}
+puts $report ""
+foreach {kind label} {all "standard cells" tree "clock tree" hold "hold buffers"} {
+  puts $report [format "%-16s %6d cells %10.0f um2 %5.1f %%" $label $count($kind) $area($kind) \
+    [expr {100.0 * $area($kind) / $area(all)}]]
+}
 close $report
 puts [exec cat $pnr_dir/4_cts.rpt]
 

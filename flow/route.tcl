@@ -49,18 +49,75 @@ foreach scene {func_slow capture_fast shift_fast} {
 }
 sta::set_cmd_scene [sta::find_scene func_slow]
 
-# Worst slack over the registers, the macros and the ports, without the video interface: the forwarded clock is
-# judged with one corner loaded.
+# The video interface stays out of the repairs, as in the tree stage: the forwarded clock is judged with one corner
+# loaded. These exceptions live in this session only.
+foreach {scene ports} {func_slow {vid_clk vid_data[*]} capture_fast vid_clk shift_fast vid_clk} {
+  sta::set_cmd_scene [sta::find_scene $scene]
+  set_false_path -to [get_ports $ports]
+}
+sta::set_cmd_scene [sta::find_scene func_slow]
+
+# Worst slack in ns over every scene.
 proc worst_slack {min_max} {
   set worst 1e30
-  set pins [concat [all_registers -data_pins] [get_ports -quiet {in_hold spi_miso irq}]]
-  foreach pin $pins {
-    set slack [get_property $pin slack_$min_max]
-    if {$slack ne "" && $slack < $worst} {
-      set worst $slack
-    }
+  foreach scene [get_scenes] {
+    set worst [expr {min($worst, [sta::worst_slack_scene [sta::find_scene $scene] $min_max] * 1e9)}]
   }
   return $worst
+}
+
+# repair_timing can string dozens of buffers on one net and then fail on the path, so any chain of four or more is
+# taken out again.
+proc remove_buffer_chains {} {
+  set chains {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match rebuffer* [$inst getName]] || [chained_driver $inst] ne ""} {
+      continue
+    }
+    set chain [list [$inst getName]]
+    set current $inst
+    while {[set next [chained_load $current]] ne ""} {
+      set current $next
+      lappend chain [$current getName]
+    }
+    if {[llength $chain] >= 4} {
+      lappend chains {*}$chain
+    }
+  }
+  # remove_buffers without names strips every buffer, the clock tree too.
+  if {[llength $chains] > 0} {
+    remove_buffers {*}$chains
+  }
+  puts "buffer chains removed: [llength $chains] cells"
+  return [llength $chains]
+}
+
+# The rebuffer cell that a rebuffer cell alone drives, or the one that drives it alone.
+proc chained_load {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set loads {}
+      foreach load [[$iterm getNet] getITerms] {
+        if {[$load isInputSignal]} {
+          lappend loads [$load getInst]
+        }
+      }
+      if {[llength $loads] == 1 && [string match rebuffer* [[lindex $loads 0] getName]]} {
+        return [lindex $loads 0]
+      }
+    }
+  }
+  return ""
+}
+
+proc chained_driver {inst} {
+  foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [string match rebuffer* [[$iterm getInst] getName]] \
+        && [chained_load [$iterm getInst]] eq $inst} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
 }
 
 # GLOBAL ROUTE
@@ -81,41 +138,85 @@ proc overflow {} {
   return $total
 }
 
+# Overflow of the congestion report, summed in squares of 200 um; north is at the top.
+proc congestion_map {} {
+  global pnr_dir
+  set step 200.0
+  set die [[ord::get_db_block] getDieArea]
+  set columns [expr {int(ceil([microns [$die xMax]] / $step))}]
+  set rows [expr {int(ceil([microns [$die yMax]] / $step))}]
+  set file [open $pnr_dir/5_route_congestion.rpt]
+  set overflow 0
+  foreach line [split [read $file] \n] {
+    regexp {overflow:(\d+)} $line -> overflow
+    if {[regexp {bbox = \(([\d.]+), ([\d.]+)\)} $line -> x y]} {
+      set cell [expr {int($x / $step)}],[expr {int($y / $step)}]
+      dict incr map $cell $overflow
+    }
+  }
+  close $file
+  set lines [list "overflow per ${step} um square, north at the top (x to the east)"]
+  for {set row [expr {$rows - 1}]} {$row >= 0} {incr row -1} {
+    set line [format "y %5.0f " [expr {$row * $step}]]
+    for {set column 0} {$column < $columns} {incr column} {
+      set value [expr {[info exists map] && [dict exists $map $column,$row] ? [dict get $map $column,$row] : 0}]
+      append line [format %6d $value]
+    }
+    lappend lines $line
+  }
+  return [join $lines \n]
+}
+
+set report [open $pnr_dir/5_route.rpt w]
+proc record_global_route {label} {
+  global pnr_dir report
+  set overflow [overflow]
+  set setup [worst_slack max]
+  set hold [worst_slack min]
+  puts $report [format "%-16s overflow %6s  setup WNS %7.3f ns  hold WNS %7.3f ns" $label $overflow $setup $hold]
+  return [list $overflow $setup]
+}
+
+# Detailed routing starts only from a global route without overflow that is near closure at the slow corner.
+# Otherwise the worst paths and the congestion map are reported and the stage stops.
+proc stop_unless_ready {overflow setup} {
+  global pnr_dir report
+  if {$overflow ne "" && $overflow == 0 && $setup >= -[env_or GROUTE_SETUP_LIMIT 0.3]} {
+    return
+  }
+  report_checks -scenes func_slow -path_delay max -group_path_count 20 -sort_by_slack -format full_clock_expanded \
+    > $pnr_dir/5_route_paths.rpt
+  puts $report "\n[congestion_map]"
+  close $report
+  write_db $pnr_dir/5_route_groute.odb
+  error "global route not ready for detailed routing: overflow $overflow, worst setup slack\
+    [format %.3f $setup] ns; see $pnr_dir/5_route.rpt, 5_route_paths.rpt and 5_route_congestion.rpt"
+}
+
 file delete -force $pnr_dir/5_route_groute.log
-route_globally -congestion_iterations 30 -verbose
-set overflow_after_route [overflow]
+route_globally -congestion_iterations [env_or GROUTE_ITERATIONS 15] -verbose
 estimate_parasitics -global_routing
-set setup_before_repair [worst_slack max]
-puts [format "global route: overflow %s, worst setup slack %.3f ns" $overflow_after_route [expr {$setup_before_repair * 1e9}]]
+lassign [record_global_route "global route"] overflow setup
+
+# A route with overflow is not repaired: its detours would set the repairs' targets.
+if {$overflow eq "" || $overflow > 0} {
+  stop_unless_ready $overflow $setup
+}
 
 # REPAIR AT GLOBAL ROUTE
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin [env_or SETUP_MARGIN 0.05] -repair_tns 100
-repair_timing -hold -hold_margin [env_or HOLD_MARGIN 0.08]
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
+if {[remove_buffer_chains] > 0} {
+  repair_timing -setup -setup_margin 0.05 -repair_tns 100
+}
+repair_timing -hold -hold_margin 0.08
 detailed_placement
 tee -file $pnr_dir/5_route_groute.log -append {global_route -end_incremental -allow_congestion \
   -congestion_report_file $pnr_dir/5_route_congestion.rpt -verbose}
 estimate_parasitics -global_routing
-
-set report [open $pnr_dir/5_route.rpt w]
-set overflow_final [overflow]
-set setup_groute [worst_slack max]
-set hold_groute [worst_slack min]
-puts $report [format "global route overflow      %s (before repair %s)" $overflow_final $overflow_after_route]
-puts $report [format "setup WNS at global route  %7.3f ns (before repair %.3f)" [expr {$setup_groute * 1e9}] \
-  [expr {$setup_before_repair * 1e9}]]
-puts $report [format "hold WNS at global route   %7.3f ns" [expr {$hold_groute * 1e9}]]
-report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $pnr_dir/5_route_paths.rpt
-
-# Detailed routing starts only from a clean global route that is near closure at the slow corner.
-set setup_limit [expr {-[env_or GROUTE_SETUP_LIMIT 0.3] * 1e-9}]
-if {$overflow_final eq "" || $overflow_final > 0 || $setup_groute < $setup_limit} {
-  close $report
-  write_db $pnr_dir/5_route_groute.odb
-  error "global route not ready for detailed routing: overflow $overflow_final, worst setup slack\
-    [format %.3f [expr {$setup_groute * 1e9}]] ns; see $pnr_dir/5_route_congestion.rpt and 5_route_paths.rpt"
-}
+lassign [record_global_route "after repair"] overflow setup
+stop_unless_ready $overflow $setup
 
 # ANTENNAS
 # The repairs are done, so the clock network and video outputs that the tree stage held are released for the diodes.
@@ -135,11 +236,10 @@ filler_placement $fill_cells
 global_connect
 
 # DETAILED ROUTE
-lassign [split $signal_layers -] bottom_layer top_layer
 proc route_detailed {} {
-  global pnr_dir bottom_layer top_layer
-  tee -file $pnr_dir/5_route_droute.log -append [list detailed_route -bottom_routing_layer $bottom_layer \
-    -top_routing_layer $top_layer -output_drc $pnr_dir/5_route_drc.rpt -verbose 1]
+  global pnr_dir
+  tee -file $pnr_dir/5_route_droute.log -append \
+    [list detailed_route -output_drc $pnr_dir/5_route_drc.rpt -verbose 1]
 }
 
 file delete -force $pnr_dir/5_route_droute.log
@@ -166,23 +266,40 @@ if {[file exists $pnr_dir/5_route_drc.rpt]} {
   close $file
 }
 set antenna_nets [check_antennas -report_file $pnr_dir/5_route_antenna.rpt]
-set wire_length 0.0
-foreach net [$block getNets] {
-  set wire [$net getWire]
-  if {$wire ne "NULL" && ![$net isSpecial]} {
-    set wire_length [expr {$wire_length + [microns [$wire getLength]]}]
-  }
-}
+
+# Wire length and vias as the router's last summary gives them.
+set file [open $pnr_dir/5_route_droute.log]
+set summary [read $file]
+close $file
+set wire_length [lindex [regexp -all -inline {Total wire length = ([\d.]+) um} $summary] end]
+set vias [lindex [regexp -all -inline {Total number of vias = (\d+)} $summary] end]
 puts $report [format "detailed route DRC markers %d" $markers]
 puts $report [format "antenna violations         %d nets" $antenna_nets]
-puts $report [format "signal wire length         %.0f um" $wire_length]
+puts $report "signal wire length         $wire_length um, $vias vias"
+
+# Cell area without the fill, and the core's utilization with the macros.
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } elseif {[$master isCore] && ![string match sg13g2_fill_* [$master getName]]} {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set core [$block getCoreArea]
+set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+puts $report [format "standard cell area         %.0f um2, utilization %.1f %%" $cell_area \
+  [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
 
 # Timing on extracted parasitics, after the database is written: extraction drops the router's patches.
 define_process_corner -ext_model_index 0 $platform_dir/IHP_rcx_patterns.rules
 extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
 write_spef $pnr_dir/5_route.spef
 read_spef $pnr_dir/5_route.spef
-puts $report [format "setup WNS extracted        %7.3f ns" [expr {[worst_slack max] * 1e9}]]
-puts $report [format "hold WNS extracted         %7.3f ns" [expr {[worst_slack min] * 1e9}]]
+puts $report [format "setup WNS extracted        %7.3f ns" [worst_slack max]]
+puts $report [format "hold WNS extracted         %7.3f ns" [worst_slack min]]
 close $report
 puts [exec cat $pnr_dir/5_route.rpt]

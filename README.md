@@ -45,10 +45,12 @@ cell count of the first synthesis (`fd10aaf`).
   `runs/02-placement.rst`). Detailed routing has not been started.
 - **No clock tree, routing, GDS or full sign-off run yet.** `signoff run` has been run with `--only
   lock,design,bench,coverage,mutants` and with `--early` on the placed database, both passing; every other check has
-  not run, so there is no `signoff/pending` list of a full run yet. `make signoff` runs the flow through scan stitching, the shift simulation on that database and a whole sign-off run, which fails on the missing routed database and GDS.
-- **Clock tree and routing scripts are drafts.** `flow/cts.tcl` and `flow/route.tcl` are committed as first drafts,
-  not in the make flow and not yet run to completion on a committed database; they still read the placed database
-  before scan stitching and must move onto `3_scan.odb`. No figure in this README comes from them.
+  not run, so there is no `signoff/pending` list of a full run yet. `make signoff` stops at the global-routing gate of the route stage.
+- **Clock tree, routing and GDS stages stop at global routing.** `flow/cts.tcl`, `flow/route.tcl`,
+  `flow/finish.tcl` and `flow/seal_fill.py` are in the make flow (`make cts route gds`), but the route stage stops
+  while global routing overflows , so there is no routed database or GDS yet, and
+  `make signoff` ends there. The detailed-route and GDS steps ran only on a small stand-in netlist. No figure in the
+  table above comes from these stages.
 - **A late precinct costs three lines, not two,** when the stream itself pauses: the next precinct's bytes come behind
   the pause (bench run `late`, `doc/design_review.rst`).
 - **Mutant survivors** (the bars pass; each wants a better test): the stagger ring bit 1 inverted (shift only, no chain
@@ -89,7 +91,7 @@ counts as signed off.
 ## Use
 
     make test          # what CI runs: model checks, bench, coverage and mutants, synthesis, placement, early sign-off, floorplan rules
-    make signoff       # every stage from a clean checkout to GDS, then signoff run and the project's own checks (for now: through scan stitching, the shift simulation on that database, and a sign-off run that fails on the missing routed database)
+    make signoff       # every stage from a clean checkout to GDS, then signoff run and the project's own checks (for now it stops at global routing, which overflows)
     make cases         # regenerate tests/cases from the model
 
 `build/` holds every result and may be a link to a cache folder. A stage is redone when the content of its inputs
