@@ -48,7 +48,7 @@ cell count of the first synthesis (`fd10aaf`).
   not run, so there is no `signoff/pending` list of a full run yet. `make signoff` stops at the global-routing gate of the route stage.
 - **Clock tree, routing and GDS stages stop at global routing.** `flow/cts.tcl`, `flow/route.tcl`,
   `flow/finish.tcl` and `flow/seal_fill.py` are in the make flow (`make cts route gds`), but the route stage stops
-  while global routing overflows , so there is no routed database or GDS yet, and
+  while global routing overflows, so there is no routed database or GDS yet, and
   `make signoff` ends there. The detailed-route and GDS steps ran only on a small stand-in netlist. No figure in the
   table above comes from these stages.
 - **A late precinct costs three lines, not two,** when the stream itself pauses: the next precinct's bytes come behind
