@@ -40,6 +40,7 @@ reset-x:
 include flow/synth.mk
 include flow/pnr.mk
 include flow/backend.mk
+include flow/views.mk
 
 # EARLY SIGN-OFF AND FLOORPLAN RULES ON THE PLACED, SCAN-STITCHED DATABASE
 early: $(PNR_DIR)/3_scan.odb
@@ -62,4 +63,4 @@ signoff: $(PNR_DIR)/final.gds
 	signoff run signoff/rotorua_vdec.toml
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/pnr
+	rm -rf $(BUILD)/synth $(BUILD)/pnr $(BUILD)/views

@@ -70,10 +70,11 @@ set pad_order {
 set pad_pitch {west 90 east 105 north 130 south 150}
 
 # ROUTING
-# The SRAMs block Metal1 to Metal4. Signals may use Metal5 and TopMetal1 over them, and TopMetal2 is left to the grid.
-set signal_layers Metal2-TopMetal1
-set clock_layers Metal2-TopMetal1
-set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+# The SRAMs block Metal1 to Metal4, so signals cross them on Metal5, TopMetal1 and TopMetal2. Metal1 is left to the
+# cells' pins and rails.
+set signal_layers Metal2-TopMetal2
+set clock_layers Metal2-TopMetal2
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15 TopMetal2 0.15}
 
 # TRACKS
 # The kit's own tracks miss the cells' pin grid. These match the 0.48 um site and the 3.78 um row (9 x 0.42).

@@ -188,7 +188,7 @@ foreach inst [$block getInsts] {
   }
   set box [$inst getBBox]
   lappend spans [list [$box yMin] [$box yMax]]
-  if {[$box xMin] == [$core xMin]} {
+  if {[$box xMin] + [$box xMax] < [$core xMin] + [$core xMax]} {
     lappend west_edge [$box xMax]
   } else {
     lappend east_edge [$box xMin]
@@ -635,6 +635,8 @@ foreach {scene ports} {func_slow {vid_clk vid_data[*]} capture_slow vid_clk shif
 }
 sta::set_cmd_scene [sta::find_scene func_slow]
 
+# Clock gates and clock muxes stay free: the repairs may need to buffer their enable and select inputs, and a buffer
+# cannot be put in front of a pin of a held cell (RSZ-3006).
 proc hold_clock_network {net} {
   if {$net eq "NULL" || [$net isDoNotTouch]} {
     return
@@ -642,8 +644,11 @@ proc hold_clock_network {net} {
   $net setDoNotTouch 1
   foreach iterm [loads $net] {
     set inst [$iterm getInst]
-    if {[regexp {^sg13g2_(buf|inv|dlygate|slgcp|mux2_2)} [[$inst getMaster] getName]]} {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
       $inst setDoNotTouch 1
+      hold_clock_network [output_net $inst]
+    } elseif {[regexp {^sg13g2_(slgcp|mux2_2)} $master]} {
       hold_clock_network [output_net $inst]
     }
   }

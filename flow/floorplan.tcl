@@ -5,7 +5,8 @@ source [file dirname [info script]]/common.tcl
 # hold repair add about 17%. It is replaced by the measured area of the first full pass.
 set cell_area [env_or CELL_AREA_UM2 520000]
 set utilization 0.53
-set spine_width 140.0
+set spine_width [env_or SPINE_UM 200.0]
+set edge_channel [env_or EDGE_CHANNEL_UM 30.0]     ;# routing channel between the macros and the west and east core edges
 set band_shares {north 490 middle 790 south 490}
 set back_to_back_gap 5.0
 set ring_clearance 30.0                         ;# core supply ring between the I/O cells and the core
@@ -41,7 +42,7 @@ foreach inst [$block getInsts] {
 # CORE AND DIE
 set site_width 0.48
 set row_height 3.78
-set core_width [expr {ceil((2 * $bank_width + $spine_width) / $site_width) * $site_width}]
+set core_width [expr {ceil((2 * $bank_width + $spine_width + 2 * $edge_channel) / $site_width) * $site_width}]
 set core_height [expr {ceil(($cell_area + $macro_area) / $utilization / $core_width / $row_height) * $row_height}]
 set band_total [expr {$core_height - 6 * $bank_height - 2 * $back_to_back_gap}]
 set share_sum [tcl::mathop::+ {*}[dict values $band_shares]]
@@ -197,8 +198,8 @@ proc place_fixed {inst x y orient} {
   $inst setPlacementStatus FIRM
 }
 
-set west_x $core_x
-set east_x [expr {floor(($core_right - $bank_width) / $site_width) * $site_width}]
+set west_x [expr {$core_x + round($edge_channel / $site_width) * $site_width}]
+set east_x [expr {floor(($core_right - $edge_channel - $bank_width) / $site_width) * $site_width}]
 dict for {row entry} $macro_rows {
   lassign $entry west east side
   set orient [orientation_facing $bank $side]
@@ -208,7 +209,7 @@ dict for {row entry} $macro_rows {
 
 set middle_bottom [expr {$row_y(4) + $bank_height}]
 set count_y [expr {$middle_bottom + $count_ram_position * $band_height(middle) - $count_height / 2}]
-place_fixed [find_macro $count_master u_cnt_ram] $core_x $count_y [orientation_facing $count_ram N]
+place_fixed [find_macro $count_master u_cnt_ram] $west_x $count_y [orientation_facing $count_ram N]
 
 # KEEP-OUTS
 cut_rows -halo_width_x $halo -halo_width_y $halo

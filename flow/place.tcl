@@ -60,6 +60,40 @@ if {$timed} {
 }
 global_placement {*}$placement_options
 
+# VIDEO OUTPUT CELLS
+# The video output flip-flops, the scan output muxes and the forwarded clock's delay chain stay at the east end of
+# band M beside the vid_clk pad. Left free, the placer spread them along the 27 east pads, which put their clock
+# leaf and their wires through the pad ring. The global placer diverges on a region this small, and the detailed
+# placer crashes on placement groups, so the cells are moved there after global placement and legalized in place.
+set band_top [[[find_macro $bank_master u_line1] getBBox] yMin]
+set band_bottom [[[find_macro $bank_master u_line3] getBBox] yMax]
+set band_centre [expr {($band_top + $band_bottom) / 2}]
+set core [$block getCoreArea]
+set video_width [ord::microns_to_dbu 100]
+set video_height [ord::microns_to_dbu 300]
+set video_cells 0
+set video_insts {}
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  if {[regexp {^u_core\.(u_out\.u_raster\.vid_data\[\d+\]_reg|g_scan_out\[\d+\]\.u_scan_mux\.|u_out\.u_clk_fwd\.)} $name]} {
+    lappend video_insts $inst
+    if {![string match sg13g2_tie* [[$inst getMaster] getName]]} {
+      incr video_cells
+    }
+  }
+}
+# 20 output flip-flops, 8 scan output muxes, the inverter and 4 delay cells of the forwarded clock
+if {$video_cells != 33} {
+  error "video output cells: expected 33 cells, found $video_cells"
+}
+
+set step [expr {$video_height / ([llength $video_insts] + 1)}]
+set index 1
+foreach inst $video_insts {
+  $inst setLocation [expr {[$core xMax] - $video_width / 2}] [expr {$band_centre - $video_height / 2 + $index * $step}]
+  incr index
+}
+
 # REPAIR
 estimate_parasitics -placement
 repair_design
@@ -117,7 +151,7 @@ if {$timed} {
 
 # The congestion estimate routes globally once with overflow allowed; the guides are not kept. Five rounds of
 # rip-up settle what can be settled: on a trial netlist the stock fifty took 12 minutes and ended no better.
-tee -file $pnr_dir/3_place_groute.log [list global_route -allow_congestion -verbose -congestion_iterations 5 \
+tee -file $pnr_dir/3_place_groute.log [list global_route -allow_congestion -verbose -congestion_iterations [env_or PLACE_GROUTE_ITERATIONS 5] \
   -congestion_report_file $pnr_dir/3_place_congestion.rpt]
 set file [open $pnr_dir/3_place_groute.log]
 set table 0

@@ -314,6 +314,30 @@ dict for {group chains} $group_chains {
   }
 }
 
+# CHAIN START
+# In the functional mode the path from a scan input pad to its chain's first register is a crossing into the core
+# clock, bounded by one core period that counts from the ingress data's input delay. Each chain is therefore rotated
+# to start at its register nearest the pad. A second stage never starts a chain, so synchronizer pairs stay together.
+dict for {chain flops} $chain_flops {
+  set pad [[driver_of [pad_net "in_data\[$chain\]" p2c]] getInst]
+  set pad_position [$pad getLocation]
+  set best 0
+  set best_distance inf
+  set index 0
+  foreach name $flops {
+    if {$name ni $second_stages} {
+      set gap [distance $pad_position [position $name]]
+      if {$gap < $best_distance} {
+        set best $index
+        set best_distance $gap
+      }
+    }
+    incr index
+  }
+  dict set chain_flops $chain [concat [lrange $flops $best end] [lrange $flops 0 [expr {$best - 1}]]]
+  puts [format "scan: chain %d starts %.0f um from its input pad" $chain [microns $best_distance]]
+}
+
 # STITCHING
 # A lockup latch, open while the launching clock is low, joins registers of different clock gates: the next register
 # then sees the data half a test clock later, whatever the skew between the two trees.

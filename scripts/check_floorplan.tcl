@@ -5,6 +5,8 @@ set utilization_target 53.0
 set utilization_tolerance [env_or UTILIZATION_TOLERANCE 3.0]
 set halo 20.0
 set flush_tolerance 1.0
+set edge_channel 30.0                   ;# routing channel between the macro columns and the west and east core edges
+set spine_minimum 180.0
 set failures 0
 
 proc fail {message} {
@@ -120,16 +122,16 @@ dict for {row entry} $macro_rows {
   }
   lassign [box [lindex $pair 0]] wx0 wy0 wx1 wy1
   lassign [box [lindex $pair 1]] ex0 ey0 ex1 ey1
-  if {abs($wx0 - $core_x0) > $flush_tolerance} {
-    fail "row $row west macro is [format %.2f [expr {$wx0 - $core_x0}]] um from the west core edge"
+  if {abs($wx0 - $core_x0 - $edge_channel) > $flush_tolerance} {
+    fail "row $row west macro is [format %.2f [expr {$wx0 - $core_x0}]] um from the west core edge, expected $edge_channel"
   }
-  if {abs($core_x1 - $ex1) > $flush_tolerance} {
-    fail "row $row east macro is [format %.2f [expr {$core_x1 - $ex1}]] um from the east core edge"
+  if {abs($core_x1 - $ex1 - $edge_channel) > $flush_tolerance} {
+    fail "row $row east macro is [format %.2f [expr {$core_x1 - $ex1}]] um from the east core edge, expected $edge_channel"
   }
   if {abs($wy0 - $ey0) > 0.01} {
     fail "row $row macros are not level"
   }
-  if {$ex0 - $wx1 < 100.0} {
+  if {$ex0 - $wx1 < $spine_minimum} {
     fail "row $row spine is [format %.1f [expr {$ex0 - $wx1}]] um wide"
   }
   if {$previous_bottom ne "" && $wy1 > $previous_bottom} {
@@ -151,7 +153,7 @@ foreach {upper lower} {2 3 4 5} {
   }
 }
 
-# The count RAM sits in band M at the west core edge with its pins into the band.
+# The count RAM sits in band M in line with the west macro column, with its pins into the band.
 if {[catch {find_macro $count_master u_cnt_ram} count]} {
   fail $count
 } else {
@@ -160,12 +162,12 @@ if {[catch {find_macro $count_master u_cnt_ram} count]} {
   set side [facing $count]
   if {![info exists top(4)] || ![info exists bottom(3)] || $cy0 < $top(4) + $halo || $cy1 > $bottom(3) - $halo} {
     fail "u_cnt_ram is not inside band M"
-  } elseif {abs($cx0 - $core_x0) > $flush_tolerance} {
-    fail "u_cnt_ram is not at the west core edge"
+  } elseif {abs($cx0 - $core_x0 - $edge_channel) > $flush_tolerance} {
+    fail "u_cnt_ram is not in line with the west macro column"
   } elseif {$side ni {N S E}} {
     fail "u_cnt_ram pins face $side"
   } else {
-    pass "u_cnt_ram in band M at the west edge, [$count getOrient], pins face $side"
+    pass "u_cnt_ram in band M in the west column, [$count getOrient], pins face $side"
   }
 }
 set macro_count 0
@@ -383,7 +385,7 @@ if {$failures == $pad_failures} {
 }
 
 # ROUTING LAYERS
-# The SRAMs may block Metal1 to Metal4 only, so that Metal5 and TopMetal1 can cross them.
+# The SRAMs may block Metal1 to Metal4 only, so that Metal5, TopMetal1 and TopMetal2 can cross them.
 foreach master_name $macro_masters {
   set master [[ord::get_db] findMaster $master_name]
   set blocked {}
