@@ -1,17 +1,24 @@
 import csv
-import glob
+import math
 import os
 import struct
 import sys
+import tomllib
 import zlib
 
 signoff_dir = os.environ.get("SIGNOFF_DIR", "build/signoff")
 out_dir = os.environ.get("IR_MAP_DIR", "build/ir_maps")
 supply = float(os.environ.get("SUPPLY_V", "1.2"))     # core supply at the sign-off power corner
 rails = os.environ.get("RAILS", "VDD VSS").split()
-limit_pct = 1.6                                       # the specification's drop per core rail
 bin_um = 20.0
 bin_px = 5
+
+# Each mode's drop comes from the run of its own configuration, which writes ir/NET.voltage.csv in its out folder.
+configurations = {"func": "rotorua_vdec", "shift": "rotorua_vdec_shift"}
+columns = ["Instance", "Terminal", "Layer", "X location", "Y location", "Voltage"]
+
+with open("signoff/rotorua_vdec.limits.toml", "rb") as stream:
+    limit_pct = tomllib.load(stream)["limits"]["ir_drop_pct"]
 
 # DIGITS FOR THE SCALE
 # Glyphs five pixels high, one string per row.
@@ -61,13 +68,31 @@ def write_png(path, pixels):
                      + chunk(b"IEND", b""))
 
 
-def ir_map(voltage_file, png_file):
+def read_nodes(voltage_file):
+    """Pin nodes of one rail as (x, y, voltage), from a file with exactly the columns above."""
     points = []
-    with open(voltage_file) as stream:
-        for row in csv.DictReader(stream):
-            points.append((float(row["X location"]), float(row["Y location"]), float(row["Voltage"])))
+    with open(voltage_file, newline="") as stream:
+        rows = csv.reader(stream)
+        header = next(rows, None)
+        if header != columns:
+            raise ValueError(f"line 1 is {header}, not the header {columns}")
+        for row in rows:
+            try:
+                if len(row) != len(columns):
+                    raise ValueError
+                point = tuple(float(value) for value in row[3:])
+                if not all(math.isfinite(value) for value in point):
+                    raise ValueError
+            except ValueError:
+                raise ValueError(f"line {rows.line_num} does not parse: {','.join(row)!r}") from None
+            points.append(point)
     if not points:
-        raise ValueError(f"{voltage_file} holds no node")
+        raise ValueError("it holds no node")
+    return points
+
+
+def ir_map(voltage_file, png_file):
+    points = read_nodes(voltage_file)
 
     # A ground rail rises from 0 V, a power rail falls from the supply.
     ground = max(v for _, _, v in points) < supply / 2
@@ -113,27 +138,24 @@ def ir_map(voltage_file, png_file):
     return worst
 
 
-files = sorted(glob.glob(os.path.join(signoff_dir, "*", "ir", "*.voltage.csv")))
-files = [name for name in files if not name.split(os.sep)[-3].endswith(".early")
-         and os.path.basename(name).split(".")[0] in rails]
-if not files:
-    print(f"IR MAPS FAIL: no ir/*.voltage.csv under {signoff_dir}")
-    sys.exit(1)
-
 os.makedirs(out_dir, exist_ok=True)
 failed = False
-for voltage_file in files:
-    name = voltage_file.split(os.sep)[-3]
-    net = os.path.basename(voltage_file).split(".")[0]
-    png_file = os.path.join(out_dir, f"{name}_{net}.png")
-    try:
-        x, y, drop = ir_map(voltage_file, png_file)
-    except (OSError, KeyError, ValueError) as error:
-        print(f"FAIL: {voltage_file}: {error}")
-        failed = True
-        continue
-    print(f"{png_file}: {name} {net}, worst drop {drop * 1000:.2f} mV ({100 * drop / supply:.2f}%) "
-          f"at ({x:.0f}, {y:.0f}) um")
+for mode, configuration in configurations.items():
+    for net in rails:
+        voltage_file = os.path.join(signoff_dir, configuration, "ir", f"{net}.voltage.csv")
+        png_file = os.path.join(out_dir, f"{mode}_{net}.png")
+        if not os.path.isfile(voltage_file):
+            print(f"FAIL: {mode} {net}: no {voltage_file}, from a run of signoff/{configuration}.toml that reached ir")
+            failed = True
+            continue
+        try:
+            x, y, drop = ir_map(voltage_file, png_file)
+        except (OSError, ValueError, csv.Error) as error:
+            print(f"FAIL: {mode} {net}: {voltage_file}: {error}")
+            failed = True
+            continue
+        print(f"{png_file}: {mode} {net}, worst drop {drop * 1000:.2f} mV ({100 * drop / supply:.2f}%) "
+              f"at ({x:.0f}, {y:.0f}) um")
 
 print("IR MAPS FAIL" if failed else "IR MAPS PASS")
 sys.exit(1 if failed else 0)

@@ -8,6 +8,7 @@ pnr_dir=${PNR_DIR:-build/pnr}
 database=${SHIFT_DB:-$pnr_dir/final.odb}
 chain_report=${CHAIN_REPORT:-$pnr_dir/scan_chains.rpt}
 out=${SHIFT_DIR:-build/scan}
+activity=${SHIFT_ACTIVITY:-$out/shift_activity.vcd}
 threads=${THREADS:-4}
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 libs=(
@@ -27,7 +28,7 @@ fail() {
 for file in "$database" "$chain_report"; do
   [ -f "$file" ] || fail "no $file"
 done
-mkdir -p "$out"
+mkdir -p "$out" "$(dirname "$activity")"
 
 # CHAINS
 # Rows of the report's chain table: chain, group, length, lockups, scan input, scan output.
@@ -72,12 +73,15 @@ yosys -q -l "$out/cells.log" -p "
 " || fail "yosys could not write the cell models, see $out/cells.log"
 
 # SIMULATION
-verilator --binary --timing --trace-saif --trace-underscore -Wno-fatal -Wno-lint -Wno-style -j "$threads" \
+# The activity is a VCD of the netlist's nets (trace depth 2: bench and netlist, not the cells' insides). Verilator's
+# SAIF counts its durations from time zero even when the dump starts later, so it would misstate the window. Most nets
+# begin with an underscore, which Verilator leaves out of a trace unless told.
+verilator --binary --timing --trace --trace-depth 2 --trace-underscore -Wno-fatal -Wno-lint -Wno-style -j "$threads" \
   --Mdir "$out/obj" --top-module scan_shift_tb -o scan_shift \
   tb/scan_shift_tb.sv tb/sg13g2_slgcp_1.v "$out/cells.v" "$out/macros.v" "$out/rotorua_vdec.v" \
   > "$out/verilator.log" 2>&1 || fail "verilator could not build the bench, see $out/verilator.log"
 
-# Activity of the shift run for the power of shift mode. The netlist is flat, so no name holds a slash. Most of its
-# nets begin with an underscore, which Verilator leaves out of a trace unless told.
-"$out/obj/scan_shift" "${plusargs[@]}" "+activity=$out/shift.saif" | tee "$out/scan_shift.log"
+rm -f "$activity"
+"$out/obj/scan_shift" "${plusargs[@]}" "+activity=$activity" | tee "$out/scan_shift.log"
 grep -qx "SCAN SHIFT PASS" "$out/scan_shift.log"
+[ -s "$activity" ] || fail "the run wrote no activity to $activity"

@@ -736,29 +736,109 @@
   endtask
 
   // SHIFT MODE
+  // With scan_en high the stagger clocks group A on the first test-clock edge, group B on the second and group C on
+  // the third, so an output driven by a flip-flop changes on one edge in three, at the same phase in every burst.
+  localparam int SHIFT_PINS   = 23;
+  localparam int SHIFT_BURSTS = 4;
+  localparam int SHIFT_EDGES  = 90;
+
+  int                    shift_phase [SHIFT_PINS];  // edge of the last change modulo 3, -1 before the first
+  int                    shift_edge [SHIFT_PINS];
+  int                    shift_burst_index [SHIFT_PINS];
+  int                    shift_changes;
+  logic [SHIFT_PINS-1:0] shift_seen;
+  int                    shift_edges;     // SHIFT_EDGES unless +shift_edges gives more
+  real                   shift_from_ns;   // the last burst's shift edges, for the power of shift mode
+  real                   shift_to_ns;
+
+  function automatic logic [SHIFT_PINS-1:0] shift_strobe();
+    return {vid_data, in_hold, spi_miso, irq};
+  endfunction
+
+  function automatic string shift_pin_name(input int pin);
+    if (pin >= 3)
+      return $sformatf("vid_data[%0d]", pin - 3);
+    return (pin == 2) ? "in_hold" : (pin == 1) ? "spi_miso" : "irq";
+  endfunction
+
+  // Entered 40% of a test period after an edge. Outputs are strobed 40% of a period before the next edge. The last
+  // shift edge is not strobed, because scan_en falls before its strobe and switches the scan output muxes.
+  task automatic shift_burst(input int burst);
+    logic [SHIFT_PINS-1:0] value;
+    int                    phase;
+    string                 earlier;
+
+    scan_en = 1'b1;
+    shift_from_ns = $realtime;
+    #(0.2 * TEST_PERIOD);
+    shift_seen = shift_strobe();
+    for (int edge_index = 1; edge_index <= shift_edges; edge_index++) begin
+      @(posedge core_clk);
+      #(0.4 * TEST_PERIOD);
+      if (edge_index == shift_edges) begin
+        scan_en = 1'b0;
+        shift_to_ns = $realtime;
+      end else
+        in_data = 8'(random_word());
+      #(0.2 * TEST_PERIOD);
+      if (edge_index < shift_edges) begin
+        value = shift_strobe();
+        phase = edge_index % 3;
+        for (int pin = 0; pin < SHIFT_PINS; pin++) begin
+          if (value[pin] !== shift_seen[pin]) begin
+            if (shift_phase[pin] >= 0 && shift_phase[pin] != phase) begin
+              earlier = $sformatf("edge %0d of burst %0d", shift_edge[pin], shift_burst_index[pin]);
+              bench_fail($sformatf("%s changes after %s and after edge %0d of burst %0d, not on one edge in three",
+                                   shift_pin_name(pin), earlier, edge_index, burst));
+            end
+            shift_phase[pin] = phase;
+            shift_edge[pin] = edge_index;
+            shift_burst_index[pin] = burst;
+            shift_changes++;
+          end
+        end
+        shift_seen = value;
+      end
+    end
+
+    // Capture edge
+    @(posedge core_clk);
+    #(0.4 * TEST_PERIOD);
+  endtask
+
+  // +shift_edges lengthens the bursts, and +shift_only ends the run after them. With bursts longer than three times the
+  // longest chain, the last burst shifts random data through every scan flip-flop of the netlist.
   task automatic test_shift();
     int short_frame;
 
+    if (!$value$plusargs("shift_edges=%d", shift_edges))
+      shift_edges = SHIFT_EDGES;
     load_case("short");
     find_frame(2, 4, 1'b0, short_frame);
     power_on(1000.0);
     #(1000.0);
 
+    // Shift starts shortly before an SAV, so that the codes move through the video output register in the bursts.
+    while (!(video_locked && video_position >= 2180))
+      @(posedge vid_clk);
     checks_armed = 1'b0;
     test_mode = 1'b1;
     core_half = TEST_PERIOD / 2.0;
-    for (int round = 0; round < 4; round++) begin
-      scan_en = 1'b1;
-      for (int cycle = 0; cycle < 60; cycle++) begin
-        @(posedge core_clk);
-        #(0.4 * TEST_PERIOD);
-        in_data = 8'(random_word());
-      end
-      @(posedge core_clk);
-      #(0.4 * TEST_PERIOD);
-      scan_en = 1'b0;
-      @(posedge core_clk);
-      #(0.4 * TEST_PERIOD);
+    @(posedge core_clk);
+    #(0.4 * TEST_PERIOD);
+    for (int pin = 0; pin < SHIFT_PINS; pin++)
+      shift_phase[pin] = -1;
+    shift_changes = 0;
+    for (int burst = 0; burst < SHIFT_BURSTS; burst++)
+      shift_burst(burst);
+    $display("shift: %0d output changes in %0d bursts of %0d edges, each pin at one phase", shift_changes,
+             SHIFT_BURSTS, shift_edges);
+    if (shift_changes < 2)
+      bench_fail("fewer than two output changes in shift mode, so the stagger was not seen");
+    if ($test$plusargs("shift_only")) begin
+      figures.push_back($sformatf("shift_from_ns %0.3f", shift_from_ns));
+      figures.push_back($sformatf("shift_to_ns %0.3f", shift_to_ns));
+      return;
     end
 
     // Back to functional mode through a full reset.

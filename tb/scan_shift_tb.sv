@@ -66,17 +66,20 @@ module scan_shift_tb;
     end
   endfunction
 
-  // Next pattern bit on the scan inputs of the chains that shift on the coming edge
+  // Next pattern bit on the scan inputs of the chains that shift on the coming edge. A chain whose compared bits are all
+  // in takes random bits until the longest chain is done, so that every chain carries data through the activity window.
   function automatic void drive(int group);
     for (int chain = 0; chain < CHAINS; chain++) begin
-      if (GROUP_OF[chain] == group && shifts[chain] < length[chain] + EXTRA) begin
-        in_data[chain] = pattern[chain][shifts[chain]];
+      if (GROUP_OF[chain] == group) begin
+        in_data[chain] = shifts[chain] < length[chain] + EXTRA ? pattern[chain][shifts[chain]] : 1'($urandom);
       end
     end
   endfunction
 
   initial begin
     int cycles;
+    int window_start;
+    real window_from_ns;
     bit [31:0] state;
     string group;
 
@@ -104,11 +107,6 @@ module scan_shift_tb;
       cycles = (GROUPS * (length[chain] + EXTRA) > cycles) ? GROUPS * (length[chain] + EXTRA) : cycles;
     end
 
-    if ($value$plusargs("activity=%s", activity)) begin
-      $dumpfile(activity);
-      $dumpvars(1, dut);
-    end
-
     // RESET IN SHIFT MODE
     // With scan_en high from reset on, scan_stagger enables group A on the first edge after the reset is released.
     repeat (4) @(posedge core_clk);
@@ -116,11 +114,21 @@ module scan_shift_tb;
     rst_n = 1'b1;
     drive(0);
 
+    // ACTIVITY WINDOW
+    // The last EXTRA shifts of the longest chain, when no chain holds a flip-flop's reset value any more. It opens at
+    // the strobe of the edge before its first and closes with the run, at the strobe of the last edge.
+    window_start = cycles - GROUPS * EXTRA;
+
     // STAGGERED SHIFT
     // The bit for edge k + 1 is driven 40% of the period after edge k, ahead of the strobe of edge k.
     for (int edge_index = 0; edge_index < cycles; edge_index++) begin
       int shift_group;
 
+      if (edge_index == window_start && $value$plusargs("activity=%s", activity)) begin
+        $dumpfile(activity);
+        $dumpvars(0, dut);
+        window_from_ns = $realtime;
+      end
       shift_group = edge_index % GROUPS;
       @(posedge core_clk);
       #(DRIVE);
@@ -176,6 +184,10 @@ module scan_shift_tb;
       end
     end
 
+    if (activity != "") begin
+      $display("activity in %s from %0.3f to %0.3f ns, %0d test-clock edges of %0.3f ns", activity, window_from_ns,
+               $realtime, cycles - window_start, ($realtime - window_from_ns) / (cycles - window_start));
+    end
     if (failures == 0) begin
       $display("SCAN SHIFT PASS");
     end else begin
