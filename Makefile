@@ -56,11 +56,19 @@ ci:
 	bash .ci/run
 
 # FULL RUN
-# The routing stage stops while global routing overflows, so a full run ends there for now.
-signoff: $(PNR_DIR)/final.gds
-	SHIFT_DB=$(PNR_DIR)/3_scan.odb CHAIN_REPORT=$(PNR_DIR)/scan_chains.rpt bash scripts/scan_shift.sh
-	ODB=$(PNR_DIR)/3_scan.odb $(PNR_OPENROAD) scripts/utilization.tcl
-	signoff run signoff/rotorua_vdec.toml
+# Every check runs even when one before it fails, so that one run lists every miss; the target fails at the end.
+SIGNOFF_DIR := $(BUILD)/signoff/rotorua_vdec
+signoff: $(PNR_DIR)/final.gds views
+	status=0; \
+	signoff run signoff/rotorua_vdec.toml || status=1; \
+	signoff run signoff/rotorua_vdec_shift.toml --only power,ir || status=1; \
+	$(PYTHON) scripts/ir_maps.py || status=1; \
+	SHIFT_DB=$(PNR_DIR)/final.odb CHAIN_REPORT=$(PNR_DIR)/scan_chains.rpt SHIFT_DIR=$(BUILD)/scan \
+	  bash scripts/scan_shift.sh || status=1; \
+	ODB=$(PNR_DIR)/final.odb SPEF_DIR=$(SIGNOFF_DIR)/parasitics $(PNR_OPENROAD) scripts/clock_tree_report.tcl || status=1; \
+	ODB=$(PNR_DIR)/final.odb $(PNR_OPENROAD) scripts/hold_buffers.tcl || status=1; \
+	ODB=$(PNR_DIR)/final.odb $(PNR_OPENROAD) scripts/utilization.tcl || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/pnr $(BUILD)/views

@@ -15,6 +15,9 @@ $(STAMPS)/cts.sum: FORCE
 $(STAMPS)/route.sum: FORCE
 	$(call content_stamp,flow/route.tcl flow/common.tcl $(BACKEND_SDC))
 
+$(STAMPS)/eco.sum: FORCE
+	$(call content_stamp,flow/eco.tcl flow/scenes.tcl flow/common.tcl $(BACKEND_SDC))
+
 $(STAMPS)/finish.sum: FORCE
 	$(call content_stamp,flow/finish.tcl flow/seal_fill.py flow/common.tcl)
 
@@ -24,10 +27,15 @@ $(PNR_DIR)/4_cts.odb: $(PNR_DIR)/3_scan.odb $(STAMPS)/cts.sum
 $(PNR_DIR)/5_route.odb: $(PNR_DIR)/4_cts.odb $(STAMPS)/route.sum
 	$(call backend_stage,route,5_route)
 
-$(PNR_DIR)/final.odb $(PNR_DIR)/final.gds &: $(PNR_DIR)/5_route.odb $(STAMPS)/finish.sum
+# Timing repair on the routed database, with only the changed nets routed again.
+$(PNR_DIR)/6_eco.odb: $(PNR_DIR)/5_route.odb $(STAMPS)/eco.sum
+	$(call backend_stage,eco,6_eco)
+
+$(PNR_DIR)/final.odb $(PNR_DIR)/final.gds &: $(PNR_DIR)/6_eco.odb $(STAMPS)/finish.sum
 	$(call backend_stage,finish,6_finish)
 
-.PHONY: cts route gds
+.PHONY: cts route eco gds
 cts: $(PNR_DIR)/4_cts.odb
 route: $(PNR_DIR)/5_route.odb
+eco: $(PNR_DIR)/6_eco.odb
 gds: $(PNR_DIR)/final.gds

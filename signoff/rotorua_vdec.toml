@@ -2,9 +2,13 @@ include = "signoff/rotorua_vdec.limits.toml"
 design = "design.json"
 patience = 4
 
+# A run on an earlier stage's database takes -D odb=...
+[vars]
+odb = "build/pnr/final.odb"
+
 [files]
 synth = "build/synth/rotorua_vdec.v"
-odb = "build/pnr/final.odb"
+odb = "$odb"
 gds = "build/pnr/final.gds"
 
 # MODES
@@ -50,3 +54,55 @@ reason = "scan flip-flops, chains and lockup latches are added by the scan stage
 [[timing.port]]
 name = ["*"]
 driver = "sg13g2_buf_4"
+
+# LOCKUP LATCHES
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches that the scan stage puts between flip-flops of different clock gates in a chain"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["spi_sclk", "spi_mosi", "spi_cs_n"]
+reason = "SPI pins, oversampled by the core clock through two-flop synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_in_fifo.write_gray[*]_reg", "u_core.u_in_fifo.read_gray[*]_reg", "u_core.u_in_fifo.read_pointer[5]_reg", "u_core.u_out.u_vfifo.wr_gray[*]_reg", "u_core.u_out.u_vfifo.rd_gray[*]_reg"]
+reason = "Gray-coded FIFO pointers into two-flop synchronizers; synthesis merged the top bit of the ingress read pointer with the equal top bit of its Gray code"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_out.frame_toggle_reg", "u_core.u_out.u_raster.slot_toggle_reg"]
+reason = "frame-start and line-slot toggles, one change per event, into two-flop synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_rst_in.released_reg", "u_core.u_rst_vid.released_reg"]
+to = ["u_core.u_sync_in_alive.meta_reg", "u_core.u_sync_vid_alive.meta_reg"]
+reason = "released ingress and video resets, levels that the core reads through two-flop synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_in_n", "rst_vid_n"]
+modes = ["func"]
+reason = "resets asserted asynchronously and released through a two-flop rst_sync in each receiving domain; each side of a crossing FIFO takes both resets"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_in_fifo.memory[*][*]_reg"]
+to = ["u_core.u_in_fifo.rd_data[*]_reg"]
+reason = "ingress FIFO words, read only after the write pointer has passed its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_out.u_vfifo.mem[*][*]_reg"]
+to = ["u_core.u_out.u_raster.odd_sample[*]_reg", "u_core.u_out.u_raster.vid_data[*]_reg"]
+reason = "video FIFO words, read only after the write pointer has passed its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_out.frame_hold[*]_reg"]
+to = ["u_core.u_out.u_raster.start_height[*]_reg"]
+reason = "frame height, held from the frame-start toggle until the next frame and sampled after the toggle's synchronizer"
