@@ -47,7 +47,11 @@ proc net_pins {} {
 set pins_before [net_pins]
 
 # REPAIR
+# A fresh global route gives the incremental router its starting state; the routed wires stay. The changed nets are
+# estimated from placement while the repairs run, which keeps the router out of each single change.
 remove_fillers
+global_route -allow_congestion -congestion_iterations 15
+read_spef $pnr_dir/6_eco_before.spef
 global_route -start_incremental
 repair_timing -setup -setup_margin 0.03 -repair_tns 100
 if {[remove_buffer_chains] > 0} {
@@ -77,9 +81,19 @@ global_route -end_incremental -allow_congestion
 filler_placement $fill_cells
 global_connect
 detailed_route -output_drc $pnr_dir/6_eco_drc.rpt -verbose 1
+
+# ANTENNAS
+# Diodes go in on the routed wires, and the nets that they touch are routed again. The held clock network is
+# released for them.
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch] && [$net getBTerms] eq ""} {
+    $net setDoNotTouch 0
+  }
+}
+puts $report "antenna violations after the repairs' route: [check_antennas] nets"
 for {set round 1} {$round <= 2 && [check_antennas] > 0} {incr round} {
   remove_fillers
-  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
   detailed_placement
   filler_placement $fill_cells
   global_connect

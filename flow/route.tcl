@@ -172,42 +172,19 @@ lassign [record_global_route "global route"] overflow setup
 # setup bar here only stops a route that is far off.
 stop_unless_ready $overflow $setup
 
-# ANTENNAS
-# The clock network and video outputs that the tree stage held are released for the diodes.
-foreach net [$block getNets] {
-  if {[$net isDoNotTouch] && [$net getBTerms] eq ""} {
-    $net setDoNotTouch 0
-  }
-}
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
-detailed_placement
-check_placement
-
 # FILL
 # Plain fill only: the kit's decap cells break M1.b. Fill goes in before detailed routing, which then routes clean.
+# Antenna diodes are left to the ECO stage: repair_antennas on this global route spent 40 minutes rerouting its first
+# round of diodes through the congested maze.
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 filler_placement $fill_cells
 global_connect
 
 # DETAILED ROUTE
-proc route_detailed {} {
-  global pnr_dir
-  tee -file $pnr_dir/5_route_droute.log -append \
-    [list detailed_route -output_drc $pnr_dir/5_route_drc.rpt -verbose 1]
-}
-
 file delete -force $pnr_dir/5_route_droute.log
-route_detailed
-
-# Rerouted nets can break the antenna rules again, and each round costs another detailed route.
-for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
-  remove_fillers
-  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
-  detailed_placement
-  filler_placement $fill_cells
-  global_connect
-  route_detailed
-}
+# The router's passes are capped so that a route that does not converge still ends with a database and its markers.
+tee -file $pnr_dir/5_route_droute.log [list detailed_route -output_drc $pnr_dir/5_route_drc.rpt -verbose 1 \
+  -droute_end_iter [env_or DROUTE_END_ITER 10]]
 
 write_db $pnr_dir/5_route.odb
 write_def $pnr_dir/5_route.def

@@ -2,14 +2,15 @@ include = "signoff/rotorua_vdec.limits.toml"
 design = "design.json"
 patience = 4
 
-# A run on an earlier stage's database takes -D odb=...
+# A run on another database and its stream takes -D odb=... -D gds=...
 [vars]
 odb = "build/pnr/final.odb"
+gds = "build/pnr/final.gds"
 
 [files]
 synth = "build/synth/rotorua_vdec.v"
 odb = "$odb"
-gds = "build/pnr/final.gds"
+gds = "$gds"
 
 # MODES
 [[mode]]
@@ -106,3 +107,12 @@ scheme = "qualified"
 from = ["u_core.u_out.frame_hold[*]_reg"]
 to = ["u_core.u_out.u_raster.start_height[*]_reg"]
 reason = "frame height, held from the frame-start toggle until the next frame and sampled after the toggle's synchronizer"
+
+# PINS THAT NO CELL MEETS
+[[timing.macro_pin]]
+name = ["g_pad_vid_data[*].u_pad.u_cell/pad", "u_pad_vid_clk.u_cell/pad", "u_pad_in_hold.u_cell/pad", "u_pad_spi_miso.u_cell/pad", "u_pad_irq.u_cell/pad"]
+reason = "the output pads drive the 8 pF board load, above their Liberty capacitance limit of 2.1 to 2.6 pF; their tables reach 10 to 30 pF"
+
+[[timing.macro_pin]]
+name = ["u_core.*.u_macro/A_DOUT*"]
+reason = "the SRAM views give A_DOUT a capacitance limit of 6.4e-14 pF; each bit drives one flip-flop beside its macro"
