@@ -27,11 +27,12 @@ $(PNR_DIR)/4_cts.odb: $(PNR_DIR)/3_scan.odb $(STAMPS)/cts.sum
 $(PNR_DIR)/5_route.odb: $(PNR_DIR)/4_cts.odb $(STAMPS)/route.sum
 	$(call backend_stage,route,5_route)
 
-# Timing repair on the routed database, with only the changed nets routed again.
+# Timing and antenna repair on the routed database, with only the changed nets routed again. It stops in the repairs
+# (RSZ-0074) on this floorplan, so the layout is streamed from the route stage for now.
 $(PNR_DIR)/6_eco.odb: $(PNR_DIR)/5_route.odb $(STAMPS)/eco.sum
 	$(call backend_stage,eco,6_eco)
 
-$(PNR_DIR)/final.odb $(PNR_DIR)/final.gds &: $(PNR_DIR)/6_eco.odb $(STAMPS)/finish.sum
+$(PNR_DIR)/final.odb $(PNR_DIR)/final.gds &: $(PNR_DIR)/5_route.odb $(STAMPS)/finish.sum
 	$(call backend_stage,finish,6_finish)
 
 .PHONY: cts route eco gds

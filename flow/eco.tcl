@@ -48,9 +48,11 @@ set pins_before [net_pins]
 
 # REPAIR
 # A fresh global route gives the incremental router its starting state; the routed wires stay. The changed nets are
-# estimated from placement while the repairs run, which keeps the router out of each single change.
+# estimated from placement while the repairs run, which keeps the router out of each single change: with global-route
+# parasitics the rebuffering failed to build a tree from the routes (RSZ-0074).
 remove_fillers
 global_route -allow_congestion -congestion_iterations 15
+estimate_parasitics -placement
 read_spef $pnr_dir/6_eco_before.spef
 global_route -start_incremental
 repair_timing -setup -setup_margin 0.03 -repair_tns 100
@@ -80,7 +82,7 @@ puts $report "nets changed by the repairs: $changed"
 global_route -end_incremental -allow_congestion
 filler_placement $fill_cells
 global_connect
-detailed_route -output_drc $pnr_dir/6_eco_drc.rpt -verbose 1
+detailed_route -output_drc $pnr_dir/6_eco_drc.rpt -verbose 1 -droute_end_iter [env_or DROUTE_END_ITER 10]
 
 # ANTENNAS
 # Diodes go in on the routed wires, and the nets that they touch are routed again. The held clock network is
@@ -97,7 +99,7 @@ for {set round 1} {$round <= 2 && [check_antennas] > 0} {incr round} {
   detailed_placement
   filler_placement $fill_cells
   global_connect
-  detailed_route -output_drc $pnr_dir/6_eco_drc.rpt -verbose 1
+  detailed_route -output_drc $pnr_dir/6_eco_drc.rpt -verbose 1 -droute_end_iter [env_or DROUTE_END_ITER 10]
 }
 write_db $pnr_dir/6_eco.odb
 

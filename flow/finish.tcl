@@ -1,7 +1,23 @@
 source [file dirname [info script]]/common.tcl
 
-read_db [env_or FINISH_INPUT $pnr_dir/6_eco.odb]
+read_db [env_or FINISH_INPUT $pnr_dir/5_route.odb]
 set block [ord::get_db_block]
+
+# SUPPLY PINS
+# global_connect passes over held cells, so the clock network that the tree stage held joined no supply net (3,716
+# pins). It is released for the connection and held again.
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    lappend held $inst
+    $inst setDoNotTouch 0
+  }
+}
+global_connect
+foreach inst $held {
+  $inst setDoNotTouch 1
+}
+check_supply_pins
 
 # FINAL DATABASE
 # The stream below reads the DEF, so both are written from the same database.

@@ -4,10 +4,12 @@ PNR_SDC ?= constraints/func.sdc
 PNR_OPENROAD ?= openroad -exit -threads $(or $(THREADS),4) -no_init
 PNR_ENV = PNR_DIR=$(PNR_DIR) NETLIST=$(PNR_NETLIST) SDC=$(PNR_SDC)
 
-# Each stage keeps its log beside its checkpoint and shows the tail when it fails.
+# Each stage keeps its log, wall time and peak memory beside its checkpoint and shows the tail when it fails.
 define pnr_stage
 @mkdir -p $(PNR_DIR)
-$(PNR_ENV) $(PNR_OPENROAD) flow/$(1).tcl > $(PNR_DIR)/$(2).log 2>&1 || { tail -30 $(PNR_DIR)/$(2).log; exit 1; }
+$(PNR_ENV) /usr/bin/time -f '$(1): %e s, %M kB peak' -o $(PNR_DIR)/$(2).time $(PNR_OPENROAD) flow/$(1).tcl \
+  > $(PNR_DIR)/$(2).log 2>&1 || { tail -30 $(PNR_DIR)/$(2).log; exit 1; }
+@cat $(PNR_DIR)/$(2).time
 endef
 
 $(STAMPS)/floorplan.sum: FORCE

@@ -12,4 +12,5 @@ $(STAMPS)/synth.sum: FORCE
 $(SYNTH_DIR)/rotorua_vdec.v: $(STAMPS)/synth.sum
 	mkdir -p $(SYNTH_DIR)
 	SYNTH_DIR=$(SYNTH_DIR) RTL_FILES="$(RTL_FILES)" THREADS=$(THREADS) \
-	  yosys -q -l $(SYNTH_DIR)/synth.log -c flow/synth.tcl
+	  /usr/bin/time -f 'synth: %e s, %M kB peak' -o $(SYNTH_DIR)/synth.time yosys -q -l $(SYNTH_DIR)/synth.log -c flow/synth.tcl
+	@cat $(SYNTH_DIR)/synth.time
