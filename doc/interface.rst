@@ -49,7 +49,7 @@ Ports
    * - ``vid_clk``
      - out
      - own
-     - forwarded video clock, ``vid_refclk`` inverted and delayed
+     - forwarded video clock, ``vid_refclk`` inverted and delayed; held low while ``test_mode`` is high
    * - ``vid_data[19:0]``
      - out
      - ``vid_clk``

@@ -61,7 +61,7 @@ if {$timed} {
 global_placement {*}$placement_options
 
 # VIDEO OUTPUT CELLS
-# The video output flip-flops, the scan output muxes and the forwarded clock's delay chain stay at the east end of
+# The video output flip-flops, the scan output muxes and the forwarded clock's cells stay at the east end of
 # band M beside the vid_clk pad. Left free, the placer spread them along the 27 east pads, which put their clock
 # leaf and their wires through the pad ring. The global placer diverges on a region this small, and the detailed
 # placer crashes on placement groups, so the cells are moved there after global placement and legalized in place.
@@ -75,16 +75,17 @@ set video_cells 0
 set video_insts {}
 foreach inst [$block getInsts] {
   set name [string map {\\ {}} [$inst getName]]
-  if {[regexp {^u_core\.(u_out\.u_raster\.vid_data\[\d+\]_reg|g_scan_out\[\d+\]\.u_scan_mux\.|u_out\.u_clk_fwd\.)} $name]} {
+  if {[regexp {^u_core\.(u_out\.u_raster\.vid_data\[\d+\]_reg|g_scan_out\[\d+\]\.u_scan_mux\.|u_out\.u_clk_fwd\.|u_vid_clk_hold\.)} $name]} {
     lappend video_insts $inst
     if {![string match sg13g2_tie* [[$inst getMaster] getName]]} {
       incr video_cells
     }
   }
 }
-# 20 output flip-flops, 8 scan output muxes, the inverter and 4 delay cells of the forwarded clock
-if {$video_cells != 33} {
-  error "video output cells: expected 33 cells, found $video_cells"
+# 20 output flip-flops, 8 scan output muxes, the inverter and 4 delay cells of the forwarded clock and its test-mode
+# hold
+if {$video_cells != 34} {
+  error "video output cells: expected 34 cells, found $video_cells"
 }
 
 set step [expr {$video_height / ([llength $video_insts] + 1)}]

@@ -783,6 +783,8 @@
       #(0.2 * TEST_PERIOD);
       if (edge_index < shift_edges) begin
         value = shift_strobe();
+        if (vid_clk !== 1'b0)
+          bench_fail($sformatf("vid_clk is %b in test mode, not held low", vid_clk));
         phase = edge_index % 3;
         for (int pin = 0; pin < SHIFT_PINS; pin++) begin
           if (value[pin] !== shift_seen[pin]) begin
