@@ -73,14 +73,17 @@ First review
      - Clocking the macros 0.8 ns early breaks the 0.6 ns skew limit and is not needed.
      - medium
      - No early macro clock. A macro and its read-data flip-flops share one clock leaf.
-     - Placed and routed slack of the SRAM read paths; the project's skew script per domain and mode.
+     - Placed and routed slack of the SRAM read paths; the project's skew script per domain and mode. First full
+       pass, routed and extracted at the slow corner: bank reads +0.11 ns, line reads +0.79 ns, count reads +1.24 ns;
+       skew 0.817 ns in the core domain, above the limit (``runs/03-first-full-pass.rst``).
    * - 9
      - With ``vid_clk`` the plain inverse of the video clock, 8 pF and the derates use nearly all of the 0.93 ns
        setup window, and the pads' Liberty limit is below 8 pF.
      - high
      - ``vid_clk`` is delayed by about 2 ns (``clk_fwd``). The pads' outside pins are listed under
        ``[[timing.macro_pin]]``.
-     - Sign-off ``vid_data`` output budget at the slow and fast corners.
+     - Sign-off ``vid_data`` output budget at the slow and fast corners. First full pass: met in the functional
+       mode at the slow, typical and fast corners (+0.69 ns setup and +2.98 ns hold at the slow corner).
    * - 10
      - A goal on synthesis time alone passed a 5,000-cycle synthesis that underflowed.
      - medium

@@ -27,13 +27,58 @@ Board timing
 Test protocol
 -------------
 
-Test mode is entered with ``test_mode`` high and the 30 MHz test clock on ``core_clk``. In shift mode (``scan_en``
-high) the eight chains run from ``in_data[7:0]`` to ``vid_data[7:0]``. Chains 0 to 2 (group A) shift on the first
-test-clock edge after ``scan_en`` rises, chains 3 to 5 (group B) on the second and chains 6 and 7 (group C) on the
-third, and so on, so each chain shifts once every three test-clock cycles. The tester drives inputs 13.333 ns after a
-test-clock edge and strobes outputs 13.333 ns before the next one. Capture is one test-clock cycle with ``scan_en`` low.
-Every SRAM is disabled while ``scan_en`` is high.
+Test mode is entered with ``test_mode`` high and the 30 MHz test clock on ``core_clk``. ``test_mode`` is static for
+the whole test. The test clock reaches every register, including those of the ingress and video domains, through the
+clock muxes, so ``in_clk`` and ``vid_refclk`` may be left running or stopped.
 
-The chain lengths and the flip-flops of each chain, in order, are written by the scan stage to
-``build/pnr/scan_chains.rpt``. This document is a draft until the final database exists; the lengths of the placed
-database are in ``runs/``.
+In shift mode (``scan_en`` high) the eight chains run from ``in_data[7:0]`` to ``vid_data[7:0]``. The groups shift
+on successive test-clock edges, so each chain moves one bit every three test-clock cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Group
+     - Shifts on edge
+     - Scan flip-flops
+     - Lockup latches
+     - Scan input
+     - Scan output
+   * - 0, 1, 2
+     - A
+     - 1, 4, 7, ...
+     - 511, 511, 511
+     - 7, 9, 5
+     - ``in_data[0]`` to ``in_data[2]``
+     - ``vid_data[0]`` to ``vid_data[2]``
+   * - 3, 4, 5
+     - B
+     - 2, 5, 8, ...
+     - 492, 491, 491
+     - 15, 4, 8
+     - ``in_data[3]`` to ``in_data[5]``
+     - ``vid_data[3]`` to ``vid_data[5]``
+   * - 6, 7
+     - C
+     - 3, 6, 9, ...
+     - 557, 557
+     - 10, 3
+     - ``in_data[6]``, ``in_data[7]``
+     - ``vid_data[6]``, ``vid_data[7]``
+
+Edges are counted from the first rising test-clock edge after ``scan_en`` rises. Loading the longest chain takes
+3 x 557 = 1,671 test-clock cycles. Lockup latches hold data across clock-tree boundaries and are not scan cells, so
+they add no bit to a chain. Group A holds 37.2%, group B 35.8% and group C 27.0% of the 4,121 scan flip-flops.
+
+Tester timing:
+
+- inputs (``in_data``, ``scan_en``) change 13.333 ns after a rising test-clock edge;
+- outputs are strobed 13.333 ns before the next rising edge;
+- capture is one test-clock cycle with ``scan_en`` low, after which ``scan_en`` rises again 13.333 ns after the
+  capture edge;
+- every SRAM is disabled while ``scan_en`` is high, and the SRAMs are not part of the chains;
+- ``vid_clk`` is held low in test mode and is not strobed.
+
+The order of the flip-flops in each chain is written by the scan stage of the flow to ``build/pnr/scan_chains.rpt``.
+The figures above come from the placed and stitched database of the first full pass (``runs/03-first-full-pass.rst``);
+the chains are not changed after stitching.

@@ -464,8 +464,10 @@ stage of the flow.
 Floorplan
 ---------
 
-The 512x64 macros are strips of 784 by 191 um with every pin on one long edge. They lie in six rows of two, flush
-with the west and east core edges, leaving a vertical spine of about 140 um between them. From north to south:
+The 512x64 macros are strips of 784 by 191 um with every pin on one long edge. They lie in six rows of two, 30 um in
+from the west and east core edges, with a vertical spine of 200 um between them. The two edge channels and the spine
+carry the vertical traffic between the bands on Metal2 and Metal4, and TopMetal1 carries it over the macros. From
+north to south:
 
 .. list-table::
    :header-rows: 1
@@ -508,15 +510,52 @@ rows carry soft blockages. The power grid is a TopMetal1 and TopMetal2 ring fed 
 on both over the core, Metal1 rails, and Metal5 straps across the macros to their Metal4 supply pins. Its pitch is set
 from the drop budget of 1.6% of 1.2 V (19.2 mV) on each core rail.
 
-The first estimate was 0.8 mm2 of standard cells and 1.85 mm2 of macros, which at 53% utilization gives a core of
-about 5.0 mm2. The first placement measured 0.445 mm2 of cells. With 17% added for scan, the clock tree and hold
-repair (0.52 mm2), the core at 53% is 4.47 mm2: 1,709 um wide (two 784 um strips and the 140 um spine) and 2,616 um
-high, in a die of 2,410 by 3,316 um, which is 1.38:1. The bands are 403, 651 and 403 um. The outline is recomputed once
-more from the measured area of the first full pass.
+The video output flip-flops, the scan output muxes and the forwarded clock's inverter and delay cells are placed in
+a 100 by 300 um area at the east end of band M, beside the ``vid_clk`` pad. Their wires to the east pads run along
+the east edge channel.
 
-The first placement also showed that the spine and the TopMetal1 tracks over the back-to-back rows are too few for the
-bus traffic between the bands: global routing overflows there and along the pad ring. A 240 um spine removes most of
-it, but then 3:2 and 53% cannot both hold. This is open (``runs/02-placement.rst``).
+The pad ring is closed to signal routing. The I/O cells block Metal1 to Metal4 only, and without this global routing
+sent nets around the core over them.
+
+Outline
+~~~~~~~
+
+The outline is set by the utilization of 53% and the measured cell area. The pad ring takes 350 um on each side
+(70 um of bond pad, 70 um to the seal ring, 180 um of I/O cell and a 30 um core supply ring), and the 13 macros take
+1,846,538 um2.
+
+The first full pass (``runs/03-first-full-pass.rst``) placed, with scan, the clock trees and the tree stage's repairs,
+569,613 um2 of standard cells without fill. At 53% the core is therefore (569,613 + 1,846,538) / 0.53 =
+4,558,775 um2. A 3:2 die that is taller than wide, with the 350 um ring, solves (W - 700)(1.5 W - 700) = 4,558,775:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Die (um)
+     - Die area (um2)
+     - Core (um)
+     - Utilization
+   * - 3:2 at 53%, from the measured area
+     - 2,331 x 3,496
+     - 8,147,252
+     - 1,631 x 2,796
+     - 53%
+   * - this pass (two macro columns, 200 um spine, 30 um edge channels)
+     - 2,530 x 3,142
+     - 7,949,260
+     - 1,829 x 2,442
+     - 54.1%
+   * - 3:2 at this pass's core width
+     - 2,529 x 3,794
+     - 9,595,026
+     - 1,829 x 3,094
+     - 42.7%
+
+The 3:2 outline at 53% is the one that the RTL freeze records. Its core is 1,631 um wide, which cannot hold two
+784 um macro columns with a routing spine and edge channels (1,829 um). The macro arrangement of this pass keeps 53%
+and gives a die of 1.24:1; keeping it at 3:2 costs ten points of utilization. Either the arrangement changes (for
+example with fewer macros side by side) or one of the two targets moves; until then the die is not 3:2.
 
 Pads
 ----

@@ -52,3 +52,12 @@ setup slack is per clock, with ideal clocks unless the row says otherwise. Each 
      - 1,005
      - none
      - about 445,000
+   * - :doc:`03-first-full-pass`
+     - e83e3fe
+     - GDS with seal ring and fill; sign-off in all modes
+     - func setup -3.95 (slow, extracted); vid_clk in test modes -4.42
+     - -95.7 (func, slow)
+     - -0.11 (func and capture, fast)
+     - 231
+     - 3,232 router markers; DECKS_SHORT
+     - 569,613 (54.1% utilization)

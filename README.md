@@ -6,64 +6,82 @@ deadzone or uniform dequantization, five horizontal and one vertical inverse 5/3
 BT.1120 video (4:2:2, 10 bits) with a forwarded 74.25 MHz clock. It is one flat level with its pad ring: about 30,000
 cells, 13 SRAM macros and 68 pads, with staggered-clock scan in three groups.
 
-![placed layout](runs/layout.png)
+![routed layout](runs/layout.png)
 
-The design is **not signed off**. The state of each target is in the table below, and the open items are listed after
-it.
+The design is **not signed off**. The first full pass has been taken to a GDS with seal ring and fill and judged by
+`signoff run` in all three modes; it ends SIGNOFF FAIL, with every miss listed in `signoff/pending`. The state of each
+target is in the table below, and the open items follow it. RTL freeze is declared in `runs/03-first-full-pass.rst`.
 
 ## Targets
 
-Figures come from commit `15e6ca5` (run B of `runs/02-placement.rst` and the bench of the same commit), except the
-cell count of the first synthesis (`fd10aaf`).
+Figures come from commit `e83e3fe`, the first full pass (`runs/03-first-full-pass.rst`): `make route`, the layout
+streamed from the routed database, `signoff run` on `build/pnr/final.odb` and `final.gds`, and the project's scripts
+on the same database. Bench figures are from the same commit's bench.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Units, SRAMs, pads | all units, 13 SRAMs, 68 pads | all in the placed design | placement B | met |
-| Cells | about 30,000 | 30,287 after synthesis, 32,485 placed | first synthesis, placement B | met |
-| Throughput: underflows in the workload | 0 | 0 | `signoff --only bench`, workload | met at RTL |
+| Units, SRAMs, pads | all units, 13 SRAMs, 68 pads | all in the routed design | first full pass | met |
+| Cells | about 30,000 | 24,151 logic cells in synthesis (30,287 with macros, pads, ties); 34,715 standard cells placed with scan, tree and repairs | `signoff` size, first full pass | met |
+| Throughput: underflows in the workload | 0 | 0 | `signoff` bench, workload | met at RTL |
 | Throughput: first bank write to end of horizontal synthesis | at most 6,815 cycles | 6,125 | same | met at RTL |
-| Horizontal synthesis of a precinct | about 2,000 cycles | 2,002 | same | recorded |
 | Latency, first byte to first pixel | at most 6 lines | at most 5.1 lines in every bench run | bench | met at RTL |
-| Coverage, lines and branches | 90% | passes | `signoff --only coverage` | met |
-| Mutants | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | `signoff --only mutants` | met, 6 survivors listed |
-| Core utilization | 53% | 51.2% at placement, before tree and repair | placement B | met at placement |
-| Core clock setup at placement | within 5% of 8.696 ns | +0.38 ns (ideal clocks) | placement B | met |
-| Video output budget at placement | 5.4 ns setup, 1.0 ns hold at 8 pF | +1.10 setup, +3.78 hold (propagated, estimated wires) | placement B | met at placement |
-| Scan flip-flops per shift edge | at most 40% | 37.2%, 35.8%, 27.0% | placement B, `scripts/scan_groups.tcl` | met |
-| Global-route overflow | 0 | 10,911 | placement B | **open** |
-| Insertion delay, skew | 3.5 ns, 0.6 ns per domain | no clock tree yet | | **open** |
-| Setup and hold in every mode, both corners, extracted | 0 violations | not run | | **open** |
-| IR drop per core rail, func and shift | 1.6% | not run (13.4 mV estimated for the grid pitch) | | **open** |
-| Hold buffers | under 10% of cell area | no hold repair yet | | **open** |
-| Final-netlist shift simulation | every chain in staggered order | passes on the placed, stitched database (stand-in for the final one) | `scripts/scan_shift.sh` | **open** on the final netlist |
-| DRC, LVS, GDS with seal ring and fill | clean | not run | | **open** |
+| Coverage, lines and branches | 90% | 98.4% lines, 96.8% branches | `signoff` coverage (also in CI) | met |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | `signoff` mutants | met, 5 survivors listed |
+| Core utilization | 53% | 54.1% (569,613 um2 of cells, 1,846,538 um2 of macros) | `scripts/utilization.tcl` | met |
+| Die outline | about 3:2, taller than wide | 2,530 x 3,142 um (1.24:1) | first full pass | **open** |
+| Setup, every mode and corner, extracted | no violation | func slow -3.95 ns (183 endpoints); test modes: `vid_clk` output -4.42 ns | `signoff` slack | **open** |
+| Hold, every mode and corner, extracted | no violation | func and capture -0.11 ns (35 endpoints at fast); shift met | `signoff` slack | **open** |
+| Insertion delay, each pad | at most 3.5 ns | at most 3.402 ns (core and test clock, slow, extracted) | `scripts/clock_tree_report.tcl` | met |
+| Skew per domain, every mode | at most 0.6 ns | core_clk 0.817 ns and test_clk 0.817 ns at slow; in_clk 0.240, vid_refclk 0.373 | same | **open** |
+| Video output budget | 5.4 ns setup, 1.0 ns hold at 8 pF | +0.69 ns setup, +2.98 ns hold at the slow corner; sign-off's output items pass at all three corners | `signoff` slack, func | met |
+| Scan flip-flops per shift edge | at most 40% | 37.2%, 35.8%, 27.0% | `scripts/scan_groups.tcl` | met |
+| Final-netlist shift simulation | every chain in staggered order | 8 chains, 511 to 557 flip-flops, 0 of 257 bits wrong each | `scripts/scan_shift.sh` on `final.odb` | met |
+| Hold buffers | under 10% of cell area | 0.53% (184 cells) | `scripts/hold_buffers.tcl` | met |
+| IR drop per core rail, functional | 1.6% of 1.2 V | 0.30% (3.55 mV) on VSS, 0.21% on VDD, at 93.0 mW of workload power | `signoff` ir | met |
+| IR drop per core rail, shift | 1.6% of 1.2 V | 0.051% (0.61 mV) at 22.1 mW | `signoff run signoff/rotorua_vdec_shift.toml --only power,ir` | met |
+| Global-route overflow | 0 | 231 | route stage | **open** |
+| Detailed-route markers, antennas | none | 3,232 markers after ten passes; 876 antenna nets | route stage, `signoff` routing and antenna | **open** |
+| DRC, LVS of the GDS with seal ring and fill | clean | DECKS_FIGURE | `signoff` drc, lvs | **open** |
 
 ## Open items
 
-- **Routing congestion.** Global routing overflows by 10,911 edges, half in the pad ring and half over the
-  back-to-back macro rows. A 240 um spine cuts it to 1,005 but breaks the 3:2 outline at 53% (see
-  `runs/02-placement.rst`). Detailed routing has not been started.
-- **No clock tree, routing, GDS or full sign-off run yet.** `signoff run` has been run with `--only
-  lock,design,bench,coverage,mutants` and with `--early` on the placed database, both passing; every other check has
-  not run, so there is no `signoff/pending` list of a full run yet. `make signoff` stops at the global-routing gate of the route stage.
-- **Clock tree, routing and GDS stages stop at global routing.** `flow/cts.tcl`, `flow/route.tcl`,
-  `flow/finish.tcl` and `flow/seal_fill.py` are in the make flow (`make cts route gds`), but the route stage stops
-  while global routing overflows, so there is no routed database or GDS yet, and
-  `make signoff` ends there. The detailed-route and GDS steps ran only on a small stand-in netlist. No figure in the
-  table above comes from these stages.
+Each is listed with its figure in `signoff/pending` (sign-off's checks) or here (the project's own scripts).
+
+- **Vertical routing over the macro rows.** TopMetal1 is the only vertical layer over the macros, and the kit's
+  TopMetal1 track pitch (2.28 um) is tighter than its width and spacing (1.64 + 1.64 um). Global routing therefore
+  counts 44% more capacity than exists; with true 3.28 um tracks it overflows by 3,958 edges. The detailed router left
+  3,232 markers, most of them TopMetal1 and Metal4 spacing and shorts beside the power grid, and one net routed round
+  the west pad ring shorts the I/O cells' supply rails. The floorplan needs more vertical capacity across the
+  back-to-back rows; this is the next work, ahead of any repair.
+- **Timing repair after routing.** Repairs at global routing did not finish (17 minutes in the incremental maze
+  router), so the route stage no longer repairs; `flow/eco.tcl` (timing and antenna repair on the routed database)
+  stops in `repair_timing` with RSZ-0074 and is not part of `make signoff`. The setup misses sit on clock-gate enables
+  whose nets the router detoured, and the hold misses (up to 0.11 ns) were never repaired after routing.
+- **Scan enable and test nets unbuffered.** The scan stage repairs its nets with the functional SDC, whose case
+  analysis holds `scan_en` constant, so the 4,121 SCE pins hang on one net (298 ns slew in sign-off) and two test nets
+  drive 21 and 27 loads. The stitch stage must repair these nets without the case analysis.
+- **Port budgets against the pin edge.** Sign-off measures the port budgets at the pads against the pin edge, while
+  the SDCs count them from the mean clock arrival (`at_mean_arrival`): the ingress window comes out as 2.98 to 6.48 ns
+  and the test modes' as 16.6 ns. The SDCs must use the pin edge.
+- **`vid_clk` in the test modes** is the inverted test clock through the forwarding delay and the 8 pF pad, and misses
+  the tester's output budget by 4.4 ns at the slow corner. It needs a static level in test mode (an RTL change).
+- **Clock skew** after routing is 0.817 ns in the core domain and the test clock. Clock-pin slew at the typical corner
+  reaches 372 ps on 33 pins (limit 150 ps).
+- **Die outline.** 53% and two 784 um macro columns with a spine give a 1.24:1 die; 3:2 at 53% has a 1,631 um core,
+  which cannot hold the columns (`doc/spec.rst`, Outline).
 - **A late precinct costs three lines, not two,** when the stream itself pauses: the next precinct's bytes come behind
   the pause (bench run `late`, `doc/design_review.rst`).
-- **Mutant survivors** (the bars pass; each wants a better test): the stagger ring bit 1 inverted (shift only, no chain
-  in RTL), bank A's cycle-counter gate enable stuck on, `lift53`'s `pipe_last_q` without reset, the first stage of the
-  ingress reset synchronizer stuck at 1, `bpc_decoder`'s `dat_pending` condition inverted, and one macro clock gate's
-  scan term stuck.
+- **Mutant survivors** that the bench cannot see at the ports or registers, each worked through by hand (listed in
+  `runs/03-first-full-pass.rst`): bank A's cycle-counter gate enable stuck on, `lift53`'s `pipe_last_q` without
+  reset, the first stage of the ingress reset synchronizer stuck at 1, `bpc_decoder`'s `dat_pending` condition
+  inverted, and one macro clock gate's scan term stuck.
 - **PRC_CYCLES depends on the source's pace.** The workload delivers each precinct within the first line of its
   window; a source that spreads a precinct evenly over two lines gives about 8,800 cycles on the first precincts,
   because the figure counts the wait for bytes.
-- **The SRAM Liberty's A_DOUT capacitance limit** (6.4e-14 pF) cannot be met by any cell; placement leaves those nets
-  unrepaired. Sign-off's electrical check has not been run on them yet.
 - **Shift-mode timing in OpenSTA:** the tool ignores the clock gate's SCE pin, so `constraints/shift.sdc` leaves gated
   registers untimed in the flow's own STA; hold of the scan paths is repaired against `capture.sdc` instead.
+- **SRAM antenna diodes.** The SRAM abstracts carry no antenna values, so nets into the macros are not checked by
+  the router or by sign-off's antenna check; no stricter deck was run.
 - **Conformance:** the codestream is our subset of JPEG XS with compact headers; no conformance stream was run.
 
 ## Layout of the repository
@@ -91,7 +109,7 @@ counts as signed off.
 ## Use
 
     make test          # what CI runs: model checks, bench, coverage and mutants, synthesis, placement, early sign-off, floorplan rules
-    make signoff       # every stage from a clean checkout to GDS, then signoff run and the project's own checks (for now it stops at global routing, which overflows)
+    make signoff       # every stage from a clean checkout to GDS and the views, then signoff run in all modes and the project's own checks
     make cases         # regenerate tests/cases from the model
 
 `build/` holds every result and may be a link to a cache folder. A stage is redone when the content of its inputs
