@@ -19,14 +19,11 @@ set_case_analysis 0 [get_ports scan_en]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 8.0 [all_outputs]
 
-source /opt/signoff/sdc.tcl
-
-set tester_clock [at_mean_arrival test_clk]
-
+# The tester's budgets hold at the pins, against the test clock's edge at the core_clk pad.
 set tester_inputs [get_ports {in_clk in_data[*] in_valid in_sop in_eop vid_refclk spi_sclk spi_cs_n spi_mosi
   rst_core_n rst_in_n rst_vid_n test_mode scan_en}]
-set_input_delay {*}$tester_clock -max 13.333 $tester_inputs
-set_input_delay {*}$tester_clock -min 13.333 $tester_inputs
+set_input_delay -clock test_clk -max 13.333 $tester_inputs
+set_input_delay -clock test_clk -min 13.333 $tester_inputs
 
-set_output_delay {*}$tester_clock -max 13.333 [all_outputs]
-set_output_delay {*}$tester_clock -min 0.0 [all_outputs]
+set_output_delay -clock test_clk -max 13.333 [all_outputs]
+set_output_delay -clock test_clk -min 0.0 [all_outputs]

@@ -29,13 +29,11 @@ set_disable_timing -from A1 -to X [get_cells {u_core.u_in_clk_mux.u_cell u_core.
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 8.0 [all_outputs]
 
-source /opt/signoff/sdc.tcl
-
 # INGRESS
+# The window holds at the pins, against in_clk's edge at its pad.
 set ingress_inputs [get_ports {in_data[*] in_valid in_sop in_eop}]
-set ingress_clock [at_mean_arrival in_clk]
-set_input_delay {*}$ingress_clock -max 4.5 $ingress_inputs
-set_input_delay {*}$ingress_clock -min 1.0 $ingress_inputs
+set_input_delay -clock in_clk -max 4.5 $ingress_inputs
+set_input_delay -clock in_clk -min 1.0 $ingress_inputs
 
 # in_hold is synchronized by the MAC, so only its delay from the register is bounded.
 set_output_delay -clock in_clk 0.0 [get_ports in_hold]

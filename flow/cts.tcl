@@ -599,18 +599,9 @@ foreach inst $trunk_cells {
 }
 
 # CONSTRAINTS AFTER THE TREE
-# Port budgets count from the mean arrival at the registers, so the functional constraints are read again now,
-# while the test modes are still empty: the arrival measure takes every clock that it finds at a register for one
-# of the mode being read. The test modes follow with the flag cleared, and their port budgets of 13.3 ns count from
-# the pad's edge, which leaves margins of several nanoseconds at those ports either way. The measure's record of
-# ports with a reference pin does not tell modes apart, and each mode holds its own port delays, so it is cleared.
-# read_sdc -mode only selects a mode that it creates, so each mode is selected through one of its scenes.
-set ::clock_tree_built 1
-sta::set_cmd_scene [sta::find_scene func_slow]
-read_sdc $constraints_dir/func.sdc
-set ::clock_tree_built 0
+# The test modes get their constraints now that the tree is built. read_sdc -mode only selects a mode that it
+# creates, so each mode is selected through one of its scenes.
 foreach {mode scene} {capture capture_slow shift shift_fast} {
-  set ::clock_arrival::referenced {}
   sta::set_cmd_scene [sta::find_scene $scene]
   read_sdc $constraints_dir/$mode.sdc
 }

@@ -31,15 +31,9 @@ define_scene shift_fast -mode shift -liberty [library_names $fast_libs]
 routing_settings
 estimate_parasitics -placement
 
-# The functional constraints are read with the tree built, so that port budgets count from the mean arrival at the
-# registers. The test modes follow with the flag cleared, as in the tree stage.
+# CONSTRAINTS
 set constraints_dir [file dirname $sdc_file]
-set ::clock_tree_built 1
-sta::set_cmd_scene [sta::find_scene func_slow]
-read_sdc $constraints_dir/func.sdc
-set ::clock_tree_built 0
-foreach {mode scene} {capture capture_fast shift shift_fast} {
-  set ::clock_arrival::referenced {}
+foreach {mode scene} {func func_slow capture capture_fast shift shift_fast} {
   sta::set_cmd_scene [sta::find_scene $scene]
   read_sdc $constraints_dir/$mode.sdc
 }

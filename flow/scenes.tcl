@@ -34,23 +34,17 @@ proc define_timing_scenes {scenes} {
   sta::set_cmd_scene [sta::find_scene [lindex $scenes 0]]
 }
 
-# The functional constraints are read with the tree built, so that port budgets count from the mean arrival at the
-# registers. The test modes follow with the flag cleared: the arrival measure does not tell modes apart. The video
-# interface stays out of the repairs, since with both corners loaded the forwarded clock's latency mixes them; it is
-# judged with one corner loaded, as sign-off does. These exceptions live in the session only.
+# Each mode's constraints go to its scenes. The video interface stays out of the repairs, since with both corners
+# loaded the forwarded clock's latency mixes them; it is judged with one corner loaded, as sign-off does. These
+# exceptions live in the session only.
 proc read_timing_constraints {} {
   set constraints_dir [file dirname $::sdc_file]
   set scenes [get_scenes]
-  set ::clock_tree_built 1
-  sta::set_cmd_scene [sta::find_scene func_slow]
-  read_sdc $constraints_dir/func.sdc
-  set ::clock_tree_built 0
-  foreach mode {capture shift} {
+  foreach mode {func capture shift} {
     set scene [lsearch -inline $scenes ${mode}_*]
     if {$scene eq ""} {
       continue
     }
-    set ::clock_arrival::referenced {}
     sta::set_cmd_scene [sta::find_scene $scene]
     read_sdc $constraints_dir/$mode.sdc
   }

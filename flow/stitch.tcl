@@ -28,7 +28,10 @@ foreach name $kept {
   }
 }
 
-# The scan enable reaches every scan flip-flop, and the lockup latches land on top of their neighbours.
+# The scan enable reaches every scan flip-flop, and the lockup latches land on top of their neighbours. The
+# functional SDC holds scan_en and test_mode constant, and repair_design passes over constant nets, which left the
+# 4,121 SCE pins on one unbuffered net (298 ns of slew in sign-off), so the case analysis is lifted for the repair.
+unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
 repair_design
 global_connect

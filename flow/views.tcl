@@ -66,8 +66,6 @@ if {$corner ne ""} {
   proc set_driving_cell {args} {
     puts "timing model: set_driving_cell left out"
   }
-  # Port budgets count from the mean arrival at the registers, as in the routing stage.
-  set ::clock_tree_built 1
   read_sdc $constraints_dir/func.sdc
   rename set_driving_cell {}
   rename sdc_set_driving_cell set_driving_cell

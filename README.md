@@ -21,7 +21,7 @@ on the same database. Bench figures are from the same commit's bench.
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
 | Units, SRAMs, pads | all units, 13 SRAMs, 68 pads | all in the routed design | first full pass | met |
-| Cells | about 30,000 | 24,151 logic cells in synthesis (30,287 with macros, pads, ties); 34,715 standard cells placed with scan, tree and repairs | `signoff` size, first full pass | met |
+| Cells | about 30,000 | 24,151 logic cells and 30,252 in all after synthesis; 34,715 standard cells placed with scan, tree and repairs | `signoff` size, first full pass | met |
 | Throughput: underflows in the workload | 0 | 0 | `signoff` bench, workload | met at RTL |
 | Throughput: first bank write to end of horizontal synthesis | at most 6,815 cycles | 6,125 | same | met at RTL |
 | Latency, first byte to first pixel | at most 6 lines | at most 5.1 lines in every bench run | bench | met at RTL |
@@ -31,7 +31,7 @@ on the same database. Bench figures are from the same commit's bench.
 | Die outline | about 3:2, taller than wide | 2,530 x 3,142 um (1.24:1) | first full pass | **open** |
 | Setup, every mode and corner, extracted | no violation | func slow -3.95 ns (183 endpoints); test modes: `vid_clk` output -4.42 ns | `signoff` slack | **open** |
 | Hold, every mode and corner, extracted | no violation | func and capture -0.11 ns (35 endpoints at fast); shift met | `signoff` slack | **open** |
-| Insertion delay, each pad | at most 3.5 ns | at most 3.402 ns (core and test clock, slow, extracted) | `scripts/clock_tree_report.tcl` | met |
+| Insertion delay, each pad | at most 3.5 ns | at most 3.402 ns (core and test clock, slow corner, nominal delays, extracted) | `scripts/clock_tree_report.tcl` | met |
 | Skew per domain, every mode | at most 0.6 ns | core_clk 0.817 ns and test_clk 0.817 ns at slow; in_clk 0.240, vid_refclk 0.373 | same | **open** |
 | Video output budget | 5.4 ns setup, 1.0 ns hold at 8 pF | +0.69 ns setup, +2.98 ns hold at the slow corner; sign-off's output items pass at all three corners | `signoff` slack, func | met |
 | Scan flip-flops per shift edge | at most 40% | 37.2%, 35.8%, 27.0% | `scripts/scan_groups.tcl` | met |
