@@ -1,25 +1,11 @@
 source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/scenes.tcl
 
 # CORNERS AND MODES
-set fast_libs [list \
-  $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-  $platform_dir/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
-  $platform_dir/lib/${bank_master}_fast_1p32V_m55C.lib \
-  $sram_dir/lib/${count_master}_fast_1p32V_m55C.lib]
-foreach lib [concat $slow_libs $fast_libs] {
-  read_liberty $lib
-}
+read_scene_libraries
 read_db [env_or CTS_INPUT $pnr_dir/3_scan.odb]
 set block [ord::get_db_block]
 set_dont_use $dont_use_cells
-
-proc library_names {files} {
-  set names {}
-  foreach file $files {
-    lappend names [file rootname [file tail $file]]
-  }
-  return $names
-}
 
 # Setup is repaired in the functional mode at the slow corner, hold in every mode at the fast corner. The tree is
 # built and balanced in the functional mode; the test modes get their constraints after it.
@@ -51,24 +37,7 @@ proc is_clock_cell {inst} {
   return [expr {[[$inst getMaster] getName] in {sg13g2_slgcp_1 sg13g2_mux2_2}}]
 }
 
-proc output_net {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getNet]
-    }
-  }
-  return NULL
-}
 
-proc loads {net} {
-  set found {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend found $iterm
-    }
-  }
-  return $found
-}
 
 # Sinks of the tree on a net: the first pins below it that are not buffers (clock gates, clock muxes, registers,
 # macros and the forwarding chain).
@@ -130,16 +99,6 @@ proc location {iterm} {
   return [list $x $y]
 }
 
-proc pad_output_net {port} {
-  set bterm [[ord::get_db_block] findBTerm $port]
-  foreach iterm [[$bterm getNet] getITerms] {
-    set inst [$iterm getInst]
-    if {[[$inst getMaster] isPad]} {
-      return [[$inst findITerm p2c] getNet]
-    }
-  }
-  error "port $port has no input pad"
-}
 
 # CLOCK ARRIVALS
 # Latest rising edge at a pin in one scene, in ns; empty where no propagated clock arrives.
@@ -626,24 +585,6 @@ foreach {scene ports} {func_slow {vid_clk vid_data[*]} capture_slow vid_clk shif
 }
 sta::set_cmd_scene [sta::find_scene func_slow]
 
-# Clock gates and clock muxes stay free: the repairs may need to buffer their enable and select inputs, and a buffer
-# cannot be put in front of a pin of a held cell (RSZ-3006).
-proc hold_clock_network {net} {
-  if {$net eq "NULL" || [$net isDoNotTouch]} {
-    return
-  }
-  $net setDoNotTouch 1
-  foreach iterm [loads $net] {
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
-      $inst setDoNotTouch 1
-      hold_clock_network [output_net $inst]
-    } elseif {[regexp {^sg13g2_(slgcp|mux2_2)} $master]} {
-      hold_clock_network [output_net $inst]
-    }
-  }
-}
 
 foreach port {core_clk in_clk vid_refclk} {
   set net [pad_output_net $port]
@@ -651,59 +592,8 @@ foreach port {core_clk in_clk vid_refclk} {
   hold_clock_network $net
 }
 
-# repair_timing can string dozens of buffers on one net and then fail on the path, so any chain of four or more is
-# taken out again.
-proc remove_buffer_chains {} {
-  set chains {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match rebuffer* [$inst getName]] || [chained_driver $inst] ne ""} {
-      continue
-    }
-    set chain [list [$inst getName]]
-    set current $inst
-    while {[set next [chained_load $current]] ne ""} {
-      set current $next
-      lappend chain [$current getName]
-    }
-    if {[llength $chain] >= 4} {
-      lappend chains {*}$chain
-    }
-  }
-  # remove_buffers without names strips every buffer, the clock tree too.
-  if {[llength $chains] > 0} {
-    remove_buffers {*}$chains
-  }
-  puts "buffer chains removed: [llength $chains] cells"
-  return [llength $chains]
-}
 
-# The rebuffer cell that a rebuffer cell alone drives, or the one that drives it alone.
-proc chained_load {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-      set loads {}
-      foreach load [[$iterm getNet] getITerms] {
-        if {[$load isInputSignal]} {
-          lappend loads [$load getInst]
-        }
-      }
-      if {[llength $loads] == 1 && [string match rebuffer* [[lindex $loads 0] getName]]} {
-        return [lindex $loads 0]
-      }
-    }
-  }
-  return ""
-}
 
-proc chained_driver {inst} {
-  foreach iterm [[[$inst findITerm A] getNet] getITerms] {
-    if {[$iterm isOutputSignal] && [string match rebuffer* [[$iterm getInst] getName]] \
-        && [chained_load [$iterm getInst]] eq $inst} {
-      return [$iterm getInst]
-    }
-  }
-  return ""
-}
 
 repair_design
 estimate_parasitics -placement

@@ -1,64 +1,15 @@
 source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/scenes.tcl
 
-# CORNERS AND MODES
-set fast_libs [list \
-  $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-  $platform_dir/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
-  $platform_dir/lib/${bank_master}_fast_1p32V_m55C.lib \
-  $sram_dir/lib/${count_master}_fast_1p32V_m55C.lib]
-foreach lib [concat $slow_libs $fast_libs] {
-  read_liberty $lib
-}
+# CORNERS, MODES AND CONSTRAINTS
+read_scene_libraries
 read_db $pnr_dir/4_cts.odb
 set block [ord::get_db_block]
 set_dont_use $dont_use_cells
-
-proc library_names {files} {
-  set names {}
-  foreach file $files {
-    lappend names [file rootname [file tail $file]]
-  }
-  return $names
-}
-
-foreach mode {func capture shift} {
-  sta::set_mode_cmd $mode
-}
-define_scene func_slow -mode func -liberty [library_names $slow_libs]
-define_scene func_fast -mode func -liberty [library_names $fast_libs]
-define_scene capture_fast -mode capture -liberty [library_names $fast_libs]
-define_scene shift_fast -mode shift -liberty [library_names $fast_libs]
+define_timing_scenes {func_slow func_fast capture_fast shift_fast}
 routing_settings
 estimate_parasitics -placement
-
-# CONSTRAINTS
-set constraints_dir [file dirname $sdc_file]
-foreach {mode scene} {func func_slow capture capture_fast shift shift_fast} {
-  sta::set_cmd_scene [sta::find_scene $scene]
-  read_sdc $constraints_dir/$mode.sdc
-}
-foreach scene {func_slow capture_fast shift_fast} {
-  sta::set_cmd_scene [sta::find_scene $scene]
-  set_propagated_clock [all_clocks]
-}
-sta::set_cmd_scene [sta::find_scene func_slow]
-
-# The video interface stays out of the repairs, as in the tree stage: the forwarded clock is judged with one corner
-# loaded. These exceptions live in this session only.
-foreach {scene ports} {func_slow {vid_clk vid_data[*]} capture_fast vid_clk shift_fast vid_clk} {
-  sta::set_cmd_scene [sta::find_scene $scene]
-  set_false_path -to [get_ports $ports]
-}
-sta::set_cmd_scene [sta::find_scene func_slow]
-
-# Worst slack in ns over every scene.
-proc worst_slack {min_max} {
-  set worst 1e30
-  foreach scene [get_scenes] {
-    set worst [expr {min($worst, [sta::worst_slack_scene [sta::find_scene $scene] $min_max] * 1e9)}]
-  }
-  return $worst
-}
+read_timing_constraints
 
 # GLOBAL ROUTE
 proc route_globally {args} {
@@ -170,7 +121,6 @@ stop_unless_ready $overflow $setup
 # Plain fill only: the kit's decap cells break M1.b. Fill goes in before detailed routing, which then routes clean.
 # Antenna diodes are left to the ECO stage: repair_antennas on this global route spent 40 minutes rerouting its first
 # round of diodes through the congested maze.
-set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 filler_placement $fill_cells
 global_connect
 

@@ -157,8 +157,15 @@ together, one with every check but the decks and one with ``--only drc,lvs``; th
        17 of 20 mutants; underflows 0 and precinct cycles 6,125)
    * - record
      - 16 figures written to ``runs/signoff.csv``
-   * - DECKS_PLACEHOLDER
-     -
+   * - lvs (``--only drc,lvs``, 24 minutes)
+     - 24 of 25 items: 7 shorts, all where the detailed router left shorts; one joins VDD and VSS through a signal
+       net, one is the net routed round the pad ring across the I/O supply rails
+   * - drc
+     - front end and wells clean; back end 2,200 markers: TopMetal1 spacing 643 (TM1.b), pad metal rules 965
+       (Pad.fR on Metal2 to TopMetal2, 590 on Metal2), TopVia2 305 (TV2.a and b, in the grid's via arrays), Metal4
+       and Metal5 spacing 200, Metal4 enclosure 42, Via4 27 and 18 others; density 17 (fill rules on Metal2 to
+       Metal5, and Metal2's minimum density once); slots 12 on the 10 um TopMetal1 and TopMetal2 stripes (Slt.c);
+       MAXDECK_PLACEHOLDER
 
 Functional power at the workload was 93.0 mW (sign-off's power check, typical corner), with a worst static drop of 2.46 mV (0.21%) on VDD and
 3.55 mV (0.30%) on VSS. In shift mode (``rotorua_vdec_shift.toml``, a 1,800-edge burst of random data through every
@@ -210,8 +217,10 @@ Not run or not met
 ------------------
 
 - Timing and antenna repair after routing: the ECO stage stops at RSZ-0074, so no repair ran on the routed database.
-- The change that holds ``vid_clk`` low in test mode (commit ``a697c88``) came after this layout and has only been
-  simulated (bench) and synthesized.
+- Three fixes that this sign-off called for came after this layout and have not been through it: ``vid_clk`` held
+  low in test mode (``a697c88``, bench and synthesis only), port budgets at the pin edge (``5c6dd93``, sign-off's sdc
+  check then passes on this layout, and the ingress inputs need about 0.9 ns of hold delay) and the scan enable
+  repaired without the functional case analysis (``5c6dd93``, checked on the placed database).
 - The stricter antenna deck for the SRAM inputs was not run; sign-off does not see those nets.
 - No run repeated this pass from a clean checkout; the stage times are those of the runs above (cts 281 s and 0.85 GB,
   route 3,159 s and 4.6 GB, finish 666 s and 6.8 GB, views 37 s and 15 s a corner; synthesis to scan stitching about

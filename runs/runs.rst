@@ -59,5 +59,5 @@ setup slack is per clock, with ideal clocks unless the row says otherwise. Each 
      - -95.7 (func, slow)
      - -0.11 (func and capture, fast)
      - 231
-     - 3,232 router markers; DECKS_SHORT
+     - 3,232 router markers; LVS 7 shorts; DRC 2,229 in the decks that finished
      - 569,613 (54.1% utilization)

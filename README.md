@@ -41,7 +41,7 @@ on the same database. Bench figures are from the same commit's bench.
 | IR drop per core rail, shift | 1.6% of 1.2 V | 0.051% (0.61 mV) at 22.1 mW | `signoff run signoff/rotorua_vdec_shift.toml --only power,ir` | met |
 | Global-route overflow | 0 | 231 | route stage | **open** |
 | Detailed-route markers, antennas | none | 3,232 markers after ten passes; 876 antenna nets | route stage, `signoff` routing and antenna | **open** |
-| DRC, LVS of the GDS with seal ring and fill | clean | DECKS_FIGURE | `signoff` drc, lvs | **open** |
+| DRC, LVS of the GDS with seal ring and fill | clean | LVS: 24 of 25 items, 7 shorts where the router left them; DRC: 2,200 back-end markers (TopMetal1 spacing 643, pad metal rules 590 on Metal2, TopVia2 305), 17 density and 12 slot markers so far, front end clean | `signoff` drc, lvs | **open** |
 
 ## Open items
 
@@ -57,16 +57,22 @@ Each is listed with its figure in `signoff/pending` (sign-off's checks) or here 
   router), so the route stage no longer repairs; `flow/eco.tcl` (timing and antenna repair on the routed database)
   stops in `repair_timing` with RSZ-0074 and is not part of `make signoff`. The setup misses sit on clock-gate enables
   whose nets the router detoured, and the hold misses (up to 0.11 ns) were never repaired after routing.
-- **Scan enable and test nets unbuffered.** The scan stage repairs its nets with the functional SDC, whose case
-  analysis holds `scan_en` constant, so the 4,121 SCE pins hang on one net (298 ns slew in sign-off) and two test nets
-  drive 21 and 27 loads. The stitch stage must repair these nets without the case analysis.
-- **Port budgets against the pin edge.** Sign-off measures the port budgets at the pads against the pin edge, while
-  the SDCs count them from the mean clock arrival (`at_mean_arrival`): the ingress window comes out as 2.98 to 6.48 ns
-  and the test modes' as 16.6 ns. The SDCs must use the pin edge.
-- **`vid_clk` in the test modes** is the inverted test clock through the forwarding delay and the 8 pF pad, and misses
-  the tester's output budget by 4.4 ns at the slow corner. It needs a static level in test mode (an RTL change).
+- **Scan enable and test nets unbuffered** in this layout: the scan stage repaired its nets with the functional SDC,
+  whose case analysis holds `scan_en` constant, so the 4,121 SCE pins hang on one net (298 ns slew in sign-off). The
+  stitch stage now lifts the case analysis for its repair (`5c6dd93`, 684 SCE nets of at most 8 loads on the placed
+  database); this is not yet through the layout.
+- **Port budgets** were counted from the mean clock arrival, and sign-off measures them at the pads against the pin
+  edge. The SDCs now use the pin edge (`5c6dd93`) and sign-off's sdc check passes on this layout; the ingress inputs
+  then need about 0.9 ns of hold delay, as the specification foresaw, which the next pass's hold repair must add.
+- **`vid_clk` in the test modes** was the inverted test clock through the forwarding delay and the 8 pF pad, and
+  missed the tester's output budget by 4.4 ns at the slow corner. It is now held low in test mode (RTL change
+  `a697c88`, checked by the bench), not yet through the layout.
 - **Clock skew** after routing is 0.817 ns in the core domain and the test clock. Clock-pin slew at the typical corner
   reaches 372 ps on 33 pins (limit 150 ps).
+- **Grid and pad-ring DRC.** Apart from the router's markers, the kit's deck finds rules that the power grid and
+  the pad ring break by construction: TopVia2 spacing in the grid's via arrays (305), slots missing in the 10 um
+  TopMetal1 and TopMetal2 stripes (12), the pad metal rules around the bond pads (965), and the fill rules on Metal2
+  to Metal5 (17). None of them has been worked on yet.
 - **Die outline.** 53% and two 784 um macro columns with a spine give a 1.24:1 die; 3:2 at 53% has a 1,631 um core,
   which cannot hold the columns (`doc/spec.rst`, Outline).
 - **A late precinct costs three lines, not two,** when the stream itself pauses: the next precinct's bytes come behind
