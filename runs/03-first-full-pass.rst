@@ -161,11 +161,12 @@ together, one with every check but the decks and one with ``--only drc,lvs``; th
      - 24 of 25 items: 7 shorts, all where the detailed router left shorts; one joins VDD and VSS through a signal
        net, one is the net routed round the pad ring across the I/O supply rails
    * - drc
-     - front end and wells clean; back end 2,200 markers: TopMetal1 spacing 643 (TM1.b), pad metal rules 965
-       (Pad.fR on Metal2 to TopMetal2, 590 on Metal2), TopVia2 305 (TV2.a and b, in the grid's via arrays), Metal4
-       and Metal5 spacing 200, Metal4 enclosure 42, Via4 27 and 18 others; density 17 (fill rules on Metal2 to
-       Metal5, and Metal2's minimum density once); slots 12 on the 10 um TopMetal1 and TopMetal2 stripes (Slt.c);
-       MAXDECK_PLACEHOLDER
+     - 3 of 24 items (45 minutes): the GDS matches the database, and the deck ran 863 rules. 21 rules fail:
+       GatPoly fill end caps over Activ fill (GFil.j, 61,157, from the FEOL fill drawn here, whose bars cross its
+       squares), TopMetal1 spacing 618, TopVia2 width and spacing 305 in the grid's via arrays, Metal4 and Metal5
+       spacing 238, Via4 spacing 27, missing slots on the 10 um TopMetal stripes 12, fill coverage on Metal2 to Metal5
+       in 16 windows, global Metal2 density under 35%, and 21 markers of six other rules. 962 markers where bond pads meet their I/O
+       cells lie inside the kit's cells and are not counted.
 
 Functional power at the workload was 93.0 mW (sign-off's power check, typical corner), with a worst static drop of 2.46 mV (0.21%) on VDD and
 3.55 mV (0.30%) on VSS. In shift mode (``rotorua_vdec_shift.toml``, a 1,800-edge burst of random data through every

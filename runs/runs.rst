@@ -59,5 +59,5 @@ setup slack is per clock, with ideal clocks unless the row says otherwise. Each 
      - -95.7 (func, slow)
      - -0.11 (func and capture, fast)
      - 231
-     - 3,232 router markers; LVS 7 shorts; DRC 2,229 in the decks that finished
+     - 3,232 router markers; DRC 21 of 24 rule items fail (61,157 fill end caps, 1,238 others); LVS 7 shorts
      - 569,613 (54.1% utilization)

@@ -9,7 +9,7 @@ cells, 13 SRAM macros and 68 pads, with staggered-clock scan in three groups.
 ![routed layout](runs/layout.png)
 
 The design is **not signed off**. The first full pass has been taken to a GDS with seal ring and fill and judged by
-`signoff run` in all three modes; it ends SIGNOFF FAIL, with every miss listed in `signoff/pending`. The state of each
+`signoff run` in all three modes; the run ended SIGNOFF FAIL, and every miss is now listed in `signoff/pending`. The state of each
 target is in the table below, and the open items follow it. RTL freeze is declared in `runs/03-first-full-pass.rst`.
 
 ## Targets
@@ -41,7 +41,7 @@ on the same database. Bench figures are from the same commit's bench.
 | IR drop per core rail, shift | 1.6% of 1.2 V | 0.051% (0.61 mV) at 22.1 mW | `signoff run signoff/rotorua_vdec_shift.toml --only power,ir` | met |
 | Global-route overflow | 0 | 231 | route stage | **open** |
 | Detailed-route markers, antennas | none | 3,232 markers after ten passes; 876 antenna nets | route stage, `signoff` routing and antenna | **open** |
-| DRC, LVS of the GDS with seal ring and fill | clean | LVS: 24 of 25 items, 7 shorts where the router left them; DRC: 2,200 back-end markers (TopMetal1 spacing 643, pad metal rules 590 on Metal2, TopVia2 305), 17 density and 12 slot markers so far, front end clean | `signoff` drc, lvs | **open** |
+| DRC, LVS of the GDS with seal ring and fill | clean | DRC: 21 of 24 rule items fail, 61,157 of them GatPoly fill end caps from our own fill, 618 TopMetal1 spacing, 305 TopVia2 in the grid, 265 Metal4, Metal5 and Via4 spacing, fill coverage and slots; LVS: 24 of 25 items, 7 shorts where the router left them | `signoff` drc, lvs | **open** |
 
 ## Open items
 
@@ -69,10 +69,12 @@ Each is listed with its figure in `signoff/pending` (sign-off's checks) or here 
   `a697c88`, checked by the bench), not yet through the layout.
 - **Clock skew** after routing is 0.817 ns in the core domain and the test clock. Clock-pin slew at the typical corner
   reaches 372 ps on 33 pins (limit 150 ps).
-- **Grid and pad-ring DRC.** Apart from the router's markers, the kit's deck finds rules that the power grid and
-  the pad ring break by construction: TopVia2 spacing in the grid's via arrays (305), slots missing in the 10 um
-  TopMetal1 and TopMetal2 stripes (12), the pad metal rules around the bond pads (965), and the fill rules on Metal2
-  to Metal5 (17). None of them has been worked on yet.
+- **Fill, grid and pad-ring DRC.** Apart from the router's markers, the kit's deck finds rules that our own fill and
+  the power grid break by construction: the FEOL fill's GatPoly bars cross its Activ squares without the 0.18 um end
+  cap (GFil.j, 61,157), the grid's TopVia2 arrays (305), slots missing in the 10 um TopMetal1 and TopMetal2 stripes
+  (12), and the fill coverage on Metal2 to Metal5 with global Metal2 density under 35%. 962 markers where the bond
+  pads meet their I/O cells lie inside the kit's cells and are not counted by sign-off. None of them has been worked on
+  yet.
 - **Die outline.** 53% and two 784 um macro columns with a spine give a 1.24:1 die; 3:2 at 53% has a 1,631 um core,
   which cannot hold the columns (`doc/spec.rst`, Outline).
 - **A late precinct costs three lines, not two,** when the stream itself pauses: the next precinct's bytes come behind
