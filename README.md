@@ -57,6 +57,9 @@ Each is listed with its figure in `signoff/pending` (sign-off's checks) or here 
   router), so the route stage no longer repairs; `flow/eco.tcl` (timing and antenna repair on the routed database)
   stops in `repair_timing` with RSZ-0074 and is not part of `make signoff`. The setup misses sit on clock-gate enables
   whose nets the router detoured, and the hold misses (up to 0.11 ns) were never repaired after routing.
+- **`make signoff` in one go.** The pass ran stage by stage (`make scan`, `make cts`, `make route`, then the finish
+  stage's script on the routed database, which is its default input) with the sign-off runs split in two; no single
+  `make signoff` from a clean checkout has been run. The stages' times are in `runs/03-first-full-pass.rst`.
 - **Scan enable and test nets unbuffered** in this layout: the scan stage repaired its nets with the functional SDC,
   whose case analysis holds `scan_en` constant, so the 4,121 SCE pins hang on one net (298 ns slew in sign-off). The
   stitch stage now lifts the case analysis for its repair (`5c6dd93`, 684 SCE nets of at most 8 loads on the placed
