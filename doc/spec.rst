@@ -464,8 +464,8 @@ stage of the flow.
 Floorplan
 ---------
 
-The 512x64 macros are strips of 784 by 191 um with every pin on one long edge. They lie in six rows of two, 30 um in
-from the west and east core edges, with a vertical spine of 200 um between them. The two edge channels and the spine
+The 512x64 macros are strips of 784 by 191 um with every pin on one long edge. They lie in six rows of two, 60 um in
+from the west and east core edges, with a vertical spine of 360 um between them. The two edge channels and the spine
 carry the vertical traffic between the bands on Metal2 and Metal4, and TopMetal1 carries it over the macros. From
 north to south:
 
@@ -517,6 +517,11 @@ the east edge channel.
 The pad ring is closed to signal routing. The I/O cells block Metal1 to Metal4 only, and without this global routing
 sent nets around the core over them.
 
+About 850 nets cross each back-to-back pair of rows, between band M and bands N and S. Over the macros only
+TopMetal1 runs north to south, and its width and spacing give a pitch of 3.28 um, not the 2.28 um of the kit's
+tracks, so the routing stages lay its tracks at 3.28 um. With those tracks the first pass's floorplan (200 um spine,
+30 um channels) overflowed by 1,222 in the placement stage's global route, and the present one by 77.
+
 Outline
 ~~~~~~~
 
@@ -541,21 +546,23 @@ The first full pass (``runs/03-first-full-pass.rst``) placed, with scan, the clo
      - 8,147,252
      - 1,631 x 2,796
      - 53%
-   * - this pass (two macro columns, 200 um spine, 30 um edge channels)
+   * - first full pass (200 um spine, 30 um edge channels)
      - 2,530 x 3,142
      - 7,949,260
      - 1,829 x 2,442
      - 54.1%
-   * - 3:2 at this pass's core width
-     - 2,529 x 3,794
-     - 9,595,026
-     - 1,829 x 3,094
-     - 42.7%
+   * - second pass (360 um spine, 60 um edge channels)
+     - 2,750 x 2,882
+     - 7,925,500
+     - 2,049 x 2,181
+     - 54.0%
 
 The 3:2 outline at 53% is the one that the RTL freeze records. Its core is 1,631 um wide, which cannot hold two
-784 um macro columns with a routing spine and edge channels (1,829 um). The macro arrangement of this pass keeps 53%
-and gives a die of 1.24:1; keeping it at 3:2 costs ten points of utilization. Either the arrangement changes (for
-example with fewer macros side by side) or one of the two targets moves; until then the die is not 3:2.
+784 um macro columns with a routing spine and edge channels. The first pass's channels (1,829 um of core width) were
+too narrow for the traffic across the back-to-back rows once TopMetal1 was given its real pitch (Floorplan), and the
+second pass widens them to 2,049 um. It keeps 53% and gives a die of 1.05:1, while a 3:2 die of that width would hold
+it at 34%. Either the arrangement changes (for example with fewer macros side by side) or
+one of the two targets moves; until then the die is not 3:2.
 
 Pads
 ----

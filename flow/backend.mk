@@ -27,8 +27,8 @@ $(PNR_DIR)/4_cts.odb: $(PNR_DIR)/3_scan.odb $(STAMPS)/cts.sum
 $(PNR_DIR)/5_route.odb: $(PNR_DIR)/4_cts.odb $(STAMPS)/route.sum
 	$(call backend_stage,route,5_route)
 
-# Timing and antenna repair on the routed database, with only the changed nets routed again. It stops in the repairs
-# (RSZ-0074) on this floorplan, so the layout is streamed from the route stage for now.
+# Timing and antenna repair on the routed database, with only the changed nets routed again. Its repairs run, but
+# its detailed route does not converge yet, so the layout is streamed from the route stage for now.
 $(PNR_DIR)/6_eco.odb: $(PNR_DIR)/5_route.odb $(STAMPS)/eco.sum
 	$(call backend_stage,eco,6_eco)
 

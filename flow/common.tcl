@@ -94,7 +94,22 @@ proc read_libraries {} {
   }
 }
 
+# TopMetal1's kit pitch of 2.28 um is below its width plus spacing (3.28 um), so global routing counted 44% more
+# vertical capacity over the macros than the detailed router found. The power grid is built on the kit's tracks
+# (with these, its channel repair stops at PDN-0179), so the routing stages replace them.
+set routing_tracks {TopMetal1 {3.28 3.28 1.64 1.64}}
+
 proc routing_settings {} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  dict for {layer pitches} $::routing_tracks {
+    lassign $pitches x_pitch y_pitch x_offset y_offset
+    set grid [$block findTrackGrid [$tech findLayer $layer]]
+    if {$grid ne "NULL"} {
+      odb::dbTrackGrid_destroy $grid
+    }
+    make_tracks $layer -x_pitch $x_pitch -y_pitch $y_pitch -x_offset $x_offset -y_offset $y_offset
+  }
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
   dict for {layer adjustment} $::layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment

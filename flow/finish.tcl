@@ -46,6 +46,7 @@ exec [env_or PYTHON_EXE python3] [file dirname [info script]]/seal_fill.py \
   --lef $tech_lef {*}$cell_lefs \
   --gds {*}$gds_files \
   --allow-empty $empty_cells \
+  --macro {*}$macro_masters \
   --die [microns [$die dx]] [microns [$die dy]] \
   --work $pnr_dir/gds \
   --out $pnr_dir/final.gds >@ stdout 2>@ stderr

@@ -5,8 +5,8 @@ source [file dirname [info script]]/common.tcl
 # hold repair add about 17%. It is replaced by the measured area of the first full pass.
 set cell_area [env_or CELL_AREA_UM2 520000]
 set utilization 0.53
-set spine_width [env_or SPINE_UM 200.0]
-set edge_channel [env_or EDGE_CHANNEL_UM 30.0]     ;# routing channel between the macros and the west and east core edges
+set spine_width [env_or SPINE_UM 360.0]
+set edge_channel [env_or EDGE_CHANNEL_UM 60.0]     ;# routing channel between the macros and the west and east core edges
 set band_shares {north 490 middle 790 south 490}
 set back_to_back_gap 5.0
 set ring_clearance 30.0                         ;# core supply ring between the I/O cells and the core

@@ -11,26 +11,43 @@ import time
 
 import klayout.db as db
 
-# IHP layer numbers (drawing, filler)
+# IHP layer numbers (drawing, pin, filler)
 ACTIV_FILL = (1, 22)
 GATPOLY_FILL = (5, 22)
 EDGE_SEAL = (39, 0)
+METALS = {"Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67}
+METAL_FILL_SIZE = {"Metal1": 2.0, "Metal2": 2.0, "Metal3": 2.0, "Metal4": 1.6, "Metal5": 1.6}
 DENSITY_LAYERS = {
-    "Activ": [(1, 0), (1, 22)],
+    "Activ": [(1, 0), (1, 20), (1, 22)],
     "GatPoly": [(5, 0), (5, 22)],
+    **{name: [(layer, 0), (layer, 22)] for name, layer in METALS.items()},
+    "TopMetal1": [(126, 0), (126, 22)],
+    "TopMetal2": [(134, 0), (134, 22)],
 }
 
-# The kit's filler patterns: Activ squares of 3.4 um on a 5 um pitch, GatPoly bars of 5 x 1.4 um.
+# Activ squares of 3.4 um on a 5 um pitch, each crossed by one GatPoly bar. The bar overhangs the square by 0.2 um
+# on both sides, so it meets the end cap over Activ:filler (GFil.j, 0.18 um), and its long edges stay 0.7 um inside
+# the square. A bar that ends inside a square fails GFil.j.
 ACTIV_SIZE = 3.4
 ACTIV_PITCH = 5.0
-GATPOLY_SIZE = (5.0, 1.4)
-GATPOLY_PITCH = (10.0, 2.5)
+GATPOLY_END_CAP = 0.2
+GATPOLY_WIDTH = 2.0
 # Fill keeps clear of every placed cell, whose device layers may reach its edge: the largest filler spacing rule
 # (GatPoly:filler to Activ, Cont, GatPoly and NWell, 1.1 um) plus margin.
 CELL_CLEARANCE = 1.5
 # The seal ring draws Activ and GatPoly up to its inner edge.
 SEAL_CLEARANCE = 2.0
-# GatPoly:filler may cross Activ:filler, as the kit's own fill does: the rules space it from drawn Activ only.
+
+# Metal1 to Metal5 fill is whole squares on a 2.5 um pitch wherever they fit, so it reaches between routes where the
+# kit's 3.5 um squares do not. Metal4 and Metal5 carry the power grid, so their squares are smaller to keep the global
+# density under 60 %. Cut pieces of squares failed the filler width (MxFil.a1) although a width check passed them.
+# The SRAMs' views carry empty bit cells, so Metal1 to Metal4 fill keeps off the macros, whose real layout uses them.
+METAL_FILL_PITCH = 2.5
+METAL_FILL_SPACE = 0.42
+METAL_FILL_WIDTH = 1.0
+MACRO_METALS = ("Metal1", "Metal2", "Metal3", "Metal4")
+GRID = 0.005
+TILE = 250.0
 
 
 def log(message):
@@ -89,20 +106,71 @@ def kit_script(args, script, rd, inputs=()):
     subprocess.run(command, env=env, check=True)
 
 
-def feol_fill(path, top_name, placed, out):
-    """Activ and GatPoly filler in tiles, outside every placed cell and inside the seal ring."""
-    layout = db.Layout()
-    layout.read(path)
-    top = layout.cell(top_name)
+def chip_tiles(layout, box):
+    """A tiling processor on 4 threads whose tile edges fall into the gaps of the metal fill grid."""
+    processor = db.TilingProcessor()
+    processor.dbu = layout.dbu
+    processor.threads = 4
+    processor.tile_size(TILE, TILE)
+    gap = (METAL_FILL_PITCH - max(METAL_FILL_SIZE.values())) / 2.0
+    processor.tile_origin(box.left * layout.dbu - gap, box.bottom * layout.dbu - gap)
+    processor.tiles(int(box.width() * layout.dbu / TILE) + 1, int(box.height() * layout.dbu / TILE) + 1)
+    return processor
+
+
+def on_grid(box, dbu):
+    """The box with its lower left corner moved up to the manufacturing grid."""
+    step = int(round(GRID / dbu))
+    left = -(-box.left // step) * step
+    bottom = -(-box.bottom // step) * step
+    return db.Box(left, bottom, box.right, box.top)
+
+
+def metal_fill(layout, top, inside, macros):
+    """Metal1 to Metal5 fill in the free area, 0.42 um from drawn metal."""
     dbu = layout.dbu
 
     def um(value):
         return int(round(value / dbu))
 
-    seal = db.Region(top.begin_shapes_rec(layout.layer(*EDGE_SEAL)))
-    inside = seal.holes().merged()
-    if inside.is_empty():
-        sys.exit("no seal ring found: the FEOL fill goes inside it")
+    box = on_grid(inside.bbox(), dbu)
+    pitch = um(METAL_FILL_PITCH)
+    for name, number in METALS.items():
+        size = um(METAL_FILL_SIZE[name])
+        grid = db.Region()
+        for y in range(box.bottom, box.top, pitch):
+            for x in range(box.left, box.right, pitch):
+                grid.insert(db.Box(x, y, x + size, y + size))
+
+        fill = db.Region()
+        processor = chip_tiles(layout, box)
+        processor.tile_border(2 * METAL_FILL_SPACE, 2 * METAL_FILL_SPACE)
+        # The processor keeps no reference to its inputs, so each is held here for its run.
+        area = inside - macros if name in MACRO_METALS else inside
+        processor.input("inside", area)
+        processor.input("grid", grid)
+        for purpose, datatype in (("drawn", 0), ("pin", 2)):
+            processor.input(purpose, layout, top.cell_index(), layout.layer(number, datatype))
+        processor.var("space", um(METAL_FILL_SPACE))
+        processor.var("width", um(METAL_FILL_WIDTH))
+        processor.output("fill", fill)
+        processor.queue("""
+            var free = (inside & _tile) - (drawn + pin).sized(space);
+            var pieces = grid.inside(free);
+            var bad = pieces.width_check(width).polygons + pieces.space_check(space).polygons;
+            _output(fill, pieces.not_interacting(bad));
+        """)
+        processor.execute(f"{name} fill")
+        top.shapes(layout.layer(number, 22)).insert(fill)
+        log(f"{name} fill: {fill.count()} pieces")
+
+
+def feol_fill(layout, top, inside, placed):
+    """Activ and GatPoly filler outside every placed cell and inside the seal ring."""
+    dbu = layout.dbu
+
+    def um(value):
+        return int(round(value / dbu))
 
     cells = db.Region()
     for instance in top.each_inst():
@@ -112,47 +180,48 @@ def feol_fill(path, top_name, placed, out):
     area = inside.sized(-um(SEAL_CLEARANCE)) - cells.sized(um(CELL_CLEARANCE))
     area.merge()
 
-    box = area.bbox()
-    activ = db.Region()
-    gatpoly = db.Region()
-    size = um(ACTIV_SIZE)
-    pitch = um(ACTIV_PITCH)
-    bar_w, bar_h = um(GATPOLY_SIZE[0]), um(GATPOLY_SIZE[1])
+    # Each unit is the square with its bar's overhang, so a square is kept only with its whole bar.
+    box = on_grid(area.bbox(), dbu)
+    size, pitch, cap = um(ACTIV_SIZE), um(ACTIV_PITCH), um(GATPOLY_END_CAP)
+    units = db.Region()
     for y in range(box.bottom, box.top, pitch):
-        row = db.Region()
         for x in range(box.left, box.right, pitch):
-            row.insert(db.Box(x, y, x + size, y + size))
-        activ += row.inside(area)
-    activ.merge()
-
-    step_x, step_y = um(GATPOLY_PITCH[0]), um(GATPOLY_PITCH[1])
-    for y in range(box.bottom, box.top, step_y):
-        row = db.Region()
-        for x in range(box.left, box.right, step_x):
-            row.insert(db.Box(x, y, x + bar_w, y + bar_h))
-        gatpoly += row.inside(area)
+            units.insert(db.Box(x - cap, y, x + size + cap, y + size))
+    units = units.inside(area)
+    activ = units.sized(-cap, 0, 2)
+    gatpoly = units.sized(0, -(size - um(GATPOLY_WIDTH)) // 2, 2)
 
     top.shapes(layout.layer(*ACTIV_FILL)).insert(activ)
     top.shapes(layout.layer(*GATPOLY_FILL)).insert(gatpoly)
     log(f"FEOL fill: {activ.count()} Activ squares, {gatpoly.count()} GatPoly bars")
-    layout.write(out)
 
 
-def densities(path, top_name):
-    layout = db.Layout()
-    layout.read(path)
-    top = layout.cell(top_name)
-    seal = db.Region(top.begin_shapes_rec(layout.layer(*EDGE_SEAL)))
-    chip = seal.holes().merged()
-    chip_area = chip.area()
+class Total(db.TileOutputReceiver):
+    def __init__(self):
+        self.value = 0
+
+    def put(self, ix, iy, tile, area, dbu, clip):
+        self.value += area
+
+
+def densities(layout, top):
+    """Global densities over the chip area that the kit's density deck takes (prBoundary, else the die)."""
+    chip = db.Region(top.begin_shapes_rec(layout.layer(189, 0)))
+    if chip.is_empty():
+        chip = db.Region(top.begin_shapes_rec(layout.layer(39, 4)))
+    chip.merge()
     for name, layers in DENSITY_LAYERS.items():
-        region = db.Region()
-        for layer in layers:
-            index = layout.find_layer(*layer)
-            if index is not None:
-                region += db.Region(top.begin_shapes_rec(index))
-        covered = (region.merged() & chip).area()
-        log(f"density {name:10s} {100.0 * covered / chip_area:5.1f} %")
+        processor = chip_tiles(layout, chip.bbox())
+        processor.input("chip", chip)
+        names = []
+        for number, datatype in layers:
+            names.append(f"layer{number}_{datatype}")
+            processor.input(names[-1], layout, top.cell_index(), layout.layer(number, datatype))
+        total = Total()
+        processor.output("total", total)
+        processor.queue(f"_output(total, (({' + '.join(names)}) & chip & _tile).area)")
+        processor.execute(f"{name} density")
+        log(f"density {name:10s} {100.0 * total.value / chip.area():5.1f} %")
 
 
 def main():
@@ -164,6 +233,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--gds", nargs="+", required=True)
     parser.add_argument("--allow-empty", default="")
+    parser.add_argument("--macro", nargs="+", required=True)
     parser.add_argument("--die", nargs=2, type=float, required=True, metavar=("WIDTH", "HEIGHT"))
     parser.add_argument("--klayout", default="klayout")
     parser.add_argument("--work", required=True)
@@ -189,14 +259,33 @@ def main():
     kit_script(args, scripts / "sealring.py", {"width": args.die[1], "height": args.die[0],
                                                 "input": streamed, "output": sealed})
 
-    # METAL FILL
-    # The kit's filler fills Metal1 to TopMetal2 inside the seal ring. Its Activ and GatPoly step does not end on a
-    # die of this size, so that fill is drawn here in tiles instead.
-    metal = work / "3_metal_fill.gds"
-    kit_script(args, scripts / "filler.py", {"output_file": metal, "no_activ": None}, [str(sealed)])
+    # TOPMETAL FILL
+    # The kit's filler draws the TopMetal1 and TopMetal2 fill. Its Metal1 to Metal5 fill leaves the routed core
+    # under the window coverage of 25 %, and its Activ and GatPoly step does not end on a die of this size, so
+    # that fill is drawn below instead.
+    top_metal = work / "3_top_metal_fill.gds"
+    kit_script(args, scripts / "filler.py", {"output_file": top_metal, "no_activ": None, "no_metal": None},
+               [str(sealed)])
 
-    feol_fill(str(metal), args.top, placed, args.out)
-    densities(args.out, args.top)
+    # METAL AND FEOL FILL
+    layout = db.Layout()
+    layout.read(str(top_metal))
+    top = layout.cell(args.top)
+    inside = db.Region(top.begin_shapes_rec(layout.layer(*EDGE_SEAL))).holes().merged()
+    if inside.is_empty():
+        sys.exit("no seal ring found: the fill goes inside it")
+    macros = db.Region()
+    for instance in top.each_inst():
+        if instance.cell.name in args.macro:
+            macros.insert(instance.bbox())
+    if macros.count() == 0:
+        sys.exit("no macro found: Metal1 to Metal4 fill must keep off the SRAMs")
+    metal_fill(layout, top, inside, macros)
+    feol_fill(layout, top, inside, placed)
+    layout.write(args.out)
+    log(f"wrote {args.out} after {time.time() - started:.0f} s")
+
+    densities(layout, top)
     log(f"done in {time.time() - started:.0f} s")
 
 

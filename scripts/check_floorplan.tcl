@@ -5,8 +5,8 @@ set utilization_target 53.0
 set utilization_tolerance [env_or UTILIZATION_TOLERANCE 3.0]
 set halo 20.0
 set flush_tolerance 1.0
-set edge_channel 30.0                   ;# routing channel between the macro columns and the west and east core edges
-set spine_minimum 180.0
+set edge_channel 60.0                   ;# routing channel between the macro columns and the west and east core edges
+set spine_minimum 340.0
 set failures 0
 
 proc fail {message} {
@@ -430,8 +430,9 @@ dict for {layer level} $routing_levels {
     }
     continue
   }
-  lassign [dict get $track_pitches $layer] x_pitch y_pitch
-  set pitches {}
+  set pitches [expr {[dict exists $routing_tracks $layer] ? [dict get $routing_tracks $layer] \
+    : [dict get $track_pitches $layer]}]
+  lassign $pitches x_pitch y_pitch
   foreach {getter pitch} [list getGridPatternX $x_pitch getGridPatternY $y_pitch] {
     for {set index 0} {$index < [$grid getNumGridPatterns[string index $getter end]]} {incr index} {
       set pattern [$grid $getter $index]
