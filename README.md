@@ -43,6 +43,18 @@ on the same database. Bench figures are from the same commit's bench.
 | Detailed-route markers, antennas | none | 3,232 markers after ten passes; 876 antenna nets | route stage, `signoff` routing and antenna | **open** |
 | DRC, LVS of the GDS with seal ring and fill | clean | DRC: 21 of 24 rule items fail, 61,157 of them GatPoly fill end caps from our own fill, 618 TopMetal1 spacing, 305 TopVia2 in the grid, 265 Metal4, Metal5 and Via4 spacing, fill coverage and slots; LVS: 24 of 25 items, 7 shorts where the router left them | `signoff` drc, lvs | **open** |
 
+## Second pass, in progress
+
+Commit `3dc6693` widens the spine to 360 um and the edge channels to 60 um (die 2,750 x 2,882 um) and routes
+TopMetal1 on its real 3.28 um pitch. A trial route of that commit in a scratch build (not a committed run, and not yet
+through finish or sign-off) gave global-route overflow 134, one detailed-route marker after 1,468 s, 714 antenna nets,
+setup -1.65 ns and hold -0.07 ns extracted at the slow corner (long nets with weak drivers, never repaired after
+routing), and core_clk skew 0.369 ns and test_clk 0.642 ns after the tree stage. The same commit changes the fill
+(each Activ square with its own GatPoly bar, Metal1 to Metal5 fill in whole squares kept off the SRAMs); it ran on
+the first pass's DEF in 305 s, with global densities from 37.5% (Activ) to 51.1% (Metal3), and its DRC was not run.
+The ECO stage gets past RSZ-0074 but its detailed route does not converge, so it is not in the chain. No
+`make signoff` of this commit has run; the table above is still the first pass.
+
 ## Open items
 
 Each is listed with its figure in `signoff/pending` (sign-off's checks) or here (the project's own scripts).
