@@ -28,7 +28,8 @@ $(PNR_DIR)/5_route.odb: $(PNR_DIR)/4_cts.odb $(STAMPS)/route.sum
 	$(call backend_stage,route,5_route)
 
 # Timing and antenna repair on the routed database, with only the changed nets routed again. Its repairs run, but
-# its detailed route does not converge yet, so the layout is streamed from the route stage for now.
+# its detailed route does not converge yet, so it is not in the chain: the route stage repairs timing and antennas on
+# the global route, and the layout is streamed from the route stage.
 $(PNR_DIR)/6_eco.odb: $(PNR_DIR)/5_route.odb $(STAMPS)/eco.sum
 	$(call backend_stage,eco,6_eco)
 

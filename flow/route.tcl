@@ -111,16 +111,54 @@ route_globally -congestion_iterations [env_or GROUTE_ITERATIONS 15] -verbose
 estimate_parasitics -global_routing
 lassign [record_global_route "global route"] overflow setup
 
-# Timing is repaired on the routed database, in the ECO stage. Repairs here reroute each changed net through the
-# congested maze (repair_design ran for 17 minutes without finishing its first net group). The global-route estimate
-# gave clock gates setup times of up to 12 ns from a few short clock nets routed round the spine's mouths, so the
-# setup bar here only stops a route that is far off.
+# The setup bar only stops a route that is far off: the repairs below close the rest on the global route.
 stop_unless_ready $overflow $setup
+
+# TIMING REPAIR ON THE GLOBAL ROUTE
+# With the second floorplan's channels the global route is nearly free of overflow, and the repairs' incremental
+# reroutes take minutes (on the first floorplan's congested maze, repair_design ran 17 minutes without finishing).
+# After routing, the slow corner missed by 1.65 ns on long nets with weak drivers that no repair had seen.
+# Each round of repairs is legalized and its changed nets routed again before the next estimate.
+proc place_and_reroute_changes {} {
+  global_route -start_incremental -allow_congestion
+  detailed_placement
+  global_route -end_incremental -allow_congestion
+  estimate_parasitics -global_routing
+}
+repair_design
+place_and_reroute_changes
+repair_timing -setup -setup_margin 0.03 -repair_tns 100
+if {[remove_buffer_chains] > 0} {
+  estimate_parasitics -global_routing
+  repair_timing -setup -setup_margin 0.03 -repair_tns 100
+}
+place_and_reroute_changes
+repair_timing -hold -hold_margin 0.05
+place_and_reroute_changes
+lassign [record_global_route "timing repaired"] overflow setup
+
+# ANTENNAS
+# The repair inserts layer jumpers first, then diodes. The clock nets are held as built, but a diode only adds a pin,
+# so their hold is lifted for the repair and set again after it.
+set held_nets {}
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} {
+    lappend held_nets $net
+    $net setDoNotTouch 0
+  }
+}
+# Without -allow_congestion the repair's reroute of each changed net kept ripping up the last overflowing edges, single
+# threaded, for over six minutes in a trial before it was stopped.
+repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10 -allow_congestion
+foreach net $held_nets {
+  $net setDoNotTouch 1
+}
+check_placement
+estimate_parasitics -global_routing
+lassign [record_global_route "diodes placed"] overflow setup
 
 # FILL
 # Plain fill only: the kit's decap cells break M1.b. Fill goes in before detailed routing, which then routes clean.
-# Antenna diodes are left to the ECO stage: repair_antennas on this global route spent 40 minutes rerouting its first
-# round of diodes through the congested maze.
 filler_placement $fill_cells
 global_connect
 
