@@ -196,7 +196,9 @@ proc add_net {name} {
 # CORE CLOCK TRUNK
 # The core clock pad sits at the north end of the spine. The trunk runs down the spine and feeds one tap in each
 # band; each sink of the pad net moves to the tap of the nearest band. The test inputs of the clock muxes hang on the
-# trunk itself at the middle band, so that the test clock reaches the ingress and video trees as early as it can.
+# trunk itself at the stop above the middle band, so that the test clock reaches the ingress and video trees early:
+# hung at the middle band, the video mux's test input arrived at 1.24 ns and its registers up to 3.16 ns against the
+# core tree's 2.89 ns (capture mode, slow corner, placement parasitics), 0.64 ns of skew. Early muxes get delays.
 set trunk_master sg13g2_buf_16
 set trunk_pitch [ord::microns_to_dbu 600]
 set root_net [pad_output_net core_clk]
@@ -212,7 +214,11 @@ foreach centre $band_centres name $band_names {
   }
   set taps [list $name]
   if {$name eq "middle"} {
-    lappend taps test
+    if {[llength $stops]} {
+      lset stops end 1 [concat [lindex $stops end 1] test]
+    } else {
+      lappend taps test
+    }
   }
   lappend stops [list $centre $taps]
   set previous $centre

@@ -125,15 +125,48 @@ proc place_and_reroute_changes {} {
   global_route -end_incremental -allow_congestion
   estimate_parasitics -global_routing
 }
+# In the first release run of this stage the repairs closed setup on the global-route estimate (+0.036 ns), yet
+# sign-off found -0.45 ns on bank-write paths whose drivers (inv_1, buf_1) ran slews of 1.7 to 2.5 ns into 260 to
+# 390 fF, inside the cells' own 2.5 ns limit, and 1.75 ns at an SRAM data pin (limit 0.6 ns). Such slews leave the
+# estimate far from the extraction, so the repair here holds every net to 1 ns of slew (this session only; the SDC
+# keeps the cells' limits) and takes 0.2 ns of setup margin.
+# The scan enable and test-mode nets are constant in every mode, and repair_design passes over constant nets: after
+# routing, the SCE pins of the clock gates saw 4.0 ns of slew in sign-off. The case analysis is lifted for the
+# repair and set again after it, as in the stitch stage.
+set case_values {func {test_mode 0 scan_en 0} capture {test_mode 1 scan_en 0} shift {test_mode 1 scan_en 1}}
+proc for_each_mode {script} {
+  set done {}
+  foreach scene [get_scenes] {
+    set mode [lindex [split $scene _] 0]
+    if {$mode in $done} {
+      continue
+    }
+    lappend done $mode
+    sta::set_cmd_scene [sta::find_scene $scene]
+    uplevel 1 [list set mode $mode]
+    uplevel 1 $script
+  }
+  sta::set_cmd_scene [sta::find_scene func_slow]
+}
+for_each_mode {
+  set_max_transition 1.0 [current_design]
+  unset_case_analysis [get_ports {scan_en test_mode}]
+}
 repair_design
-place_and_reroute_changes
-repair_timing -setup -setup_margin 0.03 -repair_tns 100
-if {[remove_buffer_chains] > 0} {
-  estimate_parasitics -global_routing
-  repair_timing -setup -setup_margin 0.03 -repair_tns 100
+for_each_mode {
+  foreach {port value} [dict get $case_values $mode] {
+    set_case_analysis $value [get_ports $port]
+  }
 }
 place_and_reroute_changes
-repair_timing -hold -hold_margin 0.05
+repair_timing -setup -setup_margin 0.2 -repair_tns 100
+if {[remove_buffer_chains] > 0} {
+  estimate_parasitics -global_routing
+  repair_timing -setup -setup_margin 0.2 -repair_tns 100
+}
+place_and_reroute_changes
+# With a hold margin of 0.05 ns, hold after extraction was -0.005 ns in the trial (first release run of this stage).
+repair_timing -hold -hold_margin 0.1
 place_and_reroute_changes
 lassign [record_global_route "timing repaired"] overflow setup
 
@@ -167,6 +200,28 @@ file delete -force $pnr_dir/5_route_droute.log
 # The router's passes are capped so that a route that does not converge still ends with a database and its markers.
 tee -file $pnr_dir/5_route_droute.log [list detailed_route -output_drc $pnr_dir/5_route_drc.rpt -verbose 1 \
   -droute_end_iter [env_or DROUTE_END_ITER 10]]
+
+# ANTENNAS AFTER DETAILED ROUTING
+# The detailed routes differ from the global ones that the first repair judged: on the trial database 103 nets were
+# still over the ratio. Diodes go in where the fill is taken out, and the router mends the changed nets; in the trial
+# 162 diodes left 5 nets and 2 markers, in 8 minutes.
+set antenna_nets_routed [check_antennas]
+puts $report [format "antenna violations routed   %d nets, before the second repair" $antenna_nets_routed]
+if {$antenna_nets_routed > 0} {
+  foreach net $held_nets {
+    $net setDoNotTouch 0
+  }
+  remove_fillers
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+  filler_placement $fill_cells
+  global_connect
+  check_placement
+  foreach net $held_nets {
+    $net setDoNotTouch 1
+  }
+  tee -file $pnr_dir/5_route_droute.log -append [list detailed_route -output_drc $pnr_dir/5_route_drc.rpt -verbose 1 \
+    -droute_end_iter [env_or DROUTE_END_ITER 10]]
+}
 
 write_db $pnr_dir/5_route.odb
 write_def $pnr_dir/5_route.def
