@@ -148,17 +148,24 @@ proc for_each_mode {script} {
   }
   sta::set_cmd_scene [sta::find_scene func_slow]
 }
+# This repair runs on the placement estimate: on the global-route estimate, each repeater that it adds is routed again
+# at once with an overflow count over the whole design, and a release run of commit 065c409 was stopped after
+# 7 minutes in repair_design. The incremental global route records the changed nets and routes them after it.
 for_each_mode {
   set_max_transition 1.0 [current_design]
   unset_case_analysis [get_ports {scan_en test_mode}]
 }
+global_route -start_incremental -allow_congestion
+estimate_parasitics -placement
 repair_design
 for_each_mode {
   foreach {port value} [dict get $case_values $mode] {
     set_case_analysis $value [get_ports $port]
   }
 }
-place_and_reroute_changes
+detailed_placement
+global_route -end_incremental -allow_congestion
+estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.2 -repair_tns 100
 if {[remove_buffer_chains] > 0} {
   estimate_parasitics -global_routing
