@@ -18,6 +18,9 @@ $(STAMPS)/route.sum: FORCE
 $(STAMPS)/eco.sum: FORCE
 	$(call content_stamp,flow/eco.tcl flow/scenes.tcl flow/common.tcl $(BACKEND_SDC))
 
+$(STAMPS)/antenna.sum: FORCE
+	$(call content_stamp,flow/antenna.tcl flow/scenes.tcl flow/common.tcl)
+
 $(STAMPS)/finish.sum: FORCE
 	$(call content_stamp,flow/finish.tcl flow/seal_fill.py flow/common.tcl)
 
@@ -29,15 +32,21 @@ $(PNR_DIR)/5_route.odb: $(PNR_DIR)/4_cts.odb $(STAMPS)/route.sum
 
 # Timing and antenna repair on the routed database, with only the changed nets routed again. Its repairs run, but
 # its detailed route does not converge yet, so it is not in the chain: the route stage repairs timing and antennas on
-# the global route, and the layout is streamed from the route stage.
+# the global route, the antenna stage repairs antennas again on the routed database, and the layout is streamed from
+# the antenna stage's database.
 $(PNR_DIR)/6_eco.odb: $(PNR_DIR)/5_route.odb $(STAMPS)/eco.sum
 	$(call backend_stage,eco,6_eco)
 
-$(PNR_DIR)/final.odb $(PNR_DIR)/final.gds &: $(PNR_DIR)/5_route.odb $(STAMPS)/finish.sum
+# Antenna repair after detailed routing, in a session of its own.
+$(PNR_DIR)/5_antenna.odb: $(PNR_DIR)/5_route.odb $(STAMPS)/antenna.sum
+	$(call backend_stage,antenna,5_antenna)
+
+$(PNR_DIR)/final.odb $(PNR_DIR)/final.gds &: $(PNR_DIR)/5_antenna.odb $(STAMPS)/finish.sum
 	$(call backend_stage,finish,6_finish)
 
-.PHONY: cts route eco gds
+.PHONY: cts route antenna eco gds
 cts: $(PNR_DIR)/4_cts.odb
 route: $(PNR_DIR)/5_route.odb
+antenna: $(PNR_DIR)/5_antenna.odb
 eco: $(PNR_DIR)/6_eco.odb
 gds: $(PNR_DIR)/final.gds

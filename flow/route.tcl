@@ -208,28 +208,6 @@ file delete -force $pnr_dir/5_route_droute.log
 tee -file $pnr_dir/5_route_droute.log [list detailed_route -output_drc $pnr_dir/5_route_drc.rpt -verbose 1 \
   -droute_end_iter [env_or DROUTE_END_ITER 10]]
 
-# ANTENNAS AFTER DETAILED ROUTING
-# The detailed routes differ from the global ones that the first repair judged: on the trial database 103 nets were
-# still over the ratio. Diodes go in where the fill is taken out, and the router mends the changed nets; in the trial
-# 162 diodes left 5 nets and 2 markers, in 8 minutes.
-set antenna_nets_routed [check_antennas]
-puts $report [format "antenna violations routed   %d nets, before the second repair" $antenna_nets_routed]
-if {$antenna_nets_routed > 0} {
-  foreach net $held_nets {
-    $net setDoNotTouch 0
-  }
-  remove_fillers
-  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
-  filler_placement $fill_cells
-  global_connect
-  check_placement
-  foreach net $held_nets {
-    $net setDoNotTouch 1
-  }
-  tee -file $pnr_dir/5_route_droute.log -append [list detailed_route -output_drc $pnr_dir/5_route_drc.rpt -verbose 1 \
-    -droute_end_iter [env_or DROUTE_END_ITER 10]]
-}
-
 write_db $pnr_dir/5_route.odb
 write_def $pnr_dir/5_route.def
 
