@@ -555,7 +555,7 @@ The first full pass (``runs/03-first-full-pass.rst``) placed, with scan, the clo
      - 2,750 x 2,882
      - 7,925,500
      - 2,049 x 2,181
-     - 54.0%
+     - 54.4% (run B of the second pass, with the route stage's repairs and diodes)
 
 The 3:2 outline at 53% is the one that the RTL freeze records. Its core is 1,631 um wide, which cannot hold two
 784 um macro columns with a routing spine and edge channels. The first pass's channels (1,829 um of core width) were

@@ -120,7 +120,7 @@ analysis could not count those cells' current. The stage now releases the marks 
 is the one judged. The hand-off views (``flow/views.tcl``) took 37 s for the abstract, netlists, SDC and SPEF and
 15 s for each corner's timing model.
 
-.. image:: layout.png
+.. image:: layout-first-pass.png
 
 Sign-off
 --------
@@ -171,7 +171,7 @@ together, one with every check but the decks and one with ``--only drc,lvs``; th
 Functional power at the workload was 93.0 mW (sign-off's power check, typical corner), with a worst static drop of 2.46 mV (0.21%) on VDD and
 3.55 mV (0.30%) on VSS. In shift mode (``rotorua_vdec_shift.toml``, a 1,800-edge burst of random data through every
 chain) power was 22.1 mW, 11.5 mW of it in the pads, and the worst drop 0.61 mV (0.05%). ``scripts/ir_maps.py`` drew
-the maps in ``runs/ir/`` from sign-off's drop files.
+the maps from sign-off's drop files (the pictures now in ``runs/ir/`` are run B's of the second pass).
 
 The project's scripts on the same database:
 

@@ -61,3 +61,21 @@ setup slack is per clock, with ideal clocks unless the row says otherwise. Each 
      - 231
      - 3,232 router markers; DRC 21 of 24 rule items fail (61,157 fill end caps, 1,238 others); LVS 7 shorts
      - 569,613 (54.1% utilization)
+   * - :doc:`04-second-pass` A
+     - f73e943
+     - GDS with seal ring and fill; sign-off in all modes (``make signoff``, stopped after the main sign-off run)
+     - func setup -0.45 (slow, extracted); test modes met
+     - -2.28 (func, slow)
+     - -0.005 (func and capture, fast)
+     - 134
+     - 4 router markers; DRC 7 rules, 422 markers; LVS 2 shorts
+     - 573,064 (54.1% utilization)
+   * - :doc:`04-second-pass` B
+     - f632059
+     - GDS with seal ring and fill; sign-off in all modes (one ``make signoff`` from a clean checkout)
+     - func setup -0.49 (slow, extracted); test modes met
+     - -1.29 (func, slow)
+     - +0.017 (func and capture, fast)
+     - 108
+     - 1 router marker; DRC 7 rules, 422 markers; LVS 1 short
+     - 584,309 (54.4% utilization)

@@ -2,16 +2,16 @@ name,figure,value
 rotorua_vdec,bench_precinct_cycles,6125
 rotorua_vdec,bench_synth_cycles,2002
 rotorua_vdec,bench_underflows,0
-rotorua_vdec,cell_area_um2,569613
-rotorua_vdec,core_area_um2,4.46688e+06
-rotorua_vdec,die_area_um2,7.94926e+06
-rotorua_vdec,excepted_endpoints,8478
+rotorua_vdec,cell_area_um2,585371
+rotorua_vdec,core_area_um2,4.46925e+06
+rotorua_vdec,die_area_um2,7.9255e+06
+rotorua_vdec,excepted_endpoints,8480
 rotorua_vdec,exceptions,37
-rotorua_vdec,hold_slack_ns,-0.109029
+rotorua_vdec,hold_slack_ns,0.016906
 rotorua_vdec,max_delays_ns,8.696
 rotorua_vdec,period_ns,8.696
 rotorua_vdec,power_mw,93.0291
-rotorua_vdec,setup_slack_ns,-4.42242
-rotorua_vdec,synth_cells,30252
+rotorua_vdec,setup_slack_ns,-0.492657
+rotorua_vdec,synth_cells,30144
 rotorua_vdec,timed_endpoints,25015
-rotorua_vdec,wire_length_um,4.30761e+06
+rotorua_vdec,wire_length_um,4.42106e+06
