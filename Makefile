@@ -9,6 +9,8 @@ export PDK_ROOT ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
 export TMPDIR := /tmp
 
+.DELETE_ON_ERROR:
+
 .PHONY: all test cases model-test bench reset-x ci early check-scan signoff clean FORCE
 
 # CONTENT STAMPS

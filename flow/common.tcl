@@ -140,24 +140,23 @@ proc find_macro {master_name unit} {
 }
 
 # MACRO PIN SIDES
-# Side of the core-facing edge that holds every signal pin of a master in its unrotated view.
-proc pin_side {master} {
-  set width [$master getWidth]
-  set height [$master getHeight]
+# Side along which every signal pin of a placed macro lies, read from its placed pins.
+proc placed_side {inst} {
+  set box [$inst getBBox]
   set margin [ord::microns_to_dbu 1.0]
   set sides {S N W E}
-  foreach mterm [$master getMTerms] {
-    if {[$mterm getSigType] in {POWER GROUND}} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} {
       continue
     }
-    set box [$mterm getBBox]
+    set pin [$iterm getBBox]
     set keep {}
     foreach side $sides {
       switch $side {
-        S { set near [expr {[$box yMax] <= $margin}] }
-        N { set near [expr {[$box yMin] >= $height - $margin}] }
-        W { set near [expr {[$box xMax] <= $margin}] }
-        E { set near [expr {[$box xMin] >= $width - $margin}] }
+        S { set near [expr {[$pin yMax] - [$box yMin] <= $margin}] }
+        N { set near [expr {[$box yMax] - [$pin yMin] <= $margin}] }
+        W { set near [expr {[$pin xMax] - [$box xMin] <= $margin}] }
+        E { set near [expr {[$box xMax] - [$pin xMin] <= $margin}] }
       }
       if {$near} {
         lappend keep $side
@@ -165,25 +164,19 @@ proc pin_side {master} {
     }
     set sides $keep
   }
-  if {[llength $sides] != 1} {
-    error "[$master getName] has no single pin edge"
-  }
-  return [lindex $sides 0]
+  return [expr {[llength $sides] == 1 ? [lindex $sides 0] : "none"}]
 }
 
-# Mirrored views only: a rotated SRAM would turn its Metal4 supply pins parallel to the Metal5 straps.
-set mirror_sides {R0 {N N S S E E W W} MX {N S S N E E W W} MY {N N S S E W W E} R180 {N S S N E W W E}}
-
-proc placed_side {master orient} {
-  return [dict get $::mirror_sides $orient [pin_side $master]]
-}
-
-proc orientation_facing {master side} {
-  foreach orient [dict keys $::mirror_sides] {
-    if {[placed_side $master $orient] eq $side} {
+# Turned views put the SRAMs' Metal4 supply pins across the row; the macro grid meets them on TopMetal1.
+proc orientation_facing {inst side {turned 0}} {
+  set choices [expr {$turned ? {R90 R270 MXR90 MYR90} : {R0 MX MY R180}}]
+  foreach orient $choices {
+    $inst setOrient $orient
+    if {[placed_side $inst] eq $side} {
       return $orient
     }
   }
+  error "[$inst getName] has no [expr {$turned ? "turned" : "upright"}] orientation with its pins to the $side"
 }
 
 # SUPPLY PINS

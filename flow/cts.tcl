@@ -136,21 +136,30 @@ proc middle_arrival {pins scene} {
 }
 
 # GEOMETRY
-# Bands are the gaps between the rows of bank macros, the spine is the gap between their columns.
+# The spine is the gap between the two middle columns of bank macros, where the core clock comes down from its pad.
+# Bands are the gaps between the macros that stand within 300 um of the spine.
 set core [$block getCoreArea]
-set spans {}
 set west_edge {}
 set east_edge {}
+set banks {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $bank_master} {
     continue
   }
   set box [$inst getBBox]
-  lappend spans [list [$box yMin] [$box yMax]]
+  lappend banks $box
   if {[$box xMin] + [$box xMax] < [$core xMin] + [$core xMax]} {
     lappend west_edge [$box xMax]
   } else {
     lappend east_edge [$box xMin]
+  }
+}
+set site [ord::microns_to_dbu 0.48]
+set spine_x [expr {(([tcl::mathfunc::max {*}$west_edge] + [tcl::mathfunc::min {*}$east_edge]) / 2) / $site * $site}]
+set spans {}
+foreach box $banks {
+  if {[$box xMax] > $spine_x - [ord::microns_to_dbu 300] && [$box xMin] < $spine_x + [ord::microns_to_dbu 300]} {
+    lappend spans [list [$box yMin] [$box yMax]]
   }
 }
 set rows {}
@@ -167,11 +176,9 @@ for {set index 1} {$index < [llength $rows]} {incr index} {
   lappend band_centres [expr {([lindex $rows [expr {$index - 1}] 1] + [lindex $rows $index 0]) / 2}]
 }
 set band_centres [lsort -integer -decreasing $band_centres]
-set band_names [lrange {north middle south} 0 [expr {[llength $band_centres] - 1}]]
+set band_names [expr {[llength $band_centres] == 1 ? {middle} : [lrange {north middle south} 0 [expr {[llength $band_centres] - 1}]]}]
 
-set site [ord::microns_to_dbu 0.48]
 set row_height [ord::microns_to_dbu 3.78]
-set spine_x [expr {(([tcl::mathfunc::max {*}$west_edge] + [tcl::mathfunc::min {*}$east_edge]) / 2) / $site * $site}]
 
 proc snap_y {y} {
   set core_y [[[ord::get_db_block] getCoreArea] yMin]
@@ -200,7 +207,7 @@ proc add_net {name} {
 # hung at the middle band, the video mux's test input arrived at 1.24 ns and its registers up to 3.16 ns against the
 # core tree's 2.89 ns (capture mode, slow corner, placement parasitics), 0.64 ns of skew. Early muxes get delays.
 set trunk_master sg13g2_buf_16
-set trunk_pitch [ord::microns_to_dbu 600]
+set trunk_pitch [ord::microns_to_dbu 1000]          ;# the spine has rows only in the bands and at its ends
 set root_net [pad_output_net core_clk]
 
 set stops {}

@@ -1,18 +1,17 @@
 source [file dirname [info script]]/common.tcl
 
 # OUTLINE TARGETS
-# Cell area after scan, tree and repair: 445,000 um2 were placed from the first synthesis, and scan, the clock tree and
-# hold repair add about 17%. It is replaced by the measured area of the first full pass.
-set cell_area [env_or CELL_AREA_UM2 520000]
+# The die is sized from the cell area of the first full pass at 53% core utilization and a height of 1.5 times
+# its width, inside the specification's die area of 8.15 mm2.
+set cell_area [env_or CELL_AREA_UM2 569613]
 set utilization 0.53
-set spine_width [env_or SPINE_UM 360.0]
-set edge_channel [env_or EDGE_CHANNEL_UM 60.0]     ;# routing channel between the macros and the west and east core edges
-set band_shares {north 490 middle 790 south 490}
-set back_to_back_gap 5.0
+set aspect 1.5
+set die_area_limit 8150000.0
+set arrangement [env_or MACRO_ARRANGEMENT columns]
 set ring_clearance 30.0                         ;# core supply ring between the I/O cells and the core
 set halo 20.0
 set escape_depth 30.0                           ;# soft blockage beyond the halo of each pin edge
-set count_ram_position 0.35                     ;# centre of u_cnt_ram, as a share of band M from its south edge
+set count_ram_position 0.35                     ;# centre of u_cnt_ram, as a share of the band from its south edge
 
 read_lef $tech_lef
 foreach lef $cell_lefs {
@@ -26,9 +25,12 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set bank [$db findMaster $bank_master]
 set count_ram [$db findMaster $count_master]
-set bank_width [microns [$bank getWidth]]
-set bank_height [microns [$bank getHeight]]
-set count_height [microns [$count_ram getHeight]]
+
+# The bank and line SRAMs stand on end, so the bank's height is its width in the row.
+set bank_width [microns [$bank getHeight]]
+set bank_height [microns [$bank getWidth]]
+set count_width [microns [$count_ram getHeight]]
+set count_height [microns [$count_ram getWidth]]
 
 # MACRO AREA
 set macro_area 0.0
@@ -40,24 +42,29 @@ foreach inst [$block getInsts] {
 }
 
 # CORE AND DIE
+# Core area A in a ring of depth d: (W - 2d) (aspect W - 2d) = A, solved for the die width W. Both core sides are
+# then rounded down to whole sites and rows, which keeps the die inside its area limit.
 set site_width 0.48
 set row_height 3.78
-set core_width [expr {ceil((2 * $bank_width + $spine_width + 2 * $edge_channel) / $site_width) * $site_width}]
-set core_height [expr {ceil(($cell_area + $macro_area) / $utilization / $core_width / $row_height) * $row_height}]
-set band_total [expr {$core_height - 6 * $bank_height - 2 * $back_to_back_gap}]
-set share_sum [tcl::mathop::+ {*}[dict values $band_shares]]
-dict for {band share} $band_shares {
-  set band_height($band) [expr {$band_total * $share / $share_sum}]
-}
-
 set io_offset [expr {$bondpad_size + $sealring_offset}]
 set ring_depth [expr {$io_offset + $io_length + $ring_clearance}]
+set core_target [expr {($cell_area + $macro_area) / $utilization}]
+set b [expr {2 * $ring_depth * (1 + $aspect)}]
+set c [expr {4 * $ring_depth * $ring_depth - $core_target}]
+set die_target [expr {($b + sqrt($b * $b - 4 * $aspect * $c)) / (2 * $aspect)}]
+set core_width [expr {floor(($die_target - 2 * $ring_depth) / $site_width) * $site_width}]
+set core_height [expr {floor($core_target / $core_width / $row_height) * $row_height}]
 set die_width [expr {ceil($core_width + 2 * $ring_depth)}]
 set die_height [expr {ceil($core_height + 2 * $ring_depth)}]
+if {$die_width * $die_height > $die_area_limit} {
+  error "die $die_width x $die_height um is over $die_area_limit um2"
+}
 set core_x [expr {round(($die_width - $core_width) / 2 / $site_width) * $site_width}]
 set core_y [expr {round(($die_height - $core_height) / 2 / $row_height) * $row_height}]
 set core_top [expr {$core_y + $core_height}]
 set core_right [expr {$core_x + $core_width}]
+set band_bottom [expr {$core_y + $bank_height}]
+set band_top [expr {$core_top - $bank_height}]
 
 initialize_floorplan \
   -die_area [list 0 0 $die_width $die_height] \
@@ -66,8 +73,7 @@ initialize_floorplan \
 
 puts [format "die %.2f x %.2f um, core %.2f x %.2f um at (%.2f, %.2f)" \
   $die_width $die_height $core_width $core_height $core_x $core_y]
-puts [format "bands north %.1f, middle %.1f, south %.1f um" \
-  $band_height(north) $band_height(middle) $band_height(south)]
+puts "macro arrangement $arrangement"
 
 # TRACKS
 dict for {layer pitches} $track_pitches {
@@ -122,8 +128,7 @@ proc pad_instance {name edge} {
   error "port $name has no pad"
 }
 
-set edge_centre(west) [expr {$core_y + 3 * $bank_height + $back_to_back_gap + $band_height(south) \
-  + $band_height(middle) / 2}]
+set edge_centre(west) [expr {($band_bottom + $band_top) / 2}]
 set edge_centre(east) $edge_centre(west)
 set edge_centre(north) [expr {$die_width / 2.0}]
 set edge_centre(south) $edge_centre(north)
@@ -173,22 +178,8 @@ foreach inst $placed_pads {
 remove_io_rows
 
 # MACROS
-# Rows from north to south with the west and east macro and the side their pins face. Bands N, M and S lie
-# between rows 1 and 2, 3 and 4, and 5 and 6.
-set macro_rows {
-  1 {u_bank_a0 u_bank_a1 S}
-  2 {u_bank_a2 u_bank_a3 N}
-  3 {u_line0 u_line1 S}
-  4 {u_line2 u_line3 N}
-  5 {u_bank_b0 u_bank_b1 S}
-  6 {u_bank_b2 u_bank_b3 N}
-}
-set row_y(6) $core_y
-set row_y(5) [expr {$row_y(6) + $bank_height + $band_height(south)}]
-set row_y(4) [expr {$row_y(5) + $bank_height + $back_to_back_gap}]
-set row_y(3) [expr {$row_y(4) + $bank_height + $band_height(middle)}]
-set row_y(2) [expr {$row_y(3) + $bank_height + $back_to_back_gap}]
-set row_y(1) [expr {$core_top - $bank_height}]
+set back_gap 40.0
+set free_width [expr {$core_width - 6 * $bank_width}]
 
 proc place_fixed {inst x y orient} {
   set grid [ord::microns_to_dbu 0.005]
@@ -198,18 +189,103 @@ proc place_fixed {inst x y orient} {
   $inst setPlacementStatus FIRM
 }
 
-set west_x [expr {$core_x + round($edge_channel / $site_width) * $site_width}]
-set east_x [expr {floor(($core_right - $edge_channel - $bank_width) / $site_width) * $site_width}]
-dict for {row entry} $macro_rows {
-  lassign $entry west east side
-  set orient [orientation_facing $bank $side]
-  place_fixed [find_macro $bank_master $west] $west_x $row_y($row) $orient
-  place_fixed [find_macro $bank_master $east] $east_x $row_y($row) $orient
+# Rows: two rows of six SRAMs on end, bank A with line buffers 0 and 1 along the north core edge and bank B with 2
+# and 3 along the south, with the logic band between them. The pins face vertical channels that open into the band.
+# In the shared arrangement three facing pairs share a channel each, with the pairs back to back; in the own
+# arrangement each SRAM has a channel on its pin side, the west three facing west and the east three east.
+set row_columns(shared) {
+  {u_bank_a0 u_bank_b0 E} {u_bank_a1 u_bank_b1 W} {u_line0 u_line2 E}
+  {u_line1 u_line3 W} {u_bank_a2 u_bank_b2 E} {u_bank_a3 u_bank_b3 W}
+}
+set row_columns(own) {
+  {u_bank_a0 u_bank_b0 W} {u_bank_a1 u_bank_b1 W} {u_line0 u_line2 W}
+  {u_line1 u_line3 E} {u_bank_a2 u_bank_b2 E} {u_bank_a3 u_bank_b3 E}
 }
 
-set middle_bottom [expr {$row_y(4) + $bank_height}]
-set count_y [expr {$middle_bottom + $count_ram_position * $band_height(middle) - $count_height / 2}]
-place_fixed [find_macro $count_master u_cnt_ram] $west_x $count_y [orientation_facing $count_ram N]
+proc place_rows {columns gaps} {
+  set x [expr {$::core_x + [lindex $gaps 0]}]
+  set index 1
+  foreach column $columns {
+    lassign $column north south side
+    set x [expr {round($x / $::site_width) * $::site_width}]
+    foreach unit [list $north $south] y [list $::band_top $::core_y] {
+      set inst [find_macro $::bank_master $unit]
+      place_fixed $inst $x $y [orientation_facing $inst $side 1]
+    }
+    set x [expr {$x + $::bank_width + [lindex $gaps $index]}]
+    incr index
+  }
+}
+
+# Columns: four columns of SRAMs on end from the north to the south core edge, with two logic bands between them.
+# Every pin edge faces a band along its whole length, so no pin channel is needed. The west column holds bank A and
+# the count RAM by the ingress pads, the middle pair stands back to back, and the line buffers face the east band
+# beside the video pads. Traffic between the bands crosses the middle pair in the gaps between its SRAMs.
+set stacks {
+  {E {u_bank_a0 u_bank_a1 u_cnt_ram u_bank_a2}}
+  {W {u_bank_a3 u_bank_b0 u_bank_b1}}
+  {E {u_bank_b2 u_bank_b3 u_line0}}
+  {W {u_line1 u_line2 u_line3}}
+}
+
+# The east band gets more width: it holds the line buffers and the video output, and took 57% of the cell area
+# when the bands were equal.
+proc place_columns {stacks edge_gap centre_gap} {
+  set free [expr {$::core_width - 2 * $edge_gap - $centre_gap - 4 * $::bank_width}]
+  set band_widths [list [expr {0.44 * $free}] [expr {0.56 * $free}]]
+  set x [expr {$::core_x + $edge_gap}]
+  set index 0
+  foreach stack $stacks {
+    lassign $stack side units
+    set x [expr {round($x / $::site_width) * $::site_width}]
+    set insts {}
+    set height 0.0
+    foreach unit $units {
+      set master [expr {$unit eq "u_cnt_ram" ? $::count_master : $::bank_master}]
+      set inst [find_macro $master $unit]
+      lappend insts $inst
+      set height [expr {$height + [microns [[$inst getMaster] getWidth]]}]
+    }
+    set gap [expr {($::core_height - $height) / ([llength $insts] + 1)}]
+    set y [expr {$::core_top - $gap}]
+    foreach inst $insts {
+      set y [expr {$y - [microns [[$inst getMaster] getWidth]]}]
+      place_fixed $inst $x [expr {round($y / $::row_height) * $::row_height}] [orientation_facing $inst $side 1]
+      set y [expr {$y - $gap}]
+    }
+    set x [expr {$x + $::bank_width + [lindex [list [lindex $band_widths 0] $centre_gap [lindex $band_widths 1]] $index]}]
+    incr index
+  }
+  puts [format "logic bands %.1f and %.1f um wide" {*}$band_widths]
+}
+
+switch $arrangement {
+  shared {
+    set channel [expr {($free_width - 4 * $back_gap) / 3}]
+    place_rows $row_columns(shared) [list $back_gap $channel $back_gap $channel $back_gap $channel $back_gap]
+  }
+  own {
+    set channel [env_or OWN_CHANNEL_UM 70.0]
+    set centre [expr {$free_width - 6 * $channel}]
+    place_rows $row_columns(own) [list $channel $channel $channel $centre $channel $channel $channel]
+  }
+  columns {
+    # The outer columns stand a halo from the core edge, so that no strip of rows is left beside them; the halo
+    # carries the pad wires.
+    place_columns $stacks $halo 10.0
+  }
+  default {
+    error "unknown macro arrangement $arrangement"
+  }
+}
+
+# In the row arrangements the count RAM stands on end by the west core edge in the band, beside the ingress pads,
+# its pins into the band. It keeps a halo's width from the edge: flush, its grid cut the west supply ring.
+if {$arrangement ne "columns"} {
+  set count_inst [find_macro $count_master u_cnt_ram]
+  set count_y [expr {$band_bottom + $count_ram_position * ($band_top - $band_bottom) - $count_height / 2}]
+  place_fixed $count_inst [expr {$core_x + $halo}] $count_y [orientation_facing $count_inst E 1]
+}
 
 # KEEP-OUTS
 cut_rows -halo_width_x $halo -halo_width_y $halo
@@ -224,7 +300,7 @@ foreach inst [$block getInsts] {
   set x1 [expr {min([microns [$box xMax]] + $halo, $core_right)}]
   set y0 [microns [$box yMin]]
   set y1 [microns [$box yMax]]
-  switch [placed_side [$inst getMaster] [$inst getOrient]] {
+  switch [placed_side $inst] {
     S { set region [list $x0 [expr {$y0 - $halo - $escape_depth}] $x1 [expr {$y0 - $halo}]] }
     N { set region [list $x0 [expr {$y1 + $halo}] $x1 [expr {$y1 + $halo + $escape_depth}]] }
     W { set region [list [expr {$x0 - $escape_depth}] $y0 $x0 $y1] }

@@ -43,13 +43,14 @@ add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core_grid -layers {TopMetal1 TopMetal2}
 
 # MACRO GRID
-# The SRAM supply pins run upright on Metal4 (VDD! by the pin edge, VDDARRAY! over the array, VSS! throughout).
-# Metal5 straps across each macro join them and meet the TopMetal1 stripes above.
+# The SRAMs stand on end, so their Metal4 supply pins (VDD! by the pin edge, VDDARRAY! over the array, VSS!
+# throughout) run across the row. TopMetal1 straps over each macro cross them all, and one VDD strap of every
+# 40 um pitch lands within the 39 um of VDD!. They meet the TopMetal2 stripes above.
 define_pdn_grid -name sram_grid -macro -cells $macro_masters -grid_over_boundary \
   -voltage_domains CORE -halo {2.0 2.0 2.0 2.0}
-add_pdn_stripe -grid sram_grid -layer Metal5 -width 4.0 -pitch 20.0 -offset 5.0
-add_pdn_connect -grid sram_grid -layers {Metal4 Metal5}
-add_pdn_connect -grid sram_grid -layers {Metal5 TopMetal1}
+add_pdn_stripe -grid sram_grid -layer TopMetal1 -width 4.0 -pitch 40.0 -offset 5.0
+add_pdn_connect -grid sram_grid -layers {Metal4 TopMetal1}
+add_pdn_connect -grid sram_grid -layers {TopMetal1 TopMetal2}
 
 pdngen
 

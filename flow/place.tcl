@@ -62,13 +62,19 @@ global_placement {*}$placement_options
 
 # VIDEO OUTPUT CELLS
 # The video output flip-flops, the scan output muxes and the forwarded clock's cells stay at the east end of
-# band M beside the vid_clk pad. Left free, the placer spread them along the 27 east pads, which put their clock
+# the logic by the vid_clk pad. Left free, the placer spread them along the 27 east pads, which put their clock
 # leaf and their wires through the pad ring. The global placer diverges on a region this small, and the detailed
 # placer crashes on placement groups, so the cells are moved there after global placement and legalized in place.
-set band_top [[[find_macro $bank_master u_line1] getBBox] yMin]
-set band_bottom [[[find_macro $bank_master u_line3] getBBox] yMax]
-set band_centre [expr {($band_top + $band_bottom) / 2}]
 set core [$block getCoreArea]
+set band_centre [expr {([$core yMin] + [$core yMax]) / 2}]
+set video_east [$core xMax]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[[$inst getMaster] isBlock] && [$box yMin] < $band_centre && [$box yMax] > $band_centre \
+      && [$box xMin] > ([$core xMin] + [$core xMax]) / 2} {
+    set video_east [expr {min($video_east, [$box xMin] - [ord::microns_to_dbu 20])}]
+  }
+}
 set video_width [ord::microns_to_dbu 100]
 set video_height [ord::microns_to_dbu 300]
 set video_cells 0
@@ -91,7 +97,7 @@ if {$video_cells != 34} {
 set step [expr {$video_height / ([llength $video_insts] + 1)}]
 set index 1
 foreach inst $video_insts {
-  $inst setLocation [expr {[$core xMax] - $video_width / 2}] [expr {$band_centre - $video_height / 2 + $index * $step}]
+  $inst setLocation [expr {$video_east - $video_width / 2}] [expr {$band_centre - $video_height / 2 + $index * $step}]
   incr index
 }
 

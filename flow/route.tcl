@@ -106,6 +106,36 @@ foreach strip $ring_strips {
   }
 }
 
+# SRAM INPUT DIODES
+# The SRAM views carry no antenna figures, so the repair cannot see the gates behind their inputs, and run B ended
+# with three line-buffer data pins at ratios up to 644. Every SRAM input that logic drives gets a diode beside it.
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set sram_diodes 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set diode [odb::dbInst_create $block $diode_master sram_diode_$sram_diodes]
+    lassign [$iterm getAvgXY] found x y
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect $net
+    incr sram_diodes
+  }
+}
+global_connect
+detailed_placement
+puts $report "SRAM input diodes $sram_diodes"
+
 file delete -force $pnr_dir/5_route_groute.log
 route_globally -congestion_iterations [env_or GROUTE_ITERATIONS 15] -verbose
 estimate_parasitics -global_routing

@@ -5,8 +5,9 @@ set utilization_target 53.0
 set utilization_tolerance [env_or UTILIZATION_TOLERANCE 3.0]
 set halo 20.0
 set flush_tolerance 1.0
-set edge_channel 60.0                   ;# routing channel between the macro columns and the west and east core edges
-set spine_minimum 340.0
+set band_minimum 250.0                  ;# logic in front of every pin edge
+set aspect_range {1.43 1.58}            ;# die height over width
+set die_area_limit 8150000.0
 set failures 0
 
 proc fail {message} {
@@ -35,6 +36,20 @@ set core_y1 [microns [$core yMax]]
 proc box {object} {
   set b [$object getBBox]
   return [list [microns [$b xMin]] [microns [$b yMin]] [microns [$b xMax]] [microns [$b yMax]]]
+}
+
+# OUTLINE
+set die_width [microns [$die dx]]
+set die_height [microns [$die dy]]
+set aspect [expr {$die_height / $die_width}]
+set message [format "die %.0f x %.0f um, height %.3f times the width, %.0f um2" $die_width $die_height $aspect \
+  [expr {$die_width * $die_height}]]
+if {$aspect < [lindex $aspect_range 0] || $aspect > [lindex $aspect_range 1]} {
+  fail "$message, outside [lindex $aspect_range 0] to [lindex $aspect_range 1]"
+} elseif {$die_width * $die_height > $die_area_limit} {
+  fail "$message, over $die_area_limit um2"
+} else {
+  pass $message
 }
 
 # UTILIZATION
@@ -86,90 +101,76 @@ proc facing {inst} {
   return [expr {[llength $sides] == 1 ? $sides : "none"}]
 }
 
-set macro_rows {
-  1 {u_bank_a0 u_bank_a1 S}
-  2 {u_bank_a2 u_bank_a3 N}
-  3 {u_line0 u_line1 S}
-  4 {u_line2 u_line3 N}
-  5 {u_bank_b0 u_bank_b1 S}
-  6 {u_bank_b2 u_bank_b3 N}
+# Columns from west to east, each listed from north to south, and the side its pins face.
+set columns {
+  {E {u_bank_a0 u_bank_a1 u_cnt_ram u_bank_a2}}
+  {W {u_bank_a3 u_bank_b0 u_bank_b1}}
+  {E {u_bank_b2 u_bank_b3 u_line0}}
+  {W {u_line1 u_line2 u_line3}}
 }
 set macros {}
-set previous_bottom {}
-dict for {row entry} $macro_rows {
-  lassign $entry west east side
-  set pair {}
-  foreach unit [list $west $east] {
-    if {[catch {find_macro $bank_master $unit} inst]} {
+set column_box {}
+foreach column $columns {
+  lassign $column side units
+  set previous_bottom {}
+  set x0 {}
+  foreach unit $units {
+    set master [expr {$unit eq "u_cnt_ram" ? $count_master : $bank_master}]
+    if {[catch {find_macro $master $unit} inst]} {
       fail $inst
       continue
     }
-    lappend pair $inst
     lappend macros $inst
     set name [$inst getName]
     if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
       fail "$name is not fixed ([$inst getPlacementStatus])"
     }
+    lassign [box $inst] bx0 by0 bx1 by1
     set actual [facing $inst]
     if {$actual ne $side} {
-      fail "$name pins face $actual, expected $side (row $row, [$inst getOrient])"
+      fail "$name pins face $actual, expected $side ([$inst getOrient])"
     } else {
-      pass "$name row $row, [$inst getOrient], pins face $side"
+      pass "$name [$inst getOrient], pins face $side"
     }
+    if {$x0 eq ""} {
+      set x0 $bx0
+      set x1 $bx1
+    } elseif {abs($bx0 - $x0) > 0.01} {
+      fail "$name is not in line with its column"
+    }
+    if {$by0 < $core_y0 - 0.01 || $by1 > $core_y1 + 0.01} {
+      fail "$name lies outside the core"
+    }
+    if {$previous_bottom ne "" && $by1 > $previous_bottom} {
+      fail "$name is not south of the macro before it in its column"
+    }
+    set previous_bottom $by0
   }
-  if {[llength $pair] != 2} {
-    continue
+  if {$x0 ne ""} {
+    lappend column_box [list $x0 $x1 $side]
   }
-  lassign [box [lindex $pair 0]] wx0 wy0 wx1 wy1
-  lassign [box [lindex $pair 1]] ex0 ey0 ex1 ey1
-  if {abs($wx0 - $core_x0 - $edge_channel) > $flush_tolerance} {
-    fail "row $row west macro is [format %.2f [expr {$wx0 - $core_x0}]] um from the west core edge, expected $edge_channel"
-  }
-  if {abs($core_x1 - $ex1 - $edge_channel) > $flush_tolerance} {
-    fail "row $row east macro is [format %.2f [expr {$core_x1 - $ex1}]] um from the east core edge, expected $edge_channel"
-  }
-  if {abs($wy0 - $ey0) > 0.01} {
-    fail "row $row macros are not level"
-  }
-  if {$ex0 - $wx1 < $spine_minimum} {
-    fail "row $row spine is [format %.1f [expr {$ex0 - $wx1}]] um wide"
-  }
-  if {$previous_bottom ne "" && $wy1 > $previous_bottom} {
-    fail "row $row is not south of row [expr {$row - 1}]"
-  }
-  set top($row) $wy1
-  set bottom($row) $wy0
-  set previous_bottom $wy0
 }
-if {[info exists top(1)] && abs($core_y1 - $top(1)) > $flush_tolerance} {
-  fail "row 1 is not on the north core edge"
-}
-if {[info exists bottom(6)] && abs($bottom(6) - $core_y0) > $flush_tolerance} {
-  fail "row 6 is not on the south core edge"
-}
-foreach {upper lower} {2 3 4 5} {
-  if {[info exists bottom($upper)] && [info exists top($lower)] && $bottom($upper) - $top($lower) > 10.0} {
-    fail "rows $upper and $lower are not back to back"
+if {[llength $column_box] == 4} {
+  lassign [lindex $column_box 0] west_x0
+  lassign [lindex $column_box 3] east_x0 east_x1
+  if {abs($west_x0 - $core_x0 - $halo) > $flush_tolerance} {
+    fail "the west column is [format %.2f [expr {$west_x0 - $core_x0}]] um from the west core edge, expected $halo"
+  }
+  if {abs($core_x1 - $east_x1 - $halo) > $flush_tolerance} {
+    fail "the east column is [format %.2f [expr {$core_x1 - $east_x1}]] um from the east core edge, expected $halo"
+  }
+  lassign [lindex $column_box 1] left_x0 left_x1
+  lassign [lindex $column_box 2] right_x0 right_x1
+  if {$right_x0 - $left_x1 > 2 * $halo} {
+    fail "the middle columns are [format %.1f [expr {$right_x0 - $left_x1}]] um apart, not back to back"
+  }
+  foreach {low high} [list [lindex $column_box 0 1] $left_x0 $right_x1 $east_x0] {
+    if {$high - $low < $band_minimum} {
+      fail "a logic band is [format %.1f [expr {$high - $low}]] um wide, under $band_minimum"
+    }
   }
 }
 
-# The count RAM sits in band M in line with the west macro column, with its pins into the band.
-if {[catch {find_macro $count_master u_cnt_ram} count]} {
-  fail $count
-} else {
-  lappend macros $count
-  lassign [box $count] cx0 cy0 cx1 cy1
-  set side [facing $count]
-  if {![info exists top(4)] || ![info exists bottom(3)] || $cy0 < $top(4) + $halo || $cy1 > $bottom(3) - $halo} {
-    fail "u_cnt_ram is not inside band M"
-  } elseif {abs($cx0 - $core_x0 - $edge_channel) > $flush_tolerance} {
-    fail "u_cnt_ram is not in line with the west macro column"
-  } elseif {$side ni {N S E}} {
-    fail "u_cnt_ram pins face $side"
-  } else {
-    pass "u_cnt_ram in band M in the west column, [$count getOrient], pins face $side"
-  }
-}
 set macro_count 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -207,7 +208,7 @@ foreach inst $macros {
     }
   }
 
-  # a soft blockage along the pin edge, just beyond the halo, over at least 90% of the macro's width
+  # a soft blockage along the pin edge, just beyond the halo, over at least 90% of the edge
   lassign $macro x0 y0 x1 y1
   set side [facing $inst]
   set covered 0.0
@@ -219,13 +220,18 @@ foreach inst $macros {
     switch $side {
       S { set beside [expr {abs($by1 - ($y0 - $halo)) < 1.0}] }
       N { set beside [expr {abs($by0 - ($y1 + $halo)) < 1.0}] }
+      W { set beside [expr {abs($bx1 - ($x0 - $halo)) < 1.0}] }
+      E { set beside [expr {abs($bx0 - ($x1 + $halo)) < 1.0}] }
       default { set beside 0 }
     }
-    if {$beside} {
+    if {$beside && $side in {S N}} {
       set covered [expr {$covered + max(0.0, min($bx1, $x1) - max($bx0, $x0))}]
+    } elseif {$beside} {
+      set covered [expr {$covered + max(0.0, min($by1, $y1) - max($by0, $y0))}]
     }
   }
-  if {$covered < 0.9 * ($x1 - $x0)} {
+  set edge [expr {$side in {S N} ? $x1 - $x0 : $y1 - $y0}]
+  if {$covered < 0.9 * $edge} {
     fail "[$inst getName] has no soft blockage along its pin edge"
   }
 }
@@ -366,15 +372,15 @@ set south [dict get $pad_order south]
 if {[lsearch -exact $south vid_refclk] < [llength $south] / 2} {
   fail "vid_refclk is not in the east half of the south edge"
 }
-if {[info exists top(4)] && [info exists bottom(3)] && [llength $placed(west)] > 0} {
+if {[llength $placed(west)] > 0} {
   set positions {}
   foreach entry $placed(west) {
     lappend positions [lindex $entry 0]
   }
   set centre [expr {([tcl::mathfunc::min {*}$positions] + [tcl::mathfunc::max {*}$positions]) / 2}]
-  set middle [expr {($top(4) + $bottom(3)) / 2}]
+  set middle [expr {($core_y0 + $core_y1) / 2}]
   if {abs($centre - $middle) > [dict get $pad_pitch west]} {
-    fail "the ingress pads are centred [format %.0f [expr {$centre - $middle}]] um off band M"
+    fail "the ingress pads are centred [format %.0f [expr {$centre - $middle}]] um off the core's middle"
   }
 }
 if {$port_count != 46} {
