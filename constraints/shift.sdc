@@ -16,6 +16,11 @@ set_timing_derate -late 1.05
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
+# The timer reads the clock gate's GCLK as CLK and GATE and leaves out SCE. With scan_en high every GATE is 0, so each
+# gated clock would stop at its gate and leave the scan flip-flops unclocked. In shift the gate opens on SCE, the
+# stagger's enable for its group, so GATE is held at 1 in its place and the test clock passes every gate on every edge.
+set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name == sg13g2_slgcp_1" *] -filter "lib_pin_name == GATE"]
+
 # TESTER
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 8.0 [all_outputs]

@@ -458,7 +458,8 @@ gates follow their functional enables, so capture clocks every group on the same
 There are eight chains, from ``in_data[7:0]`` to ``vid_data[7:0]``. Chains 0 to 2 are group A, 3 to 5 group B, and 6
 and 7 group C, so no edge clocks more than about 40% of the scan flip-flops. A chain that passes from one clock tree to
 another does so through a lockup latch (``sg13g2_dllrq_1``). Shift is timed with ``test_clk`` alone, which treats
-every gated clock as if it pulsed on every edge. The test protocol (chain lengths and order) is written by the scan
+every gated clock as if it pulsed on every edge. The timer ignores the gate's SCE pin, so the shift constraints hold
+GATE at 1 in its place. The test protocol (chain lengths and order) is written by the scan
 stage of the flow.
 
 Floorplan

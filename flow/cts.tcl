@@ -576,6 +576,7 @@ foreach scene {func_slow capture_slow shift_fast} {
 }
 sta::set_cmd_scene [sta::find_scene func_slow]
 estimate_parasitics -placement
+check_shift_clocks shift_fast
 
 # REPAIR
 repair_clock_nets
@@ -639,7 +640,7 @@ proc clock_spread {scene} {
 set report [open $pnr_dir/4_cts.rpt w]
 puts $report "clock latency at the registers, from the clock pad (ns)"
 puts $report [format "%-14s %-12s %6s %7s %7s %7s %7s" scene clock registers min mean max skew]
-foreach scene {func_slow func_fast capture_slow capture_fast} {
+foreach scene {func_slow func_fast capture_slow capture_fast shift_fast} {
   dict for {clock times} [clock_spread $scene] {
     set low [tcl::mathfunc::min {*}$times]
     set high [tcl::mathfunc::max {*}$times]

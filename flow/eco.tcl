@@ -9,6 +9,7 @@ set_dont_use $dont_use_cells
 define_timing_scenes {func_slow func_fast capture_fast shift_fast}
 routing_settings
 read_timing_constraints
+check_shift_clocks shift_fast
 
 # PARASITICS
 define_process_corner -ext_model_index 0 $platform_dir/IHP_rcx_patterns.rules

@@ -10,6 +10,7 @@ define_timing_scenes {func_slow func_fast capture_fast shift_fast}
 routing_settings
 estimate_parasitics -placement
 read_timing_constraints
+check_shift_clocks shift_fast
 
 # GLOBAL ROUTE
 proc route_globally {args} {

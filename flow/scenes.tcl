@@ -62,6 +62,29 @@ proc read_timing_constraints {} {
   sta::set_cmd_scene [sta::find_scene func_slow]
 }
 
+# SHIFT CLOCKS
+# Every scan flip-flop must see the test clock in the shift scene, or its hold is never repaired there. The check stops
+# the stage on any that the constraints leave unclocked.
+proc check_shift_clocks {scene} {
+  sta::set_cmd_scene [sta::find_scene $scene]
+  set flops [get_cells -quiet -filter "ref_name =~ sg13g2_sdfrbp*" *]
+  set unclocked {}
+  foreach pin [get_pins -quiet -of_objects $flops -filter "lib_pin_name == CLK"] {
+    if {[llength [get_property $pin clocks]] == 0} {
+      lappend unclocked [get_full_name $pin]
+    }
+  }
+  sta::set_cmd_scene [sta::find_scene func_slow]
+  set total [llength $flops]
+  puts "shift clocks: [expr {$total - [llength $unclocked]}] of $total scan flip-flops clocked in $scene"
+  if {$total == 0} {
+    error "no scan flip-flops in the shift scene"
+  }
+  if {[llength $unclocked] > 0} {
+    error "[llength $unclocked] scan flip-flops unclocked in $scene, such as [lrange $unclocked 0 2]"
+  }
+}
+
 # Worst slack in ns over every scene.
 proc worst_slack {min_max} {
   set worst 1e30

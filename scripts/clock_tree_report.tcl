@@ -48,11 +48,6 @@ read_sdc constraints/$mode.sdc
 unset_timing_derate
 set_propagated_clock [all_clocks]
 
-# The timer takes the kit's clock gate for CLK & GATE and leaves out SCE, so scan_en held high would stop every gated
-# clock. Shift runs on the same tree as capture, and the hold on scan_en is taken off to let the clock through.
-if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-}
 # Extracted parasitics come from a folder of SPEF files named by corner, as sign-off writes them. Without one the
 # placement estimate stands in, which knows no routing.
 set spef_dir [env_or SPEF_DIR ""]

@@ -31,7 +31,7 @@ Bench figures are sign-off's bench on the same commit.
 | Core utilization | 53% | 54.4% (584,309 um2 of cells, 1,846,538 um2 of macros) | `scripts/utilization.tcl` | met |
 | Die outline | about 3:2, taller than wide | 2,750 x 2,882 um (1.05:1) | run B | **open** |
 | Setup, every mode and corner, extracted | no violation | func slow -0.49 ns (5 endpoints, bank writes through a net routed round a macro row); test modes met | `signoff` slack | **open** |
-| Hold, every mode and corner, extracted | no violation | met: worst +0.017 ns (func and capture, fast corner); shift +0.28 ns | `signoff` slack | met |
+| Hold, every mode and corner, extracted | no violation | met: worst +0.017 ns (func and capture, fast corner); shift +0.087 ns with every scan flip-flop clocked (run B's layout timed with the shift constraints of `runs/05-scan-shift-and-balance.rst`) | `signoff` slack | met |
 | Insertion delay, each pad | at most 3.5 ns | at most 2.954 ns (core and test clock, slow corner, nominal delays, sign-off's extraction) | `scripts/clock_tree_report.tcl` | met |
 | Skew per domain, every mode | at most 0.6 ns | core_clk 0.426, test_clk 0.589 (shift and capture), in_clk 0.160, vid_refclk 0.121 ns at slow; clock-pin slew is open (sign-off clocks) | same | met |
 | Video output budget | 5.4 ns setup, 1.0 ns hold at 8 pF | sign-off's output items pass at all three corners | `signoff` slack, func | met |
@@ -83,8 +83,11 @@ Each is listed with its figure in `signoff/pending` (sign-off's checks) or here 
 - **PRC_CYCLES depends on the source's pace.** The workload delivers each precinct within the first line of its
   window; a source that spreads a precinct evenly over two lines gives about 8,800 cycles on the first precincts,
   because the figure counts the wait for bytes.
-- **Shift-mode timing in OpenSTA:** the tool ignores the clock gate's SCE pin, so `constraints/shift.sdc` leaves gated
-  registers untimed in the flow's own STA; hold of the scan paths is repaired against `capture.sdc` instead.
+- **Shift-mode timing after a full run.** The timer ignores the clock gate's SCE pin, so run B's constraints left
+  all 4,121 scan flip-flops unclocked in shift, in sign-off and in the flow. `constraints/shift.sdc` now holds
+  each gate's GATE at 1 in its place, and the tree and route stages stop if a scan flip-flop is unclocked in the shift
+  scene. Sign-off's timing checks on run B's layout clock all 4,121 (`runs/05-scan-shift-and-balance.rst`); no full
+  run has been made with the flow's own shift-mode hold repair yet.
 - **Conformance:** the codestream is our subset of JPEG XS with compact headers; no conformance stream was run.
 
 ## Layout of the repository
