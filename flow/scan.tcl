@@ -33,6 +33,10 @@ proc driver_of {net} {
   return NULL
 }
 
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
 proc is_flop {inst} {
   set master [[$inst getMaster] getName]
   return [expr {[dict exists $::scan_twin $master] || $master in [dict values $::scan_twin]}]
@@ -131,6 +135,58 @@ foreach inst [$block getInsts] {
 }
 puts "scan: [dict size $gate_group] clock gates, shift enables from ${stagger_prefix}ring"
 
+# GROUP MOVES
+# The RTL's groups give chains 6 and 7 (group C) 557 flip-flops each and chains 3 to 5 (group B) 491, which sets the
+# shift length 8% above the mean chain. Two 40-register gates of out_fmt, placed beside group B's lifting registers,
+# therefore shift with group B, which brings every chain within 1% of the mean. A moved gate takes the shift enable
+# of the nearest gate already in its new group; the stage's repair buffers that net again.
+set moved_gates {u_core.u_out.u_cg_luma.u_cell 1 u_core.u_out.u_cg_second.u_cell 1}
+dict for {name group} $moved_gates {
+  set gate [$block findInst $name]
+  if {$gate eq "NULL" || ![dict exists $gate_group $name]} {
+    error "scan: no clock gate $name to move"
+  }
+  set best ""
+  set best_distance inf
+  dict for {other other_group} $gate_group {
+    if {$other_group == $group && ![dict exists $moved_gates $other]} {
+      set gap [distance [$gate getLocation] [[$block findInst $other] getLocation]]
+      if {$gap < $best_distance} {
+        set best $other
+        set best_distance $gap
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "scan: group $group has no clock gate to take its shift enable from"
+  }
+  set enable [$gate findITerm SCE]
+  set old_net [$enable getNet]
+  $enable disconnect
+  $enable connect [[[$block findInst $best] findITerm SCE] getNet]
+
+  # A buffer of the old enable tree that is left without loads goes, up to the first net that still has some.
+  while {$old_net ne "NULL"} {
+    set loads 0
+    foreach iterm [$old_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    set driver [driver_of $old_net]
+    if {$loads > 0 || $driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set buffer [$driver getInst]
+    set input_net [lindex [input_nets $buffer] 0]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $old_net
+    set old_net $input_net
+  }
+  dict set gate_group $name $group
+  puts "scan: [string map {\\ {}} $name] moved to group [dict get $group_names $group]"
+}
+
 # SCAN FLIP-FLOPS
 # Every register but the stagger ring, which runs on the ungated clock and stays out of the chains.
 set flops {}
@@ -209,10 +265,6 @@ set second_stages [dict values $next_stage]
 # ORDER
 proc position {name} {
   return [[[ord::get_db_block] findInst $name] getLocation]
-}
-
-proc distance {a b} {
-  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
 }
 
 # Nearest neighbour from a start point; each item is a list of registers kept in order.

@@ -3,6 +3,8 @@ source [file join [file dirname [info script]] .. flow common.tcl]
 set database [env_or ODB $pnr_dir/final.odb]
 set group_limit 40.0
 set group_names {A B C}
+set group_chains {A 3 B 3 C 2}
+set balance_limit 2.0
 
 if {![file exists $database]} {
   puts "FAIL: no database $database"
@@ -108,12 +110,21 @@ if {$total == 0} {
   puts "FAIL: $database holds no scan flip-flop"
   exit 1
 }
-puts [format "%-6s %8s %8s" group flops share]
+# A group's chains share its flip-flops evenly, so the longest chain follows from the group's share.
+set mean_chain [expr {double($total) / [tcl::mathop::+ {*}[dict values $group_chains]]}]
+puts [format "%-6s %8s %8s %8s %9s" group flops share chain "from mean"]
 dict for {group flops} $count {
   set share [expr {100.0 * $flops / $total}]
-  puts [format "%-6s %8d %7.1f%%" $group $flops $share]
+  set chain [expr {($flops + [dict get $group_chains $group] - 1) / [dict get $group_chains $group]}]
+  set offset [expr {100.0 * ($chain - $mean_chain) / $mean_chain}]
+  puts [format "%-6s %8d %7.1f%% %8d %+8.1f%%" $group $flops $share $chain $offset]
   if {$share > $group_limit} {
     puts [format "FAIL: group %s shifts %.1f%% of the scan flip-flops on one edge, above %.0f%%" $group $share $group_limit]
+    incr failures
+  }
+  if {abs($offset) > $balance_limit} {
+    puts [format "FAIL: group %s chains of %d are %+.1f%% from the mean chain of %.1f, beyond %.0f%%" \
+      $group $chain $offset $mean_chain $balance_limit]
     incr failures
   }
 }
