@@ -48,27 +48,29 @@ on successive test-clock edges, so each chain moves one bit every three test-clo
      - A
      - 1, 4, 7, ...
      - 511, 511, 511
-     - 7, 9, 5
+     - 7, 10, 4
      - ``in_data[0]`` to ``in_data[2]``
      - ``vid_data[0]`` to ``vid_data[2]``
    * - 3, 4, 5
      - B
      - 2, 5, 8, ...
-     - 492, 491, 491
-     - 15, 4, 8
+     - 518, 518, 518
+     - 16, 7, 7
      - ``in_data[3]`` to ``in_data[5]``
      - ``vid_data[3]`` to ``vid_data[5]``
    * - 6, 7
      - C
      - 3, 6, 9, ...
-     - 557, 557
-     - 10, 3
+     - 517, 517
+     - 8, 3
      - ``in_data[6]``, ``in_data[7]``
      - ``vid_data[6]``, ``vid_data[7]``
 
 Edges are counted from the first rising test-clock edge after ``scan_en`` rises. Loading the longest chain takes
-3 x 557 = 1,671 test-clock cycles. Lockup latches hold data across clock-tree boundaries and are not scan cells, so
-they add no bit to a chain. Group A holds 37.2%, group B 35.8% and group C 27.0% of the 4,121 scan flip-flops.
+3 x 518 = 1,554 test-clock cycles. Lockup latches hold data across clock-tree boundaries and are not scan cells, so they
+add no bit to a chain. Group A holds 37.2%, group B 37.7% and group C 25.1% of the 4,121 scan flip-flops. Two clock
+gates of the output formatter (``u_out.u_cg_luma`` and ``u_out.u_cg_second``) shift with group B, although the RTL names
+group C for them.
 
 Tester timing:
 
@@ -80,5 +82,5 @@ Tester timing:
 - ``vid_clk`` is held low in test mode and is not strobed.
 
 The order of the flip-flops in each chain is written by the scan stage of the flow to ``build/pnr/scan_chains.rpt``.
-The figures above come from the placed and stitched database of the first full pass (``runs/03-first-full-pass.rst``);
-the chains are not changed after stitching.
+The figures above come from the placed and stitched database of ``make scan`` in the build ``h_scan_build``
+(``runs/05-scan-shift-and-balance.rst``); the chains are not changed after stitching.

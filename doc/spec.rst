@@ -455,12 +455,13 @@ test-clock edge, group B on the next and group C on the one after. It is a three
 clock and stays out of the chains. A chain therefore shifts once every three test cycles. While ``scan_en`` is low the
 gates follow their functional enables, so capture clocks every group on the same edge.
 
-There are eight chains, from ``in_data[7:0]`` to ``vid_data[7:0]``. Chains 0 to 2 are group A, 3 to 5 group B, and 6
-and 7 group C, so no edge clocks more than about 40% of the scan flip-flops. A chain that passes from one clock tree to
-another does so through a lockup latch (``sg13g2_dllrq_1``). Shift is timed with ``test_clk`` alone, which treats
-every gated clock as if it pulsed on every edge. The timer ignores the gate's SCE pin, so the shift constraints hold
-GATE at 1 in its place. The test protocol (chain lengths and order) is written by the scan
-stage of the flow.
+There are eight chains, from ``in_data[7:0]`` to ``vid_data[7:0]``. Chains 0 to 2 are group A, 3 to 5 group B, and 6 and
+7 group C, so no edge clocks more than about 40% of the scan flip-flops. Each group's share of the scan flip-flops
+follows its share of the chains, so that every chain lies within 2% of the mean chain. A gate holds 4 to 640 registers,
+so the scan stage may give a gate the shift enable of another group than its RTL names. A chain that passes from one
+clock tree to another does so through a lockup latch (``sg13g2_dllrq_1``). Shift is timed with ``test_clk`` alone, which
+treats every gated clock as if it pulsed on every edge. The timer ignores the gate's SCE pin, so the shift constraints
+hold GATE at 1 in its place. The test protocol (chain lengths and order) is written by the scan stage of the flow.
 
 Floorplan
 ---------

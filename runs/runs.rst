@@ -79,3 +79,12 @@ setup slack is per clock, with ideal clocks unless the row says otherwise. Each 
      - 108
      - 1 router marker; DRC 7 rules, 422 markers; LVS 1 short
      - 584,309 (54.4% utilization)
+   * - :doc:`05-scan-shift-and-balance`
+     - 1f00049 on run B's layout; 5ddc894 to the tree
+     - sign-off timing of run B's layout; scan stitching and the tree
+     - func setup -0.49 (slow, extracted, run B); shift +9.73
+     - -1.29 (func, slow, run B)
+     - shift +0.087 (fast, extracted, run B's layout); +0.082 in the new tree's shift scene
+     - not routed
+     - not run
+     - 568,921 at the tree
