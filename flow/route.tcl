@@ -203,8 +203,9 @@ if {[remove_buffer_chains] > 0} {
   repair_timing -setup -setup_margin 0.2 -repair_tns 100
 }
 place_and_reroute_changes
-# With a hold margin of 0.05 ns, hold after extraction was -0.005 ns in the trial (first release run of this stage).
-repair_timing -hold -hold_margin 0.1
+# The global-route estimate read hold 0.08 ns better than sign-off's extraction in run B (margin 0.1 ns, sign-off
+# +0.017 ns), so the margin is 0.15 ns.
+repair_timing -hold -hold_margin 0.15
 place_and_reroute_changes
 lassign [record_global_route "timing repaired"] overflow setup
 

@@ -6,12 +6,12 @@ rotorua_vdec,cell_area_um2,585371
 rotorua_vdec,core_area_um2,4.46925e+06
 rotorua_vdec,die_area_um2,7.9255e+06
 rotorua_vdec,excepted_endpoints,8480
-rotorua_vdec,exceptions,38
+rotorua_vdec,exceptions,37
 rotorua_vdec,hold_slack_ns,0.016906
 rotorua_vdec,max_delays_ns,8.696
 rotorua_vdec,period_ns,8.696
 rotorua_vdec,power_mw,93.0291
 rotorua_vdec,setup_slack_ns,-0.492657
 rotorua_vdec,synth_cells,30144
-rotorua_vdec,timed_endpoints,36497
+rotorua_vdec,timed_endpoints,25015
 rotorua_vdec,wire_length_um,4.42106e+06
