@@ -253,7 +253,7 @@ proc place_columns {stacks edge_gap centre_gap} {
       place_fixed $inst $x [expr {round($y / $::row_height) * $::row_height}] [orientation_facing $inst $side 1]
       set y [expr {$y - $gap}]
     }
-    set x [expr {$x + $::bank_width + [lindex [list [lindex $band_widths 0] $centre_gap [lindex $band_widths 1]] $index]}]
+    set x [expr {$x + $::bank_width + [lindex [concat [lindex $band_widths 0] $centre_gap [lindex $band_widths 1] 0] $index]}]
     incr index
   }
   puts [format "logic bands %.1f and %.1f um wide" {*}$band_widths]

@@ -203,7 +203,7 @@ if {[remove_buffer_chains] > 0} {
   repair_timing -setup -setup_margin 0.2 -repair_tns 100
 }
 place_and_reroute_changes
-# The global-route estimate read hold 0.08 ns better than sign-off's extraction in run B (margin 0.1 ns, sign-off
+# Run B repaired hold to 0.1 ns on the global-route estimate, and its extraction left +0.008 ns (sign-off
 # +0.017 ns), so the margin is 0.15 ns.
 repair_timing -hold -hold_margin 0.15
 place_and_reroute_changes
