@@ -466,74 +466,104 @@ hold GATE at 1 in its place. The test protocol (chain lengths and order) is writ
 Floorplan
 ---------
 
-The 512x64 macros are strips of 784 by 191 um with every pin on one long edge. They lie in six rows of two, 60 um in
-from the west and east core edges, with a vertical spine of 360 um between them. The two edge channels and the spine
-carry the vertical traffic between the bands on Metal2 and Metal4, and TopMetal1 carries it over the macros. From
-north to south:
+The 512x64 macros are strips of 784 by 191 um with every pin on one long edge. They stand on end (R90 or R270) in
+four columns that run from the north to the south core edge, and two logic bands lie between the columns. Every pin
+edge faces a band along its whole length, so no macro needs a pin channel. From west to east:
 
 .. list-table::
    :header-rows: 1
 
-   * - Row or band
-     - Contents
+   * - Column or band
+     - Contents, north to south
      - Pins face
-   * - row 1, on the north core edge
-     - ``u_bank_a0``, ``u_bank_a1``
-     - south
-   * - band N
-     - bank A side of ``precinct_buf``, ``spi_regs``
+   * - west column, a halo from the west core edge
+     - ``u_bank_a0``, ``u_bank_a1``, ``u_cnt_ram``, ``u_bank_a2``
+     - east
+   * - west band (359 um)
+     - ``in_fifo``, ``hdr_parser``, ``bpc_decoder``, ``spi_regs`` and most of ``precinct_buf``
      -
-   * - row 2
-     - ``u_bank_a2``, ``u_bank_a3``
-     - north
-   * - row 3, back to back with row 2
-     - ``u_line0``, ``u_line1``
-     - south
-   * - band M
-     - ``in_fifo``, ``hdr_parser``, ``bpc_decoder`` with ``u_cnt_ram`` and ``unpack_dequant`` in the west,
-       ``lift53`` in the middle, ``out_fmt`` in the east
+   * - middle west column
+     - ``u_bank_a3``, ``u_bank_b0``, ``u_bank_b1``
+     - west
+   * - middle east column, back to back with it
+     - ``u_bank_b2``, ``u_bank_b3``, ``u_line0``
+     - east
+   * - east band (456 um)
+     - ``unpack_dequant``, ``lift53``, ``out_fmt``
      -
-   * - row 4
-     - ``u_line2``, ``u_line3``
-     - north
-   * - row 5, back to back with row 4
-     - ``u_bank_b0``, ``u_bank_b1``
-     - south
-   * - band S
-     - bank B side of ``precinct_buf``
-     -
-   * - row 6, on the south core edge
-     - ``u_bank_b2``, ``u_bank_b3``
-     - north
+   * - east column, a halo from the east core edge
+     - ``u_line1``, ``u_line2``, ``u_line3``
+     - west
 
-The data flows from west to east along band M, from the ingress pads to the video pads. Each bank's read data is
-registered beside its macro and again in band M. Macro halos are at least 20 um, and the band edges beside the pin
-rows carry soft blockages. The power grid is a TopMetal1 and TopMetal2 ring fed from the core supply pads, stripes
-on both over the core, Metal1 rails, and Metal5 straps across the macros to their Metal4 supply pins. Its pitch is set
-from the drop budget of 1.6% of 1.2 V (19.2 mV) on each core rail.
+The bands share the free width 44 to 56, because with equal bands the east band held 57% of the cell area. The
+macros of each column are spread evenly over the core height, which leaves gaps of 110 um in the three-macro columns
+and 41 um in the west column. Traffic between the bands crosses the middle columns in their gaps and over the macros
+on Metal5 and TopMetal2. The core clock comes down from its pad between the middle columns and feeds one tap in
+each of their two inner gaps. Macro halos are 20 um, and each pin edge has a soft blockage of 30 um beyond its halo.
+
+The turned macros' Metal4 supply pins run across the column. TopMetal1 straps of 4 um at a 40 um pitch over each
+macro cross all of them with via stacks, one VDD strap within the 39 um of ``VDD!`` at the pin edge, and meet the
+TopMetal2 stripes of the core grid. The rest of the grid is a TopMetal1 and TopMetal2 ring fed from the core supply
+pads, stripes on both over the core and Metal1 rails. Its pitch is set from the drop budget of 1.6% of 1.2 V
+(19.2 mV) on each core rail.
 
 The video output flip-flops, the scan output muxes and the forwarded clock's inverter and delay cells are placed in
-a 100 by 300 um area at the east end of band M, beside the ``vid_clk`` pad. Their wires to the east pads run along
-the east edge channel.
+a 100 by 300 um area at the east side of the east band, at the core's mid-height beside the ``vid_clk`` pad.
 
 The pad ring is closed to signal routing. The I/O cells block Metal1 to Metal4 only, and without this global routing
 sent nets around the core over them.
 
-About 850 nets cross each back-to-back pair of rows, between band M and bands N and S. Over the macros only
-TopMetal1 runs north to south, and its width and spacing give a pitch of 3.28 um, not the 2.28 um of the kit's
-tracks, so the routing stages lay its tracks at 3.28 um. With those tracks the first pass's floorplan (200 um spine,
-30 um channels) overflowed by 1,222 in the placement stage's global route, and the present one by 77.
+Arrangements compared
+~~~~~~~~~~~~~~~~~~~~~
+
+We placed four arrangements on the same outline and netlist and routed each globally at placement (five rounds of
+rip-up, the placement stage's estimate). Slack is the core clock's at the slow corner with ideal clocks, derates and
+uncertainty. The wire length is the half perimeter of the 4,258 nets on macro signal pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arrangement
+     - Overflow
+     - Core clock slack (ns)
+     - Macro nets, 95th percentile / longest (um)
+   * - rows, three facing pairs sharing 107 um channels, straps at 20 um
+     - 5,963
+     - +0.26
+     - 974 / 1,708
+   * - rows, three facing pairs, straps at 40 um
+     - 4,595
+     - +0.22
+     - 963 / 1,746
+   * - rows, a 70 um channel on each macro's pin side, straps at 20 um
+     - 10,593
+     - +0.26
+     - 1,046 / 1,857
+   * - columns, equal bands
+     - 2,814
+     - +0.18
+     - 812 / 1,249
+   * - columns, bands 44 to 56 (chosen)
+     - 2,245
+     - +0.58
+     - 733 / 1,015
+
+In the row arrangements about 280 nets of two macros must leave a channel of 107 um between 784 um walls. Metal2 and
+Metal4 give that channel about 270 usable tracks, so the channels overflowed and global routing detoured over the
+pad ring. The columns need no channels. Their overflow lies in the east band beside the line buffers, and widening
+that band took it from 2,814 to 2,245. The records and pictures are in the runs folder (floorplan study).
 
 Outline
 ~~~~~~~
 
-The outline is set by the utilization of 53% and the measured cell area. The pad ring takes 350 um on each side
-(70 um of bond pad, 70 um to the seal ring, 180 um of I/O cell and a 30 um core supply ring), and the 13 macros take
-1,846,538 um2.
+The outline is set by the utilization of 53%, the measured cell area and a die 1.5 times as tall as it is wide. The
+pad ring takes 350 um on each side (70 um of bond pad, 70 um to the seal ring, 180 um of I/O cell and a 30 um core
+supply ring), and the 13 macros take 1,846,538 um2.
 
-The first full pass (``runs/03-first-full-pass.rst``) placed, with scan, the clock trees and the tree stage's repairs,
-569,613 um2 of standard cells without fill. At 53% the core is therefore (569,613 + 1,846,538) / 0.53 =
-4,558,775 um2. A 3:2 die that is taller than wide, with the 350 um ring, solves (W - 700)(1.5 W - 700) = 4,558,775:
+The first full pass placed, with scan, the clock trees and the tree stage's repairs, 569,613 um2 of standard cells
+without fill. At 53% the core is therefore (569,613 + 1,846,538) / 0.53 = 4,558,775 um2. A 3:2 die with the 350 um
+ring solves (W - 700)(1.5 W - 700) = 4,558,775, so W = 2,330.7 um. The floorplan rounds both core sides down to whole
+sites and rows, which keeps the die inside the specification's 8.15 mm2:
 
 .. list-table::
    :header-rows: 1
@@ -542,29 +572,20 @@ The first full pass (``runs/03-first-full-pass.rst``) placed, with scan, the clo
      - Die (um)
      - Die area (um2)
      - Core (um)
-     - Utilization
-   * - 3:2 at 53%, from the measured area
-     - 2,331 x 3,496
-     - 8,147,252
-     - 1,631 x 2,796
-     - 53%
-   * - first full pass (200 um spine, 30 um edge channels)
-     - 2,530 x 3,142
-     - 7,949,260
-     - 1,829 x 2,442
-     - 54.1%
-   * - second pass (360 um spine, 60 um edge channels)
+     - Height / width
+   * - present
+     - 2,331 x 3,494
+     - 8,144,514
+     - 1,630.08 x 2,793.42
+     - 1.499
+   * - run B of the second pass
      - 2,750 x 2,882
      - 7,925,500
      - 2,049 x 2,181
-     - 54.4% (run B of the second pass, with the route stage's repairs and diodes)
+     - 1.048
 
-The 3:2 outline at 53% is the one that the RTL freeze records. Its core is 1,631 um wide, which cannot hold two
-784 um macro columns with a routing spine and edge channels. The first pass's channels (1,829 um of core width) were
-too narrow for the traffic across the back-to-back rows once TopMetal1 was given its real pitch (Floorplan), and the
-second pass widens them to 2,049 um. It keeps 53% and gives a die of 1.05:1, while a 3:2 die of that width would hold
-it at 34%. Either the arrangement changes (for example with fewer macros side by side) or
-one of the two targets moves; until then the die is not 3:2.
+The floorplan check holds the die's height to between 1.43 and 1.58 times its width and its area to 8.15 mm2. On run
+B's placed database it fails on the outline (1.048) and on every column rule.
 
 Pads
 ----

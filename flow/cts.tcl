@@ -178,6 +178,27 @@ for {set index 1} {$index < [llength $rows]} {incr index} {
 set band_centres [lsort -integer -decreasing $band_centres]
 set band_names [expr {[llength $band_centres] == 1 ? {middle} : [lrange {north middle south} 0 [expr {[llength $band_centres] - 1}]]}]
 
+# Logic bands run between the macro columns; each band stop gets a tap in the middle of each of them.
+set column_spans {}
+foreach box $banks {
+  lappend column_spans [list [$box xMin] [$box xMax]]
+}
+set column_spans [lsort -unique -integer -index 0 $column_spans]
+set side_names {}
+set side_x {}
+for {set index 1} {$index < [llength $column_spans]} {incr index} {
+  set low [lindex $column_spans [expr {$index - 1}] 1]
+  set high [lindex $column_spans $index 0]
+  if {$high - $low > [ord::microns_to_dbu 100]} {
+    lappend side_x [expr {($low + $high) / 2}]
+  }
+}
+set side_names [lrange {west east} 0 [expr {[llength $side_x] - 1}]]
+if {[llength $side_x] > 2 || [llength $side_x] == 0} {
+  set side_names {all}
+  set side_x [list $spine_x]
+}
+
 set row_height [ord::microns_to_dbu 3.78]
 
 proc snap_y {y} {
@@ -202,7 +223,7 @@ proc add_net {name} {
 
 # CORE CLOCK TRUNK
 # The core clock pad sits at the north end of the spine. The trunk runs down the spine and feeds one tap in each
-# band; each sink of the pad net moves to the tap of the nearest band. The test inputs of the clock muxes hang on the
+# logic band at each band stop; each sink of the pad net moves to the nearest tap. The test inputs of the clock muxes hang on the
 # trunk itself at the stop above the middle band, so that the test clock reaches the ingress and video trees early:
 # hung at the middle band, the video mux's test input arrived at 1.24 ns and its registers up to 3.16 ns against the
 # core tree's 2.89 ns (capture mode, slow corner, placement parasitics), 0.64 ns of skew. Early muxes get delays.
@@ -219,7 +240,7 @@ foreach centre $band_centres name $band_names {
   for {set piece 1} {$piece < $pieces} {incr piece} {
     lappend stops [list [expr {$previous - $gap * $piece / $pieces}] {}]
   }
-  set taps [list $name]
+  set taps [lmap side $side_names {string cat $name _ $side}]
   if {$name eq "middle"} {
     if {[llength $stops]} {
       lset stops end 1 [concat [lindex $stops end 1] test]
@@ -234,7 +255,14 @@ if {$top - [lindex $band_centres 0] > $row_height} {
   set stops [linsert $stops 0 [list $top {}]]
 }
 
-foreach name [concat $band_names test] {
+set tap_names {}
+foreach centre $band_centres name $band_names {
+  foreach side $side_names x $side_x {
+    lappend tap_names ${name}_$side
+    set tap_place(${name}_$side) [list $x $centre]
+  }
+}
+foreach name [concat $tap_names test] {
   set tap_sinks($name) {}
 }
 foreach iterm [loads $root_net] {
@@ -242,12 +270,14 @@ foreach iterm [loads $root_net] {
     lappend tap_sinks(test) $iterm
     continue
   }
-  set y [lindex [location $iterm] 1]
+  lassign [location $iterm] x y
   set nearest ""
-  foreach centre $band_centres name $band_names {
-    if {$nearest eq "" || abs($y - $centre) < $distance} {
+  foreach name $tap_names {
+    lassign $tap_place($name) tap_x tap_y
+    set reach [expr {abs($x - $tap_x) + abs($y - $tap_y)}]
+    if {$nearest eq "" || $reach < $distance} {
       set nearest $name
-      set distance [expr {abs($y - $centre)}]
+      set distance $reach
     }
   }
   lappend tap_sinks($nearest) $iterm
@@ -270,7 +300,11 @@ foreach stop $stops {
       continue
     }
     set tap [add_net clknet_tap_$name]
-    set tap_cell [add_buffer clkbuf_tap_$name $trunk_master [expr {$spine_x + $offset * $site}] $y $output $tap]
+    set tap_x [lindex $tap_place($name) 0]
+    if {$tap_x == $spine_x} {
+      set tap_x [expr {$spine_x + $offset * $site}]
+    }
+    set tap_cell [add_buffer clkbuf_tap_$name $trunk_master $tap_x $y $output $tap]
     lappend trunk_cells $tap_cell
     foreach iterm $tap_sinks($name) {
       $iterm disconnect
@@ -331,7 +365,7 @@ proc clock_nets_below {net} {
 }
 
 set clock_nets {}
-foreach name $band_names {
+foreach name $tap_names {
   lappend clock_nets $tap_net($name)
 }
 foreach port {core_clk in_clk vid_refclk} {
@@ -531,7 +565,7 @@ for {set pass 1} {$pass <= 4} {incr pass} {
   foreach net $mux_nets {
     incr added [balance_sinks $net]
   }
-  foreach name $band_names {
+  foreach name $tap_names {
     incr added [balance_sinks $tap_net($name)]
   }
   estimate_parasitics -placement
@@ -539,7 +573,7 @@ for {set pass 1} {$pass <= 4} {incr pass} {
   # The taps against each other, then the clock muxes' test inputs against the taps.
   sta::worst_slack_cmd max
   set pending {}
-  foreach name $band_names {
+  foreach name $tap_names {
     set latency [sink_latency $tap_input($name)]
     lappend pending $tap_input($name) $latency
     puts [format "tap %s: %.3f ns" $name $latency]
@@ -548,7 +582,7 @@ for {set pass 1} {$pass <= 4} {incr pass} {
     lappend pending $iterm [sink_latency $iterm]
   }
   if {$pass == 1} {
-    set target [tcl::mathfunc::max {*}[lmap name $band_names {sink_latency $tap_input($name)}]]
+    set target [tcl::mathfunc::max {*}[lmap name $tap_names {sink_latency $tap_input($name)}]]
   }
   foreach {iterm latency} $pending {
     if {$target - $latency > $latency_tolerance} {
