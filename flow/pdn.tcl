@@ -29,6 +29,12 @@ set stripe_width 10.0
 set stripe_pitch 100.0
 set rail_width 0.44
 
+# The kit asks 5 um beside TopMetal2 lines wider than 5 um (TM2.bR), which the router does not know, so it laid
+# signal wires 3.5 um from 10 um stripes. Each TopMetal2 stripe is drawn instead as two 5 um strips 2 um apart,
+# with the same metal width.
+set strip_width 5.0
+set strip_gap 2.0
+
 define_pdn_grid -name core_grid -voltage_domains CORE
 add_pdn_ring -grid core_grid -layers {TopMetal2 TopMetal1} -widths $ring_width -spacings $ring_spacing \
   -core_offsets $ring_offset
@@ -37,8 +43,10 @@ add_pdn_ring -grid core_grid -layers {TopMetal2 TopMetal1} -widths $ring_width -
 add_pdn_stripe -grid core_grid -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid core_grid -layer TopMetal1 -width $stripe_width -pitch $stripe_pitch \
   -offset [expr {$stripe_pitch / 4}] -extend_to_core_ring
-add_pdn_stripe -grid core_grid -layer TopMetal2 -width $stripe_width -pitch $stripe_pitch \
-  -offset [expr {$stripe_pitch / 4}] -extend_to_core_ring
+foreach shift {0 1} {
+  add_pdn_stripe -grid core_grid -layer TopMetal2 -width $strip_width -pitch $stripe_pitch \
+    -offset [expr {$stripe_pitch / 4 + $shift * ($strip_width + $strip_gap)}] -extend_to_core_ring
+}
 add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core_grid -layers {TopMetal1 TopMetal2}
 
@@ -60,6 +68,12 @@ set tech [ord::get_db_tech]
 set die [$block getDieArea]
 set strap_clearance [ord::microns_to_dbu 2.5]
 set strap_min_width [ord::microns_to_dbu 10.0]
+# The kit asks for slots in top metal wider than 30 um (Slt.c), which OpenROAD cannot draw, so a strap is split into
+# fingers of at most 25 um. The 5 um gaps keep the spacing that TM2.bR asks beside wide lines.
+set finger_max_width [ord::microns_to_dbu 25.0]
+set finger_gap [ord::microns_to_dbu 5.0]
+set manufacturing_grid [ord::microns_to_dbu 0.005]
+set notch_space [ord::microns_to_dbu 2.0]                ;# TopMetal2 spacing, above TopMetal1's
 
 proc box_of {shape} {
   return [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
@@ -72,11 +86,30 @@ proc overlap {a b} {
 }
 
 # TopVia2 array filling a TopMetal1 and TopMetal2 overlap, after viagen67: 0.9 um cuts at a 1.96 um pitch.
+# pdngen has its own arrays where stripes end on the ring, on a cut grid of their own, and merged cuts of two arrays
+# failed TV2.a and TV2.b. Its arrays within a cut spacing of the overlap are removed first: the stripe under them
+# shares the strap's metal, so the strap's array carries its current.
 proc top_via {swire area} {
   lassign $area x0 y0 x1 y1
   set cut 900
   set space 1060
   set enclosure 550
+  foreach wire [[$swire getNet] getSWires] {
+    foreach box [$wire getWires] {
+      if {![$box isVia] || [$box xMax] <= $x0 - $space || [$box xMin] >= $x1 + $space \
+          || [$box yMax] <= $y0 - $space || [$box yMin] >= $y1 + $space} {
+        continue
+      }
+      set via [$box getBlockVia]
+      if {$via eq "NULL"} {
+        set via [$box getTechVia]
+      }
+      if {[[$via getBottomLayer] getName] eq "TopMetal1" && [[$via getTopLayer] getName] eq "TopMetal2"} {
+        odb::dbSBox_destroy $box
+      }
+    }
+  }
+
   set columns [expr {($x1 - $x0 - 2 * $enclosure + $space) / ($cut + $space)}]
   set rows [expr {($y1 - $y0 - 2 * $enclosure + $space) / ($cut + $space)}]
   set name pad_strap_via_${columns}x${rows}
@@ -100,7 +133,8 @@ proc top_via {swire area} {
     $via setViaGenerateRule [$::tech findViaGenerateRule viagen67]
     $via setViaParams $params
   }
-  odb::dbSBox_create $swire $via [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] STRIPE
+  set grid $::manufacturing_grid
+  odb::dbSBox_create $swire $via [expr {($x0 + $x1) / 2 / $grid * $grid}] [expr {($y0 + $y1) / 2 / $grid * $grid}] STRIPE
 }
 
 proc connect_supply_pad {inst net_name pin_layer} {
@@ -221,21 +255,72 @@ proc connect_supply_pad {inst net_name pin_layer} {
     error "no room for a strap from [$inst getName] to the $net_name ring"
   }
 
-  if {$vertical} {
-    set strap [list [lindex $widest 0] [lindex $inner 0] [lindex $widest 1] [lindex $inner 1]]
-  } else {
-    set strap [list [lindex $inner 0] [lindex $widest 0] [lindex $inner 1] [lindex $widest 1]]
-  }
+  # fingers across the widest free interval
+  lassign $widest low high
+  set grid $::manufacturing_grid
+  set count [expr {($high - $low + $::finger_gap + $::finger_max_width - 1) / ($::finger_max_width + $::finger_gap)}]
+  set finger [expr {($high - $low - ($count - 1) * $::finger_gap) / $count / $grid * $grid}]
   set swire [odb::dbSWire_create $net ROUTED]
-  odb::dbSBox_create $swire [$::tech findLayer $strap_layer] {*}$strap STRIPE
-  if {$strap_layer ne $pin_layer} {
-    top_via $swire [overlap $strap $pin]
+  set fingers {}
+  for {set index 0} {$index < $count} {incr index} {
+    set start [expr {$low + $index * ($finger + $::finger_gap)}]
+    lappend fingers [list $start [expr {$start + $finger}]]
+    if {$vertical} {
+      set strap [list $start [lindex $inner 0] [expr {$start + $finger}] [lindex $inner 1]]
+    } else {
+      set strap [list [lindex $inner 0] $start [lindex $inner 1] [expr {$start + $finger}]]
+    }
+    odb::dbSBox_create $swire [$::tech findLayer $strap_layer] {*}$strap STRIPE
+    if {$strap_layer ne $pin_layer} {
+      top_via $swire [overlap $strap $pin]
+    }
+    if {$strap_layer ne $ring_layer} {
+      top_via $swire [overlap $strap $ring($net_name)]
+    }
   }
-  if {$strap_layer ne $ring_layer} {
-    top_via $swire [overlap $strap $ring($net_name)]
+
+  # A stripe of the same net that ends closer to a finger than the layer's spacing leaves a notch, which is filled.
+  set patches {}
+  foreach wire [$net getSWires] {
+    if {$wire eq $swire} {
+      continue
+    }
+    foreach box [$wire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne $strap_layer} {
+        continue
+      }
+      lassign [box_of $box] wx0 wy0 wx1 wy1
+      if {$vertical} {
+        lassign [list $wx0 $wx1 $wy0 $wy1] across0 across1 along0 along1
+      } else {
+        lassign [list $wy0 $wy1 $wx0 $wx1] across0 across1 along0 along1
+      }
+      set from [expr {max($along0, [lindex $inner 0])}]
+      set to [expr {min($along1, [lindex $inner 1])}]
+      if {$to <= $from} {
+        continue
+      }
+      foreach range $fingers {
+        lassign $range a b
+        if {$across1 < $a && $a - $across1 < $::notch_space} {
+          lappend patches [list $across1 $a $from $to]
+        }
+        if {$across0 > $b && $across0 - $b < $::notch_space} {
+          lappend patches [list $b $across0 $from $to]
+        }
+      }
+    }
   }
-  puts [format "strap %s %s edge %s on %s, %.1f um wide" [$inst getName] $net_name $edge $strap_layer \
-    [ord::dbu_to_microns [expr {[lindex $widest 1] - [lindex $widest 0]}]]]
+  foreach patch $patches {
+    lassign $patch a b from to
+    if {$vertical} {
+      odb::dbSBox_create $swire [$::tech findLayer $strap_layer] $a $from $b $to STRIPE
+    } else {
+      odb::dbSBox_create $swire [$::tech findLayer $strap_layer] $from $a $to $b STRIPE
+    }
+  }
+  puts [format "strap %s %s edge %s on %s, %d fingers of %.1f um, %d notches filled" [$inst getName] $net_name \
+    $edge $strap_layer $count [ord::dbu_to_microns $finger] [llength $patches]]
 }
 
 # The VDD pad brings its supply up to TopMetal2 on the core side; the VSS pad has it on TopMetal1 only.
@@ -243,6 +328,29 @@ foreach inst [$block getInsts] {
   switch [[$inst getMaster] getName] {
     sg13g2_IOPadVdd { connect_supply_pad $inst VDD TopMetal2 }
     sg13g2_IOPadVss { connect_supply_pad $inst VSS TopMetal1 }
+  }
+}
+
+# The router would also run signal wires 3.5 um beside the 10 um TopMetal2 ring (TM2.bR). A 3 um routing blockage
+# along each side keeps them 5 um away with the router's 2 um spacing. It is drawn after the straps because pdngen
+# would cut its own shapes round it.
+set keepout [ord::microns_to_dbu 3.0]
+set top_metal2 [$tech findLayer TopMetal2]
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || [$wire getWireShapeType] ne "RING" || [$wire getTechLayer] ne $top_metal2} {
+        continue
+      }
+      lassign [box_of $wire] x0 y0 x1 y1
+      if {$x1 - $x0 > $y1 - $y0} {
+        odb::dbObstruction_create $block $top_metal2 $x0 [expr {$y0 - $keepout}] $x1 $y0
+        odb::dbObstruction_create $block $top_metal2 $x0 $y1 $x1 [expr {$y1 + $keepout}]
+      } else {
+        odb::dbObstruction_create $block $top_metal2 [expr {$x0 - $keepout}] $y0 $x0 $y1
+        odb::dbObstruction_create $block $top_metal2 $x1 $y0 [expr {$x1 + $keepout}] $y1
+      }
+    }
   }
 }
 
