@@ -46,6 +46,13 @@ METAL_FILL_PITCH = 2.5
 METAL_FILL_SPACE = 0.42
 METAL_FILL_WIDTH = 1.0
 MACRO_METALS = ("Metal1", "Metal2", "Metal3", "Metal4")
+# Between the routes of the core the squares above fit too seldom: Metal2 and Metal3 stayed at 22.6 % and 24.9 % in
+# the 800 um windows over the middle of the core (limit 25 %). These layers get 1.0 um squares (the filler's minimum
+# width) in what is left, on a 1.42 um pitch laid three times with a diagonal shift of a third of the pitch.
+FINE_METALS = ("Metal2", "Metal3")
+FINE_SIZE = 1.0
+FINE_PITCH = 1.42
+FINE_SHIFTS = (0.0, 0.475, 0.945)
 GRID = 0.005
 TILE = 250.0
 
@@ -133,14 +140,18 @@ def metal_fill(layout, top, inside, macros):
     def um(value):
         return int(round(value / dbu))
 
+    def lattice(size, pitch, shift=0):
+        squares = db.Region()
+        for y in range(box.bottom + shift, box.top, pitch):
+            for x in range(box.left + shift, box.right, pitch):
+                squares.insert(db.Box(x, y, x + size, y + size))
+        return squares
+
     box = on_grid(inside.bbox(), dbu)
-    pitch = um(METAL_FILL_PITCH)
     for name, number in METALS.items():
-        size = um(METAL_FILL_SIZE[name])
-        grid = db.Region()
-        for y in range(box.bottom, box.top, pitch):
-            for x in range(box.left, box.right, pitch):
-                grid.insert(db.Box(x, y, x + size, y + size))
+        grid = lattice(um(METAL_FILL_SIZE[name]), um(METAL_FILL_PITCH))
+        shifts = FINE_SHIFTS if name in FINE_METALS else ()
+        fine = [lattice(um(FINE_SIZE), um(FINE_PITCH), um(shift)) for shift in shifts]
 
         fill = db.Region()
         processor = chip_tiles(layout, box)
@@ -149,17 +160,27 @@ def metal_fill(layout, top, inside, macros):
         area = inside - macros if name in MACRO_METALS else inside
         processor.input("inside", area)
         processor.input("grid", grid)
+        for index, squares in enumerate(fine):
+            processor.input(f"fine{index}", squares)
         for purpose, datatype in (("drawn", 0), ("pin", 2)):
             processor.input(purpose, layout, top.cell_index(), layout.layer(number, datatype))
         processor.var("space", um(METAL_FILL_SPACE))
         processor.var("width", um(METAL_FILL_WIDTH))
         processor.output("fill", fill)
-        processor.queue("""
+        script = """
             var free = (inside & _tile) - (drawn + pin).sized(space);
             var pieces = grid.inside(free);
             var bad = pieces.width_check(width).polygons + pieces.space_check(space).polygons;
-            _output(fill, pieces.not_interacting(bad));
-        """)
+            pieces = pieces.not_interacting(bad);
+        """
+        # The fine lattices do not line up with the tiles, so each tile keeps them half a spacing inside its edge.
+        for index in range(len(fine)):
+            script += f"""
+            var rest = (inside & _tile.sized(-space / 2)) - (drawn + pin + pieces).sized(space);
+            var extra = fine{index}.inside(rest);
+            pieces = pieces + extra.not_interacting(extra.space_check(space).polygons);
+            """
+        processor.queue(script + "_output(fill, pieces);")
         processor.execute(f"{name} fill")
         top.shapes(layout.layer(number, 22)).insert(fill)
         log(f"{name} fill: {fill.count()} pieces")
