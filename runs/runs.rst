@@ -79,3 +79,12 @@ setup slack is per clock, with ideal clocks unless the row says otherwise. Each 
      - 108
      - 1 router marker; DRC 7 rules, 422 markers; LVS 1 short
      - 584,309 (54.4% utilization)
+   * - :doc:`05-grid-and-fill-drc`
+     - 9166a02, 705e9ea
+     - grid on run B's floorplan and fill on run B's DEF, each with the kit's decks on the seven rules
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - the seven rules of run B from 479 markers on the grid and 5 windows on the fill to 0
+     - run B's
