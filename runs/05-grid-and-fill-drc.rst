@@ -58,7 +58,8 @@ Metal2, since a 2 um square on the 2.5 um lattice needs a clear 2.84 um gap and 
 For run B's window (800, 1200) to (1600, 2000) we measured 8.9% Metal2 drawn inside the SRAMs, 8.4% drawn outside
 them and 5.3% fill, 22.6% in all. After the 2 um squares, Metal2 and Metal3 now get 1.0 um squares (the filler's
 minimum width) on a 1.42 um lattice. The lattice is laid three times, shifted diagonally by a third of its pitch.
-Metal2 fill went from 492,368 to 718,217 pieces. The fill step took 484 s instead of 160 s.
+Metal2 fill went from 492,368 to 718,217 pieces, and the four windows now hold 28.6 to 28.7% Metal2 and 30.0 to
+30.2% Metal3 (summed per window with KLayout's tiling processor). The fill step took 484 s instead of 160 s.
 
 Results
 -------
@@ -108,9 +109,10 @@ Results
      - run B's DEF, filled
 
 TM2.bR counts more markers before the change than run B did, because the test fills every legal track and the
-router filled only a few. The other rules of the three tables read 0 before and after. In the fill, the filler
-rules ``M2Fil.a1``, ``M2Fil.b``, ``M3Fil.a1`` and ``M3Fil.b`` read 0. Global densities from ``density.drc`` after
-the change are Metal2 46.4% and Metal3 53.0% (limit 60%).
+router filled only a few. The other rules of the three tables read 0 before and after. On the new fill, the main
+deck's ``metalnfiller`` table (``MxFil.c`` and ``MxFil.a2`` on Metal1 to Metal5) and ``M2Fil.a1``, ``M2Fil.b``,
+``M3Fil.a1`` and ``M3Fil.b`` read 0. Global densities from ``density.drc`` after the change are Metal2 46.4% and
+Metal3 53.0% (limit 60%).
 
 Power grid drop
 ---------------
@@ -138,17 +140,19 @@ B's placement (``3_place.odb`` with its grid removed, then ``flow/pdn.tcl`` of e
      - 0.429
      - 0.491
 
-The worst drop rises by 2.5% on VSS and 4.8% on VDD. The rise comes from the TopVia2 cuts. A 5 um strip takes two
-rows of cuts, so a crossing of a TopMetal1 stripe has 20 cuts instead of 25 (the kit's 2.2 ohm a cut). The pad
-straps' fingers are 10 um narrower in all than the bar they replace. Run B's sign-off measured 2.48 mV (0.21%)
+The worst drop rises by 2.5% on VSS and 4.8% on VDD. The top metal is the same, so the rise comes from fewer cuts
+and narrower straps, which were not measured apart. A 5 um strip takes two rows of TopVia2 cuts, so a crossing of
+a TopMetal1 stripe has 20 cuts instead of 25 (the kit's 2.2 ohm a cut). The pad straps' fingers are 10 um narrower
+in all than the bar they replace. Run B's sign-off measured 2.48 mV (0.21%)
 against a limit of 1.6%, so the rise leaves that margin nearly whole. The runs are in ``ir/old`` and ``ir/new``.
 
 Open
 ----
 
 - Nothing here was placed or routed. The next full run must confirm that the router keeps 5 um from the TopMetal2
-  ring when blockages are present, and that TopMetal2 capacity is still enough. The strips and blockages take about
-  2 um more of every 50 um than the 10 um stripes did. The blockages are left out of the GDS (purpose BLK).
-- The main deck's ``metalnfiller`` table was still running on the filled layout when this was written. Its result is
-  in ``after/fill_rules/metalnfiller.lyrdb``.
+  ring when blockages are present, and that TopMetal2 capacity is still enough. A strip pair takes 12 um of every
+  50 um instead of 10 um, and the blockages take one track along each edge of the ring. The blockages are left out
+  of the GDS (purpose BLK).
+- The new grid was not streamed through ``flow/seal_fill.py``, since that needs a routed design. TopMetal density
+  and the kit's TopMetal fill beside the 2 um gaps between strips are therefore unchecked.
 - No other rule table was run on the new layouts.
