@@ -88,3 +88,12 @@ setup slack is per clock, with ideal clocks unless the row says otherwise. Each 
      - not routed
      - not run
      - 568,921 at the tree
+   * - :doc:`06-grid-and-fill-drc`
+     - 9166a02, 705e9ea
+     - grid on run B's floorplan and fill on run B's DEF, each with the kit's decks on the seven rules
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - the seven rules of run B from 479 markers on the grid and 5 windows on the fill to 0
+     - run B's
