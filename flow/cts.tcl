@@ -251,7 +251,7 @@ foreach centre $band_centres name $band_names {
   lappend stops [list $centre $taps]
   set previous $centre
 }
-if {$top - [lindex $band_centres 0] > $row_height} {
+if {$top - [lindex $band_centres 0] > $row_height && [lindex $rows end 1] < $top} {
   set stops [linsert $stops 0 [list $top {}]]
 }
 

@@ -218,7 +218,8 @@ proc place_rows {columns gaps} {
 }
 
 # Columns: four columns of SRAMs on end from the north to the south core edge, with two logic bands between them.
-# Every pin edge faces a band along its whole length, so no pin channel is needed. The west column holds bank A and
+# Every pin edge faces a band along its whole length, so no pin channel is needed. Each column stands flush with both
+# core edges and puts all its spare height into the gaps between its SRAMs, where traffic crosses it. The west column holds bank A and
 # the count RAM by the ingress pads, the middle pair stands back to back, and the line buffers face the east band
 # beside the video pads. Traffic between the bands crosses the middle pair in the gaps between its SRAMs.
 set stacks {
@@ -246,8 +247,8 @@ proc place_columns {stacks edge_gap centre_gap} {
       lappend insts $inst
       set height [expr {$height + [microns [[$inst getMaster] getWidth]]}]
     }
-    set gap [expr {($::core_height - $height) / ([llength $insts] + 1)}]
-    set y [expr {$::core_top - $gap}]
+    set gap [expr {($::core_height - $height) / ([llength $insts] - 1)}]
+    set y $::core_top
     foreach inst $insts {
       set y [expr {$y - [microns [[$inst getMaster] getWidth]]}]
       place_fixed $inst $x [expr {round($y / $::row_height) * $::row_height}] [orientation_facing $inst $side 1]
