@@ -121,12 +121,30 @@ module rotorua_vdec_tb;
     end
   endtask
 
+  // While in_clock_held is set the clock stays low, and in_clock_pulse gives it single edges.
+  bit in_clock_held;
+
   task automatic run_in_clock(input real phase);
     #(phase);
     forever begin
       #(IN_PERIOD / 2.0);
-      in_clk = ~in_clk;
+      if (!in_clock_held)
+        in_clk = ~in_clk;
     end
+  endtask
+
+  task automatic in_clock_hold();
+    if (in_clk)
+      @(negedge in_clk);
+    in_clock_held = 1'b1;
+    #(IN_PERIOD);
+  endtask
+
+  task automatic in_clock_pulse();
+    in_clk = 1'b1;
+    #(IN_PERIOD / 2.0);
+    in_clk = 1'b0;
+    #(IN_PERIOD / 2.0);
   endtask
 
   task automatic run_vid_clock(input real phase);
@@ -187,6 +205,7 @@ module rotorua_vdec_tb;
     reset_core_before = 1'b0;
     spi_idle_cycles = 0;
     spi_busy = 1'b0;
+    in_clock_held = 1'b0;
     traffic_done = 1'b0;
     next_frame_ns = 0.0;
     cases_init();

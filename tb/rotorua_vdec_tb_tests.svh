@@ -145,12 +145,17 @@
 
   // WORKLOAD
   // Back-to-back frames at the nominal pace. Underflows are counted, and the locked goal judges the figure.
+  // PRC_CYCLES counts the wait for bytes, so it follows the source. A last frame sent as fast as in_hold allows finds
+  // every byte waiting, and its PRC_CYCLES is the decoder's own time for a precinct (decode_cycles). Set against
+  // the two-line window this gives the margin on the frame rate.
   task automatic test_workload();
-    int count;
-    int frame;
-    int underflows;
-    int precinct_cycles;
-    int synth_cycles;
+    int  count;
+    int  frame;
+    int  underflows;
+    int  precinct_cycles;
+    int  synth_cycles;
+    int  decode_cycles;
+    real window_cycles;
 
     load_case("workload");
     count = case_frames("workload");
@@ -177,9 +182,28 @@
       bench_fail($sformatf("PRC_CYCLES %0d and SYNTH_CYCLES %0d", precinct_cycles, synth_cycles));
     $display("workload: %0d frames of %0d lines, latency at most %0.2f lines, MAC held at most %0d bytes", count,
              frame_height[case_frame("workload", 0)], latency_max_ns / LINE_NS, mac_backlog_max);
+
+    // DECODE RATE WITHOUT THE SOURCE'S PACE
+    register_write(REG_PRC_CYCLES, 16'h0000);
+    frame = case_frame("workload", 0);
+    extend_watchdog(frame_height[frame] + FRAME_GAP_LINES);
+    send_frame(frame, PACE_BURST, EXPECT_GOOD, 1'b1, 1'b1);
+    wait_quiet(real'(frame_height[frame] + 10), "workload frame at the full rate");
+    register_value(REG_UNDERFLOWS, underflows);
+    if (underflows != black_lines_total)
+      bench_fail($sformatf("UNDERFLOWS reads %0d, %0d black lines were seen", underflows, black_lines_total));
+    register_value(REG_PRC_CYCLES, decode_cycles);
+    if (decode_cycles < synth_cycles)
+      bench_fail($sformatf("PRC_CYCLES %0d at the full rate and SYNTH_CYCLES %0d", decode_cycles, synth_cycles));
+    window_cycles = 2.0 * LINE_NS / core_period;
+    $display("workload at the full rate: %0d cycles a precinct against a window of %0.0f, frame rate margin %0.1f%%",
+             decode_cycles, window_cycles, 100.0 * (window_cycles / real'(decode_cycles) - 1.0));
+
     figures.push_back($sformatf("underflows %0d", underflows));
     figures.push_back($sformatf("precinct_cycles %0d", precinct_cycles));
     figures.push_back($sformatf("synth_cycles %0d", synth_cycles));
+    figures.push_back($sformatf("decode_cycles %0d", decode_cycles));
+    figures.push_back($sformatf("frame_rate_margin_pct %0.1f", 100.0 * (window_cycles / real'(decode_cycles) - 1.0)));
   endtask
 
   // DIRECTED AND SHORT FRAMES
@@ -664,6 +688,42 @@
     register_write(REG_STATUS, 16'h0004);
     expect_irq(1'b0, "stream break cleared");
     register_write(REG_CTRL, 16'h0001);
+
+    // INGRESS RESET RELEASE
+    // rst_sync releases the ingress domain on the second in_clk edge after rst_in_n rises. With in_clk stopped, a
+    // reset that follows one edge must not show a new stream break, because the core's flush from the first reset is
+    // still high. After two edges the flush has ended, and the next reset shows one.
+    in_clock_hold();
+    video_disturb($realtime + 8.0 * RESET_MIN_NS + 2.0 * LINE_NS);
+    rst_in_n = 1'b0;
+    #(RESET_MIN_NS);
+    register_write(REG_STATUS, 16'h0004);
+    rst_in_n = 1'b1;
+    #(IN_PERIOD);
+    in_clock_pulse();
+    #(2000.0);
+    rst_in_n = 1'b0;
+    #(RESET_MIN_NS);
+    #(1000.0);
+    register_read(REG_STATUS, value);
+    if (value[2] !== 1'b0)
+      bench_fail("one in_clk edge after rst_in_n rose ended the ingress reset");
+    rst_in_n = 1'b1;
+    #(IN_PERIOD);
+    in_clock_pulse();
+    in_clock_pulse();
+    #(2000.0);
+    rst_in_n = 1'b0;
+    #(RESET_MIN_NS);
+    #(1000.0);
+    register_read(REG_STATUS, value);
+    if (value[2] !== 1'b1)
+      bench_fail("two in_clk edges after rst_in_n rose did not end the ingress reset");
+    rst_in_n = 1'b1;
+    in_clock_held = 1'b0;
+    #(2000.0);
+    register_write(REG_STATUS, 16'h0004);
+    register_expect(REG_STATUS, 16'h0000, 16'hffff, "stream break of the release check cleared");
 
     // UNDERFLOW
     // The EOC is held back six lines, so the end-of-frame pass misses the slot of the last line.
