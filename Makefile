@@ -9,7 +9,7 @@ export PDK_ROOT ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
 export TMPDIR := /tmp
 
-.PHONY: all test cases model-test bench reset-x ci early check-scan signoff clean FORCE
+.PHONY: all test cases model-test bench reset-x formal ci early check-scan signoff clean FORCE
 
 # CONTENT STAMPS
 # A stage depends on the stamp of its inputs, which changes only when their content does, so a fresh checkout with new
@@ -37,6 +37,16 @@ bench:
 reset-x:
 	bash tb/reset_x.sh
 
+# PROOFS AND THE RESET OF EVERY REGISTER
+# sby runs from tb/formal, where its file list is relative. mutants.sh then shows each check failing on its mutant.
+FORMAL_DIR := $(abspath $(BUILD))/formal
+formal:
+	mkdir -p $(FORMAL_DIR)
+	cd tb/formal && sby -f -d $(FORMAL_DIR)/pbuf intent.sby pbuf > $(FORMAL_DIR)/pbuf.log
+	cd tb/formal && sby -f -d $(FORMAL_DIR)/front intent.sby front > $(FORMAL_DIR)/front.log
+	bash tb/reset_regs.sh
+	FORMAL_DIR=$(FORMAL_DIR) bash tb/formal/mutants.sh
+
 include flow/synth.mk
 include flow/pnr.mk
 include flow/backend.mk
@@ -50,7 +60,7 @@ check-scan: $(PNR_DIR)/3_scan.odb
 	ODB=$(PNR_DIR)/3_scan.odb $(PNR_OPENROAD) scripts/scan_groups.tcl
 
 # CI
-test: model-test bench reset-x check-floorplan check-scan early
+test: model-test bench reset-x formal check-floorplan check-scan early
 
 ci:
 	bash .ci/run
