@@ -546,28 +546,32 @@
   // decoder has caught up, every one of them is counted, no line is shifted, and the next frame decodes on time.
   // The architecture's decode rate lets the decoder catch up within four precincts.
   task automatic test_late();
-    int big;
-    int short_frame;
-    int late;
-    int underflows;
-    int first;
+    int  big;
+    int  short_frame;
+    int  late;
+    int  underflows;
+    int  first;
+    real pause_lines;  // 3 unless +pause_lines gives another
 
     load_case("workload");
     load_case("short");
     find_frame(16, 1080, 1'b1, big);
     find_frame(2, 4, 1'b0, short_frame);
     late = (frame_precincts(big) > 8) ? 3 : frame_precincts(big) / 2;
+    if (!$value$plusargs("pause_lines=%f", pause_lines))
+      pause_lines = 3.0;
     power_on(1000.0);
     #(1000.0);
     register_write(REG_CTRL, 16'h0003);
-    plan_pause(late, 3.0 * LINE_NS);
+    plan_pause(late, pause_lines * LINE_NS);
     send_frame(big, PACE_PAUSE, EXPECT_GOOD, 1'b1, 1'b1);
     wait_quiet(real'(frame_height[big] + 12), "frame with a late precinct");
 
     if (last_black.size() == 0)
       bench_fail("no line underflowed after a precinct three lines late");
     first = last_black[0];
-    $display("late precinct %0d: black lines%s", late, line_list(last_black));
+    $display("late precinct %0d, %0.2f lines: black lines%s, latency %0.2f lines", late, pause_lines,
+             line_list(last_black), latency_max_ns / LINE_NS);
     if (first != 2 * late - 1)
       bench_fail($sformatf("the first black line is %0d, the late precinct begins at line %0d", first, 2 * late - 1));
     if (last_black[last_black.size() - 1] >= first + 8)
