@@ -90,6 +90,30 @@ With 2,000 cycles of synthesis the data phases may take 2,745 cycles, so up to a
 The smooth precinct of 2,400 bytes with 240 count bytes, 2,160 data bytes and three quarters of its groups empty takes
 about 150 + 1,920 + 2,483 + 2,000 = 6,553 cycles and fits.
 
+The sustained workload (bench run ``workload``) sends two 32-line frames of noise at 4 bits a pixel, back to back at
+the nominal pace of the ingress rules, with the 1080p30 line timing, and then one of them at the full ingress rate.
+Its figures at RTL, from ``make bench`` on commit ``21c4711`` (build folder ``build/signoff/rotorua_vdec``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Underflows
+     - 0
+   * - PRC_CYCLES at the nominal pace
+     - 6,125
+   * - ``decode_cycles``, PRC_CYCLES at the full ingress rate
+     - 6,104
+   * - SYNTH_CYCLES
+     - 2,002
+   * - Frame-rate margin, 6,815 / 6,104 - 1
+     - 11.6%, or about 33.5 frames a second for this content
+
+The figures are per precinct, and a frame repeats the same schedule, so they hold for the 540 precincts of a whole
+frame of the same content. No 1,080-line frame was run, and a precinct larger than the workload's largest (1,973
+bytes) takes longer (see the largest precinct above).
+
 Ingress rules
 -------------
 
@@ -340,11 +364,49 @@ Line n of a frame comes from precinct k = (n + 1) / 2 (rounded down): line 2k fr
 H regions. At the slot event of line n the formatter checks that the bank of precinct k holds k with its horizontal
 synthesis done. If it does, the formatter reads Y word n and C word n in display order, never at or past the vertical
 pass's progress. Otherwise the line is an underflow: it is sent black, counted in UNDERFLOWS, and sets STATUS bit 0.
-Later lines are never delayed, so one late precinct costs its two lines and no more.
+Later lines are never delayed, and the latency from the first byte to the first pixel is fixed when the frame is
+announced, so a late precinct turns lines black but never moves them.
 
-The bench reports two figures from the registers: PRC_CYCLES, the most core cycles from a bank's first write to the
-end of its horizontal synthesis (the specification's limit is 6,815), and SYNTH_CYCLES, the longest horizontal
-synthesis.
+A late precinct costs only its own lines when the bytes behind it are on time. When the source pauses inside precinct
+k, every later byte waits behind the pause, so precinct k+1 starts late as well. Its horizontal synthesis also waits
+until the lifting engine has finished the vertical pass of k, about 1,900 cycles. We measured this with the bench run
+``late`` (a 32-line workload frame at the nominal pace, precinct 3 held back and then sent at once, the pause set with
+``+pause_lines``, commit ``21c4711``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pause
+     - Black lines
+   * - up to 2 lines
+     - none
+   * - 2.5 lines
+     - 5
+   * - 3 lines (the run as in CI)
+     - 5 and 7
+   * - 3.5 lines
+     - 5 to 7
+   * - 4 lines
+     - 5 to 9
+   * - 5 lines
+     - 5 to 11
+
+The latency was 4.90 lines in every run with black lines, every black line was counted in UNDERFLOWS, and all later
+lines were on time. At the nominal pace a precinct arrives in the first line of its two-line window, so a pause of up to two lines
+is absorbed. At three lines, precinct 3 misses line 5 and is ready for line 6. Precinct 4 is then late for line 7,
+because its bytes follow precinct 3's and its synthesis follows precinct 3's vertical pass. It is ready for line 8.
+A longer pause darkens two to three more lines for each further line of pause, because the decoder gains only part
+of a window on each precinct while it catches up.
+
+The bench reads these figures from the registers:
+
+- PRC_CYCLES, the most core cycles from a bank's first write to the end of its horizontal synthesis (the
+  specification's limit is 6,815). It includes every cycle in which the unpacker or the count decoder waits for
+  bytes, so it follows the source's pace as well as the decoder's.
+- ``decode_cycles``, PRC_CYCLES over one more workload frame that the MAC sends as fast as ``in_hold`` allows. Every
+  byte is then waiting when its bank is granted, so the figure is the decoder's own time for a precinct, limited only
+  by the ingress port. The precinct window over it, less one, is the frame-rate margin (``frame_rate_margin_pct``).
+- SYNTH_CYCLES, the longest horizontal synthesis.
 
 Video output
 ------------
@@ -613,3 +675,40 @@ Timing budgets
   pins are held to their tables' range.
 - Crossings: Gray pointers, toggles with held data, synchronized static configuration and the asynchronous inputs are
   bounded by ``set_max_delay`` of at most 8.696 ns with ``set_false_path -hold``.
+
+Verification
+------------
+
+The self-checking testbench (``tb/``) drives the chip at its ports and compares every active line with the reference
+model. Sign-off runs it as its bench and from it judges coverage and mutants. A mutant that changes nothing at the
+ports cannot be caught there, so each of the survivors gets its own check in ``make formal`` (part of ``make test``),
+and ``tb/formal/mutants.sh`` plants each mutant in a copy of the RTL to show that its check fails:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - What it shows
+     - Mutant that it catches
+   * - bench run ``spi``, ingress reset release
+     - with ``in_clk`` stopped, one edge after ``rst_in_n`` rises keeps the ingress reset and two end it, seen as a
+       new stream break on the next reset
+     - first stage of ``u_rst_in`` stuck at 1 (in sign-off's mutant run)
+   * - proof ``pbuf``
+     - a bank's cycle counter holds its value over every edge outside its timed run, and while ``scan_en`` is high a
+       macro's read register holds over every edge that is not its group's
+     - bank A's counter gate enable stuck on; the scan term of bank B's fourth macro gate stuck
+   * - proof ``front``
+     - ``dat_pending`` is never set, because the parser sends ``dat_start`` only after ``cnt_done``, when the count
+       decoder waits in WAIT with no count RAM access left
+     - the ``dat_pending`` condition inverted (a bounded run finds it at step 91)
+   * - ``tb/reset_regs.sh``
+     - every flip-flop of the RTL has an asynchronous reset (378 cells), as the reset rules above require
+     - ``lift53``'s ``pipe_last_q`` without reset
+
+The proofs (``tb/formal/intent.sby``, sby with ``abc pdr``) take the SRAM read data as free and model the kit's clock
+gate as a latch. A clock toggles every step, and the inputs change only as it falls. The RTL's own assertions are
+left out of the proofs, because their inputs are free there. Note that sign-off's mutant check runs the bench alone,
+so it still counts the four mutants of the proofs and the reset check as survivors. The count decoder's
+``dat_pending`` lines are also the uncovered lines of ``bpc_decoder``, which the proof shows cannot be reached.
+

@@ -1,6 +1,4 @@
 #!/bin/bash
-# Every flip-flop of the RTL must have an asynchronous reset. Memory arrays (the FIFO words) are not flip-flops here
-# and are not judged. Give RTL files as arguments, else those of design.json.
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -8,6 +6,7 @@ kit="$PDK_ROOT/ihp-sg13g2/libs.ref"
 work=$(mktemp -d /tmp/reset_regs.XXXXXX)
 trap 'rm -rf "$work"' EXIT
 
+# RTL files from the arguments, else from design.json
 if [ $# -gt 0 ]; then
   files=("$@")
 else
@@ -15,7 +14,8 @@ else
   mapfile -t files < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
 fi
 
-# Assertions are removed first, so that the registers of their $past go with them.
+# Every flip-flop must have an asynchronous reset. Memory arrays (the FIFO words) are not flip-flops at this point, so
+# they are not judged. Assertions are removed first, so that the registers of their $past go with them.
 yosys -q -l "$work/yosys.log" -p "
   read_liberty -lib $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
   read_liberty -lib $kit/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
@@ -31,8 +31,8 @@ yosys -q -l "$work/yosys.log" -p "
   tee -q -o $work/bare.txt select -list t:\$dff t:\$dffe t:\$sdff t:\$sdffe t:\$sdffce t:\$ff t:\$dlatch t:\$adlatch
 "
 
-reset=$(grep -c . "$work/reset.txt" || true)
-bare=$(grep -c . "$work/bare.txt" || true)
+reset=$(wc -l < "$work/reset.txt")
+bare=$(wc -l < "$work/bare.txt")
 if [ "$reset" -eq 0 ]; then
   echo "RESET REGS FAIL: no register with a reset was found, so the check did not see the design"
   exit 1

@@ -1,11 +1,11 @@
 #!/bin/bash
-# Each check must fail on the mutant that it answers. The mutant is planted on one line of a copy of the RTL.
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 out=${FORMAL_DIR:-$root/build/formal}/mutants
 mkdir -p "$out"
 
+# Each check must fail on the mutant that it answers, planted on one line of a copy of the RTL.
 plant() {
   local name=$1 file=$2 line=$3 from=$4 to=$5
   local work="$out/$name"
