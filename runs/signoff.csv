@@ -1,4 +1,6 @@
 name,figure,value
+rotorua_vdec,bench_decode_cycles,6104
+rotorua_vdec,bench_frame_rate_margin_pct,11.6
 rotorua_vdec,bench_precinct_cycles,6125
 rotorua_vdec,bench_synth_cycles,2002
 rotorua_vdec,bench_underflows,0
