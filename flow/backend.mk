@@ -16,7 +16,7 @@ $(STAMPS)/route.sum: FORCE
 	$(call content_stamp,flow/route.tcl flow/scenes.tcl flow/common.tcl $(BACKEND_SDC))
 
 $(STAMPS)/eco.sum: FORCE
-	$(call content_stamp,flow/eco.tcl flow/scenes.tcl flow/common.tcl $(BACKEND_SDC))
+	$(call content_stamp,flow/eco.tcl flow/extract.tcl flow/scenes.tcl flow/common.tcl $(BACKEND_SDC))
 
 $(STAMPS)/antenna.sum: FORCE
 	$(call content_stamp,flow/antenna.tcl flow/scenes.tcl flow/common.tcl)
@@ -30,18 +30,15 @@ $(PNR_DIR)/4_cts.odb: $(PNR_DIR)/3_scan.odb $(STAMPS)/cts.sum
 $(PNR_DIR)/5_route.odb: $(PNR_DIR)/4_cts.odb $(STAMPS)/route.sum
 	$(call backend_stage,route,5_route)
 
-# Timing and antenna repair on the routed database, with only the changed nets routed again. Its repairs run, but
-# its detailed route does not converge yet, so it is not in the chain: the route stage repairs timing and antennas on
-# the global route, the antenna stage repairs antennas again on the routed database, and the layout is streamed from
-# the antenna stage's database.
-$(PNR_DIR)/6_eco.odb: $(PNR_DIR)/5_route.odb $(STAMPS)/eco.sum
-	$(call backend_stage,eco,6_eco)
-
 # Antenna repair after detailed routing, in a session of its own.
 $(PNR_DIR)/5_antenna.odb: $(PNR_DIR)/5_route.odb $(STAMPS)/antenna.sum
 	$(call backend_stage,antenna,5_antenna)
 
-$(PNR_DIR)/final.odb $(PNR_DIR)/final.gds &: $(PNR_DIR)/5_antenna.odb $(STAMPS)/finish.sum
+# Slew, capacitance, timing and antenna repair on the routed database, with only the changed nets routed again.
+$(PNR_DIR)/6_eco.odb: $(PNR_DIR)/5_antenna.odb $(STAMPS)/eco.sum
+	$(call backend_stage,eco,6_eco)
+
+$(PNR_DIR)/final.odb $(PNR_DIR)/final.gds &: $(PNR_DIR)/6_eco.odb $(STAMPS)/finish.sum
 	$(call backend_stage,finish,6_finish)
 
 .PHONY: cts route antenna eco gds

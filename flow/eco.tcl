@@ -3,7 +3,7 @@ source [file dirname [info script]]/scenes.tcl
 
 set start_time [clock seconds]
 read_scene_libraries
-read_db $pnr_dir/5_route.odb
+read_db $pnr_dir/5_antenna.odb
 set block [ord::get_db_block]
 set_dont_use $dont_use_cells
 define_timing_scenes {func_slow func_fast capture_fast shift_fast}
@@ -11,31 +11,134 @@ routing_settings
 read_timing_constraints
 
 # PARASITICS
-define_process_corner -ext_model_index 0 $platform_dir/IHP_rcx_patterns.rules
-extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
-write_spef $pnr_dir/6_eco_before.spef
-read_spef $pnr_dir/6_eco_before.spef
+# The specification's slow corner takes the maximum RC and the fast corner the minimum. The kit's rules describe the
+# nominal one, so its capacitance is scaled by 1.12 and 0.88 in the SPEF's unit, as in sign-off's parasitics of run B.
+# With one nominal SPEF for every scene, the route stage read +0.19 ns at the slow corner where sign-off found -0.49.
+set rc_scales {slow 1.12 fast 0.88}
 
-# REPORT BEFORE
+proc scaled_spef {source target scale} {
+  set in [open $source]
+  set out [open $target w]
+  while {[gets $in line] >= 0} {
+    if {[string match {\*C_UNIT *} $line]} {
+      set line "*C_UNIT $scale PF"
+    }
+    puts $out $line
+    if {[string match {\*NAME_MAP*} $line]} {
+      break
+    }
+  }
+  fcopy $in $out
+  close $in
+  close $out
+}
+
+# Extraction rewrites the wires that it reads and drops the router's patches: on the next detailed route, 111 nets
+# that no repair had touched stopped the router with DRT-1010 (a non-orthogonal wire at an off-grid SRAM pin). The
+# block is therefore extracted from a copy, in a session of its own.
+set extract_script [file dirname [info script]]/extract.tcl
+
+proc read_parasitics {name} {
+  global pnr_dir rc_scales extract_script
+  write_db $pnr_dir/6_eco_extract.odb
+  exec env EXTRACT_DB=$pnr_dir/6_eco_extract.odb EXTRACT_SPEF=$pnr_dir/$name.spef \
+    openroad -exit -no_init -threads [ord::thread_count] $extract_script \
+    > $pnr_dir/6_eco_extract.log 2>@1
+  file delete $pnr_dir/6_eco_extract.odb
+  dict for {corner scale} $rc_scales {
+    scaled_spef $pnr_dir/$name.spef $pnr_dir/${name}_$corner.spef $scale
+  }
+  foreach scene [get_scenes] {
+    set corner [lindex [split $scene _] 1]
+    read_spef -corner $scene $pnr_dir/${name}_$corner.spef
+  }
+}
+
+# REPORTS
+# Router markers, each counted once: the router's report can list one several times.
 proc drc_markers {file_name} {
   if {![file exists $file_name]} {
     return "not reported"
   }
   set file [open $file_name]
-  set markers [regexp -all -line {^\s*violation type:} [read $file]]
+  set markers [dict create]
+  foreach marker [regexp -all -inline {violation type:[^\n]*\n[^\n]*\n[^\n]*bbox[^\n]*} [read $file]] {
+    dict set markers [regsub -all {\s+} $marker " "] 1
+  }
   close $file
-  return $markers
+  return [dict size $markers]
 }
 
-proc report_state {label markers} {
-  global report
-  puts $report [format "%-26s setup WNS %7.3f ns  hold WNS %7.3f ns  antenna nets %5d  DRC markers %s" $label \
-    [worst_slack max] [worst_slack min] [check_antennas] $markers]
-  flush $report
+# Pins over their slew or capacitance limit in one scene, each with its instance pin (NULL for a port). The output
+# pads' board side and the SRAM outputs are left out, since their Liberty limits lie below any load and sign-off
+# holds them to the SDC's instead (its macro pins).
+proc electrical_misses {scene check} {
+  global pnr_dir
+  set file_name $pnr_dir/6_eco_checks.rpt
+  report_check_types -scenes $scene -$check -violators > $file_name
+  set file [open $file_name]
+  set lines [split [read $file] \n]
+  close $file
+  set misses [dict create]
+  foreach line $lines {
+    if {![regexp {^(\S+)\s.*VIOLATED} $line -> pin]} {
+      continue
+    }
+    set iterm NULL
+    set separator [string last / $pin]
+    if {$separator > 0} {
+      # The report drops the escapes that the database keeps in bus-like names (g_pad_vid_data\[0\].u_pad.u_cell).
+      set name [string range $pin 0 [expr {$separator - 1}]]
+      set inst [[ord::get_db_block] findInst $name]
+      if {$inst eq "NULL"} {
+        set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $name]]
+      }
+      if {$inst ne "NULL"} {
+        set iterm [$inst findITerm [string range $pin [expr {$separator + 1}] end]]
+      }
+      if {$iterm ne "NULL"} {
+        set master [$inst getMaster]
+        set net [$iterm getNet]
+        if {([$master isPad] && $net ne "NULL" && [$net getBTerms] ne "")
+            || ([$master isBlock] && [$iterm isOutputSignal])} {
+          continue
+        }
+      }
+    }
+    dict set misses $pin $iterm
+  }
+  return $misses
+}
+
+proc scene_slack {scene min_max} {
+  return [expr {[sta::worst_slack_scene [sta::find_scene $scene] $min_max] * 1e9}]
+}
+
+# The input's markers are the antenna stage's, or the route stage's where that stage did not route.
+set last_markers $pnr_dir/5_antenna_drc.rpt
+if {![file exists $last_markers]} {
+  set last_markers $pnr_dir/5_route_drc.rpt
 }
 
 set report [open $pnr_dir/6_eco.rpt w]
-report_state "routed, extracted" [drc_markers $pnr_dir/5_route_drc.rpt]
+puts $report [format "%-28s %8s %8s %8s %8s %10s %10s %8s %8s" "" "setup" "hold" "hold" "hold" "slew pins" "cap pins" \
+  "antenna" "router"]
+puts $report [format "%-28s %8s %8s %8s %8s %10s %10s %8s %8s" "" "func" "func" "capture" "shift" "slow/fast" \
+  "slow/fast" "nets" "markers"]
+
+proc report_state {label markers} {
+  global report
+  puts $report [format "%-28s %8.3f %8.3f %8.3f %8.3f %10s %10s %8d %8s" $label \
+    [scene_slack func_slow max] [scene_slack func_fast min] [scene_slack capture_fast min] \
+    [scene_slack shift_fast min] \
+    [dict size [electrical_misses func_slow max_slew]]/[dict size [electrical_misses func_fast max_slew]] \
+    [dict size [electrical_misses func_slow max_capacitance]]/[dict size [electrical_misses func_fast max_capacitance]] \
+    [check_antennas] $markers]
+  flush $report
+}
+
+read_parasitics 6_eco_before
+report_state "routed, extracted" [drc_markers $last_markers]
 
 # CLOCK NETWORK
 foreach port {core_clk in_clk vid_refclk} {
@@ -43,8 +146,14 @@ foreach port {core_clk in_clk vid_refclk} {
   $net setDoNotTouch 0
   hold_clock_network $net
 }
+set held_nets {}
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} {
+    lappend held_nets $net
+  }
+}
 
-# CELLS AND PINS BEFORE
+# CHANGE TRACKING
 proc cell_masters {} {
   set masters [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
@@ -90,100 +199,290 @@ proc legalize_changed_cells {masters_before} {
   check_placement
 }
 
-# Legalize, then route again every net whose pins changed, moved or changed master.
-proc route_changes {masters_before pins_before} {
-  global fill_cells pnr_dir
+# Signal nets of the router's last markers.
+proc marker_nets {file_name} {
+  set nets {}
+  if {![file exists $file_name]} {
+    return $nets
+  }
+  set file [open $file_name]
+  foreach {-> name} [regexp -all -inline {net:(\S+)} [read $file]] {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && $net ni $nets} {
+      lappend nets $net
+    }
+  }
+  close $file
+  return $nets
+}
+
+# Legalize, take the wires off every net whose pins changed, moved or changed master, and route those nets again.
+# The nets of the last router markers lose their wires too, since the router mends a marker in place only by moving
+# wires near it.
+# No other net is stripped. An earlier version also stripped each net whose wire held an extended point (4,326
+# nets of run B's database, and most of the router's own wires), and on the first pass's database the router's
+# first pass then rose to 248,000 markers.
+
+proc route_changes {masters_before pins_before label} {
+  global pnr_dir last_markers fill_cells
   legalize_changed_cells $masters_before
   set block [ord::get_db_block]
-  set changed 0
+  set stripped {}
   dict for {name pins} [net_pins] {
     if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
-      set wire [[$block findNet $name] getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-      incr changed
+      lappend stripped [$block findNet $name]
+    }
+  }
+  set changed [llength $stripped]
+  lappend stripped {*}[marker_nets $last_markers]
+  foreach net [lsort -unique $stripped] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
     }
   }
   global_route -end_incremental -allow_congestion
+  set last_markers $pnr_dir/6_eco_drc.rpt
+  file delete -force $last_markers
+  tee -file $pnr_dir/6_eco_droute.log -append [list detailed_route -output_drc $last_markers -verbose 1 \
+    -droute_end_iter [env_or DROUTE_END_ITER 10]]
+  # Fill goes in after each route, so that each extraction sees the block as it will be written.
   filler_placement $fill_cells
   global_connect
-  # The router cannot read back some wires that it wrote itself and stops (DRT-1010, a non-orthogonal wire). Each
-  # net that it stopped on in a trial had a wire with an extended point, so every such net loses its wires.
-  set decoder [odb::dbWireDecoder]
-  foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
-      continue
-    }
-    $decoder begin $wire
-    while {[set operation [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-      if {$operation == $odb::dbWireDecoder_POINT_EXT} {
-        odb::dbWire_destroy $wire
-        incr changed
-        break
-      }
-    }
-  }
-  detailed_route -output_drc $pnr_dir/6_eco_drc.rpt -verbose 1 -droute_end_iter [env_or DROUTE_END_ITER 10]
+  puts $::report "$label: $changed changed nets and [expr {[llength [lsort -unique $stripped]] - $changed}]\
+    others at markers routed again"
   return $changed
 }
 
-set masters_initial [cell_masters]
-set pins_before [net_pins]
-
-# TIMING REPAIR
+# REPAIR ROUNDS
 # repair_timing on a routed block builds its buffer trees from the global routes that it loads from the guides, and
-# those miss pins here: it stopped with RSZ-0074, or crashed in the unbuffering move. The repairs are therefore run
-# as on a placed block, with the changed nets estimated from placement and every other net from the extraction.
-remove_fillers
-global_route -start_incremental
-rename design_is_routed design_is_routed_checked
-proc design_is_routed {args} {
-  return 0
-}
-est::set_parasitics_src placement
-
-repair_timing -setup -setup_margin 0.03 -repair_tns 100
-if {[remove_buffer_chains] > 0} {
-  repair_timing -setup -setup_margin 0.03 -repair_tns 100
-}
-repair_timing -hold -hold_margin [env_or ECO_HOLD_MARGIN 0.05]
-
-rename design_is_routed {}
-rename design_is_routed_checked design_is_routed
-
-# REROUTE
-set changed [route_changes $masters_initial $pins_before]
-puts $report "nets routed again after the timing repair: $changed"
-report_state "timing repaired, routed" [drc_markers $pnr_dir/6_eco_drc.rpt]
-
-# ANTENNAS
-# Diodes also go on the held clock nets, whose cells stay as they are.
-foreach net [$block getNets] {
-  if {[$net isDoNotTouch] && [$net getBTerms] eq ""} {
-    $net setDoNotTouch 0
+# those miss pins here: it stopped with RSZ-0074, or crashed in the unbuffering move. The repairs therefore run as
+# on a placed block, with the changed nets estimated from placement and every other net from the extraction.
+# The estimate misses the detours of the detailed route, so the repairs keep a margin and a second round runs on
+# the new extraction when the first leaves misses.
+set case_values {func {test_mode 0 scan_en 0} capture {test_mode 1 scan_en 0} shift {test_mode 1 scan_en 1}}
+proc for_each_mode {script} {
+  foreach scene [get_scenes] {
+    set mode [lindex [split $scene _] 0]
+    if {[string match *_fast $scene]} {
+      sta::set_cmd_scene [sta::find_scene $scene]
+      uplevel 1 [list set mode $mode]
+      uplevel 1 $script
+    }
   }
+  sta::set_cmd_scene [sta::find_scene func_slow]
 }
-set antenna_rounds [env_or ECO_ANTENNA_ROUNDS 2]
-for {set round 1} {$round <= $antenna_rounds && [check_antennas] > 0} {incr round} {
+
+proc electrical_pins {} {
+  set pins [dict create]
+  foreach scene {func_slow func_fast} {
+    foreach check {max_slew max_capacitance} {
+      set pins [dict merge $pins [electrical_misses $scene $check]]
+    }
+  }
+  return $pins
+}
+
+proc timing_misses {} {
+  expr {[scene_slack func_slow max] < 0 || [scene_slack func_fast min] < 0 || [scene_slack capture_fast min] < 0
+    || [scene_slack shift_fast min] < 0 || [dict size [electrical_pins]] > 0}
+}
+
+# The next size of a cell's own function with at least twice its drive, if any.
+proc larger_master {master} {
+  global dont_use_cells
+  if {![regexp {^(sg13g2_\w+_)(\d+)$} [$master getName] -> base drive]} {
+    return NULL
+  }
+  foreach size {2 4 8 16} {
+    set name $base$size
+    set larger [[ord::get_db] findMaster $name]
+    if {$size < 2 * $drive || $larger eq "NULL"} {
+      continue
+    }
+    foreach pattern $dont_use_cells {
+      if {[string match $pattern $name]} {
+        set larger NULL
+      }
+    }
+    if {$larger ne "NULL"} {
+      return $larger
+    }
+  }
+  return NULL
+}
+
+# EXTRACTED LOADS
+# repair_design finds its misses on the extraction but sizes and buffers on the placement estimate, and the detailed
+# routes of run B's bank-write nets ran about three times their placement length (net13918 to A_DIN[26] of bank B1:
+# 0.57 pF and 2.3 kOhm over 700 um from its buf_8). In the first trial it called them repaired and left 38 pins over
+# the slew limit and 33 over the capacitance limit. Each such net is mended here on its extracted load: an SRAM
+# input gets a buffer of its own beside the pin, any other net's driver the next size with twice the drive, and a
+# driver with no larger size a buffer behind it.
+proc repair_extracted_loads {} {
+  set load_buffers 0
+  set resized 0
+  set driver_buffers 0
+  set drivers [dict create]
+  dict for {pin iterm} [electrical_pins] {
+    if {$iterm eq "NULL" || [set net [$iterm getNet]] eq "NULL" || [$net isDoNotTouch]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock] && [$iterm isInputSignal]} {
+      set box [$iterm getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]] \
+        -location [list [microns $x] [microns $y]] -buffer_name eco_load_buffer -net_name eco_load_net
+      incr load_buffers
+      continue
+    }
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        dict set drivers [[$candidate getInst] getName] $candidate
+      }
+    }
+  }
+  dict for {name driver} $drivers {
+    set inst [$driver getInst]
+    if {[$inst isDoNotTouch] || ![[$inst getMaster] isCore]} {
+      continue
+    }
+    set master [larger_master [$inst getMaster]]
+    if {$master ne "NULL"} {
+      replace_cell [sta::find_instance $name] [lindex [get_lib_cells [$master getName]] 0]
+      incr resized
+    } else {
+      insert_buffer -buffer_cell sg13g2_buf_4 -net [sta::find_net [[$driver getNet] getName]] \
+        -buffer_name eco_driver_buffer -net_name eco_driver_net
+      incr driver_buffers
+    }
+  }
+  puts $::report "extracted loads: $load_buffers buffers at SRAM inputs, $resized drivers resized,\
+    $driver_buffers buffers behind drivers"
+}
+
+file delete -force $pnr_dir/6_eco_droute.log
+set masters_initial [cell_masters]
+set rounds [env_or ECO_ROUNDS 2]
+for {set round 1} {$round <= $rounds && [timing_misses]} {incr round} {
   set masters_before [cell_masters]
   set pins_before [net_pins]
   remove_fillers
-  global_route -start_incremental
-  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
-  set changed [route_changes $masters_before $pins_before]
-  puts $report "nets routed again in antenna round $round: $changed"
-  report_state "antenna round $round, routed" [drc_markers $pnr_dir/6_eco_drc.rpt]
+  global_route -start_incremental -allow_congestion
+  rename design_is_routed design_is_routed_checked
+  proc design_is_routed {args} {
+    return 0
+  }
+  est::set_parasitics_src placement
+  repair_extracted_loads
+
+  # The scan enable and test-mode nets are constant in every mode, and repair_design passes over constant nets, so
+  # the case analysis is lifted for it as in the route stage.
+  for_each_mode {
+    unset_case_analysis [get_ports {scan_en test_mode}]
+  }
+  repair_design -slew_margin 20 -cap_margin 20
+  for_each_mode {
+    foreach {port value} [dict get $case_values $mode] {
+      set_case_analysis $value [get_ports $port]
+    }
+  }
+  # Buffer removal is left out: it merges nets on the routed block.
+  repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffer_removal
+  repair_timing -hold -hold_margin 0.05 -skip_buffer_removal
+
+  rename design_is_routed {}
+  rename design_is_routed_checked design_is_routed
+
+  route_changes $masters_before $pins_before "timing round $round"
+  read_parasitics 6_eco_round$round
+  report_state "timing round $round, routed" [drc_markers $last_markers]
 }
+
+# ANTENNAS
+# Long nets routed again can break the ratio again, so the repair is repeated on the new routes. Diodes also go on
+# the held clock nets: a diode only adds a pin.
+set rounds [env_or ECO_ANTENNA_ROUNDS 3]
+for {set round 1} {$round <= $rounds && [check_antennas] > 0} {incr round} {
+  set masters_before [cell_masters]
+  set pins_before [net_pins]
+  remove_fillers
+  global_route -start_incremental -allow_congestion
+  foreach net $held_nets {
+    $net setDoNotTouch 0
+  }
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+  foreach net $held_nets {
+    $net setDoNotTouch 1
+  }
+  route_changes $masters_before $pins_before "antenna round $round"
+  report_state "antenna round $round, routed" [drc_markers $last_markers]
+}
+
+# ROUTER MARKERS
+# The nets at a marker have been routed again from scratch in each round above. Where a marker outlives that, its
+# cells move 10 sites away from it and are legalized. Run B's short to VDD (Metal3, beside a via stack of the grid)
+# outlived both: the router drew it again at the same place.
+proc marker_cells {file_name} {
+  set block [ord::get_db_block]
+  set cells [dict create]
+  set file [open $file_name]
+  set text [read $file]
+  close $file
+  set margin [ord::microns_to_dbu 2.0]
+  set pattern {srcs:([^\n]*)\n\s*bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)}
+  foreach {-> sources x1 y1 x2 y2} [regexp -all -inline $pattern $text] {
+    set x_low [expr {[ord::microns_to_dbu $x1] - $margin}]
+    set y_low [expr {[ord::microns_to_dbu $y1] - $margin}]
+    set x_high [expr {[ord::microns_to_dbu $x2] + $margin}]
+    set y_high [expr {[ord::microns_to_dbu $y2] + $margin}]
+    set x_marker [expr {($x_low + $x_high) / 2}]
+    foreach {-> name} [regexp -all -inline {net:(\S+)} $sources] {
+      set net [$block findNet $name]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set box [$inst getBBox]
+        if {[$inst isDoNotTouch] || [$inst getPlacementStatus] ne "PLACED" || ![[$inst getMaster] isCore]
+            || [$box xMax] < $x_low || [$box xMin] > $x_high || [$box yMax] < $y_low || [$box yMin] > $y_high} {
+          continue
+        }
+        dict set cells $inst [expr {[$box xMin] + [$box xMax] >= 2 * $x_marker ? 1 : -1}]
+      }
+    }
+  }
+  return $cells
+}
+
+set rounds [env_or ECO_MARKER_ROUNDS 2]
+for {set round 1} {$round <= $rounds && [drc_markers $last_markers] > 0} {incr round} {
+  set masters_before [cell_masters]
+  set pins_before [net_pins]
+  remove_fillers
+  global_route -start_incremental -allow_congestion
+  dict for {inst direction} [marker_cells $last_markers] {
+    lassign [$inst getLocation] x y
+    set step [[[$inst getMaster] getSite] getWidth]
+    $inst setLocation [expr {$x + 10 * $direction * $step}] $y
+    dict unset masters_before [$inst getName]
+  }
+  route_changes $masters_before $pins_before "marker round $round"
+  report_state "marker round $round, routed" [drc_markers $last_markers]
+}
+
+# FILL
+# The input's fill stays where no round ran.
+check_placement
 write_db $pnr_dir/6_eco.odb
 
-# REPORTS
+# FINAL REPORTS
 check_antennas -report_file $pnr_dir/6_eco_antenna.rpt
-extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
-write_spef $pnr_dir/6_eco.spef
-read_spef $pnr_dir/6_eco.spef
-report_state "after the ECO, extracted" [drc_markers $pnr_dir/6_eco_drc.rpt]
+read_parasitics 6_eco
+report_state "after the ECO, extracted" [drc_markers $last_markers]
 
 set added [dict create]
 foreach inst [$block getInsts] {

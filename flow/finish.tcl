@@ -1,6 +1,6 @@
 source [file dirname [info script]]/common.tcl
 
-read_db [env_or FINISH_INPUT $pnr_dir/5_antenna.odb]
+read_db [env_or FINISH_INPUT $pnr_dir/6_eco.odb]
 set block [ord::get_db_block]
 
 # SUPPLY PINS
