@@ -79,3 +79,12 @@ setup slack is per clock, with ideal clocks unless the row says otherwise. Each 
      - 108
      - 1 router marker; DRC 7 rules, 422 markers; LVS 1 short
      - 584,309 (54.4% utilization)
+   * - :doc:`05-eco` trial 5
+     - 4e6cc0b on a copy of run B's ``5_antenna.odb``
+     - ECO stage (``6_eco.odb``); no sign-off run
+     - func setup +0.157 (slow, extracted with the corners' RC scaled)
+     - not recorded
+     - +0.062 (func and capture, fast)
+     - not applicable
+     - 1 router marker (the short to VDD, listed at 2 points); 0 antenna nets; slew 1 pin, capacitance 0 (without SRAM outputs)
+     - not recorded

@@ -54,24 +54,28 @@ Each is listed with its figure in `signoff/pending` (sign-off's checks) or here 
   against it.
 - **Long nets across the macro rows.** Setup, slew and capacitance misses sit on nets that cross a back-to-back macro
   row: `place14152` (a `buf_1`) drives 449 fF over 790 um of placement distance, which the router stretches round the
-  macros, and slews reach 1.78 ns at SRAM data pins (limit 0.60 at the slow corner). The route stage's repair holds
-  nets to 1 ns of slew on the placement estimate, which sees the straight distance only. Next: a wire-length limit or
-  a tighter slew bound for nets that cross the rows, and repair on the routed database.
+  macros, and slews reach 1.78 ns at SRAM data pins (limit 0.60 at the slow corner). The ECO stage now mends them on
+  the routed database (run record "ECO stage on the routed database"). On a copy of run B's antenna database it took
+  setup from -0.493 to +0.157 ns and the slew and capacitance pins from 75 and 41 to 1 and 0 at the slow corner, with
+  OpenROAD's own reports; no sign-off run has judged it yet. One SRAM data pin stays 5 ps over its slew limit.
 - **Clock-pin slew.** One leaf of the bank controller's gated clock (`clknet_5_18__leaf_u_core.u_pbuf.ctrl_clk`)
   reaches six flip-flops spread over 1,400 um; 15 clock pins see up to 455 ps at the typical corner (limit 150 ps).
   The tree stage needs to split leaves by their spread.
 - **Router leftovers.** One Metal3 short to VDD beside a TopMetal1-to-Metal1 via stack of the grid (run A had four
-  such shorts, all at the same kind of via stack); LVS reports the same short.
-- **Antennas into the SRAMs.** Three nets into SRAM data pins and one into a flip-flop stay over the ratio (up to
-  644) after two rounds of diodes; the strict deck that sign-off's help names for SRAM inputs was not run.
+  such shorts, all at the same kind of via stack); LVS reports the same short. The ECO stage routed its net from
+  scratch and moved its cells, and the router drew the same short again.
+- **Antennas into the SRAMs.** Three nets into SRAM data pins and one into a flip-flop stayed over the ratio (up to
+  644) after two rounds of diodes in run B. The ECO stage's antenna round left none on the copy of run B's database;
+  the strict deck that sign-off's help names for SRAM inputs was not run.
 - **DRC of the grid and fill.** The own fill now passes its end-cap, density and spacing rules. Left: the grid's
   TopVia2 arrays (TV2.a and TV2.b, 200 markers each), 12 places where the 10 um TopMetal1 and TopMetal2 stripes need
   slots, 5 TopMetal2 spacings beside wide lines, and Metal2 and Metal3 coverage under 25% in five 800 um windows over
   the spine (the cause was not read yet). 963 markers where bond pads meet
   their I/O cells lie inside the kit's cells and are not counted by sign-off.
-- **ECO stage.** `flow/eco.tcl` (timing repair on the routed database) gets past RSZ-0074, but its detailed route
-  does not converge, so it is not in the chain; the route stage repairs on the global route and the antenna stage
-  repairs antennas on the routed database.
+- **ECO stage.** `flow/eco.tcl` now sits between the antenna and finish stages, and its detailed routes end with only
+  run B's short to VDD (run record "ECO stage on the routed database"). It takes about 27 minutes and 5.6 GB. The SRAM
+  outputs' capacitance waits for a `set_max_capacitance` in the SDC, and the route stage still reports slack on one
+  nominal SPEF for every scene.
 - **Die outline.** 53% with two 784 um macro columns, a 360 um spine and 60 um edge channels gives a 1.05:1 die; 3:2
   at that width would hold 34% (`doc/spec.rst`, Outline).
 - **A late precinct costs three lines, not two,** when the stream itself pauses: the next precinct's bytes come behind
