@@ -97,3 +97,12 @@ setup slack is per clock, with ideal clocks unless the row says otherwise. Each 
      - not routed
      - the seven rules of run B from 479 markers on the grid and 5 windows on the fill to 0
      - run B's
+   * - :doc:`08-eco-on-run-b` trial 5
+     - 4e6cc0b on a copy of run B's ``5_antenna.odb``
+     - ECO stage (``6_eco.odb``); no sign-off run
+     - func setup +0.157 (slow, extracted with the corners' RC scaled)
+     - not recorded
+     - +0.062 (func and capture, fast)
+     - not applicable
+     - 1 router marker (the short to VDD, listed at 2 points); 0 antenna nets; slew 1 pin, capacitance 0 (without SRAM outputs)
+     - not recorded
