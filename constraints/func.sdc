@@ -29,6 +29,10 @@ set_disable_timing -from A1 -to X [get_cells {u_core.u_in_clk_mux.u_cell u_core.
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 8.0 [all_outputs]
 
+# The SRAM views give their read-data pins a capacitance limit of 6.4e-14 pF, which no flip-flop input meets, so
+# sign-off holds those pins to the design's limit. It is the 300 fF of the cells' own Liberty limits.
+set_max_capacitance 0.3 [current_design]
+
 # INGRESS
 # The window holds at the pins, against in_clk's edge at its pad.
 set ingress_inputs [get_ports {in_data[*] in_valid in_sop in_eop}]
