@@ -228,7 +228,7 @@ proc add_net {name} {
 # hung at the middle band, the video mux's test input arrived at 1.24 ns and its registers up to 3.16 ns against the
 # core tree's 2.89 ns (capture mode, slow corner, placement parasitics), 0.64 ns of skew. Early muxes get delays.
 set trunk_master sg13g2_buf_16
-set trunk_pitch [ord::microns_to_dbu 1000]          ;# the spine has rows only in the bands and at its ends
+set trunk_pitch [ord::microns_to_dbu 1200]          ;# the spine has rows only in the middle columns' gaps
 set root_net [pad_output_net core_clk]
 
 set stops {}
