@@ -181,11 +181,26 @@ remove_io_rows
 set back_gap 40.0
 set free_width [expr {$core_width - 6 * $bank_width}]
 
+# The pins are 0.26 um squares on Metal2 along one edge. On a west or east edge they all share one x, which is moved
+# onto a Metal2 track: turned with the pins east, 191.34 um from a site-aligned origin, every pin missed the tracks
+# (DRT-0418 on 841 pins) and detailed routing stalled at about 2,000 violations.
 proc place_fixed {inst x y orient} {
   set grid [ord::microns_to_dbu 0.005]
+  set track [ord::microns_to_dbu 0.48]
   $inst setOrient $orient
-  $inst setLocation [expr {round([ord::microns_to_dbu $x] / $grid) * $grid}] \
-    [expr {round([ord::microns_to_dbu $y] / $grid) * $grid}]
+  set x [expr {round([ord::microns_to_dbu $x] / $grid) * $grid}]
+  set y [expr {round([ord::microns_to_dbu $y] / $grid) * $grid}]
+  $inst setLocation $x $y
+  if {[placed_side $inst] in {E W}} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] eq "SIGNAL"} {
+        set box [$iterm getBBox]
+        set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+        $inst setLocation [expr {$x + round(double($centre) / $track) * $track - $centre}] $y
+        break
+      }
+    }
+  }
   $inst setPlacementStatus FIRM
 }
 
