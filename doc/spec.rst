@@ -469,6 +469,12 @@ The functional clocks are mutually asynchronous. Setup uncertainty is 3% of each
 Insertion delay is at most 3.5 ns from each pad, and skew at most 0.6 ns per domain in every mode. Every register sits
 behind a unit clock gate.
 
+Hold is repaired in the route stage to a margin of 0.15 ns at the fast corner in every mode, on the global-route
+estimate. In run B a margin of 0.1 ns left +0.008 ns after the flow's extraction and +0.017 ns in sign-off, so the
+estimate read hold about 0.09 ns better than the extraction. The 0.15 ns covers that spread with 0.06 ns to spare,
+at a cost of 0.6% of cell area in hold buffers at the tree stage. The ECO stage repairs hold again on the extracted
+routed database, to 0.05 ns.
+
 Each domain has its own reset pin: ``rst_core_n``, ``rst_in_n`` and ``rst_vid_n``. A reset is asserted asynchronously
 and released through a ``rst_sync`` in its domain. Each side of a crossing FIFO is reset by both of its domains'
 resets, combined and released through its own ``rst_sync``. Every reset must be held low for at least 250 ns, which is

@@ -89,3 +89,19 @@ The floorplan check passes on the chosen placement and fails on run B's placed d
 
     FAIL: die 2750 x 2882 um, height 1.048 times the width, 7925500 um2, outside 1.43 to 1.58
     FAIL: u_core.u_pbuf.u_bank_a0.u_macro pins face S, expected E (R0)
+
+Route stage on the chosen placement
+-----------------------------------
+
+The route stage of ``954b53a`` (build/pnr, stopped by hand during detailed routing) passed its global-route gate at
+an overflow of 180 after fifteen rounds, and repair on the global route began at -0.36 ns (``u_bank_a1/A_ADDR[8]``).
+Detailed routing then converged slowly::
+
+    Number of violations = 30467, 9661, 9222, 3504, 3034, 2860, 2665, 2502, 2239, 1912
+
+against run B's 17,748, 4,433, 3,901, 255 and 123 over the same rounds. The log had 841 DRT-0418 warnings ("has no
+pins on routing grid"), every one on the seven SRAMs turned with their pins east. The pins are 0.26 um squares on
+Metal2, and turned east their common x lies 191.34 um from a site-aligned origin, 0.04 to 0.30 um past a track, so
+no Metal2 track crosses any of them. Turned west, the pins lie on the origin and on a track. The floorplan now moves
+each macro with a west or east pin edge so that the pins' x lands on a Metal2 track (``ce12700``); a check of the
+floorplan database counts 0 of 4,258 macro signal pins off the tracks, against 2,182 before.
