@@ -11,7 +11,7 @@ export TMPDIR := /tmp
 
 .DELETE_ON_ERROR:
 
-.PHONY: all test cases model-test bench reset-x formal ci early check-scan signoff clean FORCE
+.PHONY: all test cases model-test bench reset-x formal ci early check-scan signoff antenna-strict clean FORCE
 
 # CONTENT STAMPS
 # A stage depends on the stamp of its inputs, which changes only when their content does, so a fresh checkout with new
@@ -81,6 +81,11 @@ signoff: $(PNR_DIR)/final.gds views
 	ODB=$(PNR_DIR)/final.odb $(PNR_OPENROAD) scripts/hold_buffers.tcl || status=1; \
 	ODB=$(PNR_DIR)/final.odb $(PNR_OPENROAD) scripts/utilization.tcl || status=1; \
 	exit $$status
+
+# STRICT ANTENNA RUN
+# The kit's antenna deck without the diode credit of gates reached only through a higher metal, on the final GDS.
+antenna-strict: $(PNR_DIR)/final.gds
+	GDS=$(PNR_DIR)/final.gds ANTENNA_DIR=$(BUILD)/antenna bash scripts/antenna_strict.sh
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/pnr $(BUILD)/views
