@@ -49,8 +49,24 @@ early: $(PNR_DIR)/3_scan.odb
 check-scan: $(PNR_DIR)/3_scan.odb
 	ODB=$(PNR_DIR)/3_scan.odb $(PNR_OPENROAD) scripts/scan_groups.tcl
 
+# BAD INPUTS OF THE SCAN CHECKS
+# Each check must fail on an input that breaks its rule: a database whose clock gates all shift on the first edge,
+# and a chain report that puts chain 3 in group A.
+check-scan-bad: $(PNR_DIR)/3_scan.odb
+	@mkdir -p $(BUILD)/tests
+	ODB=$(PNR_DIR)/3_scan.odb OUT=$(BUILD)/tests/one_edge.odb $(PNR_OPENROAD) tests/scan/one_edge.tcl \
+	  > $(BUILD)/tests/one_edge.log 2>&1 || { tail -20 $(BUILD)/tests/one_edge.log; exit 1; }
+	if ODB=$(BUILD)/tests/one_edge.odb $(PNR_OPENROAD) scripts/scan_groups.tcl > $(BUILD)/tests/scan_groups.log 2>&1; \
+	  then echo "scan_groups.tcl passed a database that shifts every scan flip-flop on one edge"; exit 1; fi
+	grep "^FAIL: group A shifts 100.0%" $(BUILD)/tests/scan_groups.log
+	sed 's/^3\tB\t/3\tA\t/' $(PNR_DIR)/scan_chains.rpt > $(BUILD)/tests/chain_3_in_a.rpt
+	if SHIFT_DB=$(PNR_DIR)/3_scan.odb CHAIN_REPORT=$(BUILD)/tests/chain_3_in_a.rpt SHIFT_DIR=$(BUILD)/tests/scan \
+	  bash scripts/scan_shift.sh > $(BUILD)/tests/scan_shift.log 2>&1; \
+	  then echo "scan_shift.sh passed a chain report with chain 3 in group A"; exit 1; fi
+	grep "chain 3 is in group A" $(BUILD)/tests/scan_shift.log
+
 # CI
-test: model-test bench reset-x check-floorplan check-scan early
+test: model-test bench reset-x check-floorplan check-scan check-scan-bad early
 
 ci:
 	bash .ci/run
@@ -69,6 +85,31 @@ signoff: $(PNR_DIR)/final.gds views
 	ODB=$(PNR_DIR)/final.odb $(PNR_OPENROAD) scripts/hold_buffers.tcl || status=1; \
 	ODB=$(PNR_DIR)/final.odb $(PNR_OPENROAD) scripts/utilization.tcl || status=1; \
 	exit $$status
+
+# HAND-OFF DOCUMENTS AND EXIT CHECKS
+# They read a finished run as it stands and never start the flow: RUN_DIR is its build folder and RUN names it in the
+# documents. Their own output goes to this build folder, doc/ and runs/ir/.
+RUN_DIR ?= $(BUILD)
+RUN ?= $(RUN_DIR)
+.PHONY: pad-order scan-shift scan-protocol shift-activity ir-maps check-scan-bad
+
+pad-order:
+	ODB=$(RUN_DIR)/pnr/final.odb RUN="$(RUN)" $(PNR_OPENROAD) scripts/pad_order.tcl
+
+scan-shift:
+	SHIFT_DB=$(RUN_DIR)/pnr/final.odb CHAIN_REPORT=$(RUN_DIR)/pnr/scan_chains.rpt SHIFT_DIR=$(BUILD)/scan \
+	  SPEF_DIR=$(RUN_DIR)/signoff/rotorua_vdec/parasitics THREADS=$(THREADS) bash scripts/scan_shift.sh
+
+scan-protocol:
+	CHAIN_REPORT=$(RUN_DIR)/pnr/scan_chains.rpt SHIFT_DIR=$(BUILD)/scan RUN="$(RUN)" $(PYTHON) scripts/scan_protocol.py
+
+shift-activity:
+	SHIFT_POWER_ACTIVITY=$(RUN_DIR)/signoff/rotorua_vdec_shift/activity/activity.tcl \
+	  SHIFT_ACTIVITY=$(BUILD)/scan/shift_activity.vcd SHIFT_NETLIST=$(BUILD)/scan/rotorua_vdec.v \
+	  CHAIN_REPORT=$(RUN_DIR)/pnr/scan_chains.rpt $(PYTHON) scripts/shift_activity.py
+
+ir-maps:
+	SIGNOFF_DIR=$(RUN_DIR)/signoff IR_MAP_DIR=runs/ir RUN="$(RUN)" $(PYTHON) scripts/ir_maps.py
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/pnr $(BUILD)/views

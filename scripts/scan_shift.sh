@@ -9,6 +9,8 @@ database=${SHIFT_DB:-$pnr_dir/final.odb}
 chain_report=${CHAIN_REPORT:-$pnr_dir/scan_chains.rpt}
 out=${SHIFT_DIR:-build/scan}
 activity=${SHIFT_ACTIVITY:-$out/shift_activity.vcd}
+spef_dir=${SPEF_DIR:-build/signoff/rotorua_vdec/parasitics}
+corners=(${SHIFT_CORNERS:-slow fast})
 threads=${THREADS:-4}
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 libs=(
@@ -31,12 +33,17 @@ done
 mkdir -p "$out" "$(dirname "$activity")"
 
 # CHAINS
-# Rows of the report's chain table: chain, group, length, lockups, scan input, scan output.
+# Rows of the report's chain table: chain, group, length, lockups, scan input, scan output. The protocol shifts chains
+# 0 to 2 with group A, 3 to 5 with group B and 6 and 7 with group C.
+protocol_groups=AAABBBCC
 plusargs=()
 chains=0
 while IFS=$'\t' read -r chain group length lockups scan_in scan_out; do
   if [ "$scan_in" != "in_data[$chain]" ] || [ "$scan_out" != "vid_data[$chain]" ]; then
     fail "chain $chain runs from $scan_in to $scan_out"
+  fi
+  if [ "$group" != "${protocol_groups:$chain:1}" ]; then
+    fail "chain $chain is in group $group of $chain_report, the protocol shifts it with group ${protocol_groups:$chain:1}"
   fi
   plusargs+=("+length$chain=$length" "+group$chain=$group")
   chains=$((chains + 1))
@@ -62,6 +69,21 @@ EOF
 openroad -no_init -exit "$out/write_netlist.tcl" > "$out/write_netlist.log" 2>&1 \
   || fail "openroad could not write the netlist, see $out/write_netlist.log"
 
+# PHASES OF THE LAYOUT
+# Each corner's clock arrivals and the delays from each launch into the scan data and shift-enable inputs, from the
+# extracted layout, go in front of the netlist's pins, so that the bench shifts with the tree's skew between groups,
+# gates and lockup latches.
+tables=()
+for corner in "${corners[@]}"; do
+  ODB="$database" SPEF_DIR="$spef_dir" PHASE_CORNER="$corner" PHASE_FILE="$out/phases_$corner.tsv" \
+    openroad -no_init -exit -threads "$threads" scripts/scan_phases.tcl > "$out/phases_$corner.log" 2>&1 \
+    || fail "no $corner phases, see $out/phases_$corner.log"
+  grep "^phases" "$out/phases_$corner.log"
+  tables+=("$out/phases_$corner.tsv:$out/phases_$corner.txt")
+done
+python3 scripts/scan_phases.py "$out/rotorua_vdec.v" "$out/rotorua_vdec_phased.v" "${tables[@]}" \
+  || fail "the netlist could not take the phases"
+
 # CELL MODELS
 # Functions and registers come from Liberty. The clock gate is a statetable there, so its model is the bench's own.
 yosys -q -l "$out/cells.log" -p "
@@ -78,10 +100,32 @@ yosys -q -l "$out/cells.log" -p "
 # begin with an underscore, which Verilator leaves out of a trace unless told.
 verilator --binary --timing --trace --trace-depth 2 --trace-underscore -Wno-fatal -Wno-lint -Wno-style -j "$threads" \
   --Mdir "$out/obj" --top-module scan_shift_tb -o scan_shift \
-  tb/scan_shift_tb.sv tb/sg13g2_slgcp_1.v "$out/cells.v" "$out/macros.v" "$out/rotorua_vdec.v" \
+  tb/scan_shift_tb.sv tb/sg13g2_slgcp_1.v "$out/cells.v" "$out/macros.v" "$out/rotorua_vdec_phased.v" \
   > "$out/verilator.log" 2>&1 || fail "verilator could not build the bench, see $out/verilator.log"
 
+# One run per corner, the first with the activity, and a run of the flush pattern, up to $threads at a time.
 rm -f "$activity"
-"$out/obj/scan_shift" "${plusargs[@]}" "+activity=$activity" | tee "$out/scan_shift.log"
-grep -qx "SCAN SHIFT PASS" "$out/scan_shift.log"
+runs=()
+for corner in "${corners[@]}"; do
+  runs+=("scan_shift_$corner +phases=$out/phases_$corner.txt")
+done
+runs[0]+=" +activity=$activity"
+runs+=("scan_flush +phases=$out/phases_${corners[0]}.txt +flush")
+for run in "${runs[@]}"; do
+  read -r name run_args <<< "$run"
+  while [ "$(jobs -rp | wc -l)" -ge "$threads" ]; do
+    wait -n || true
+  done
+  "$out/obj/scan_shift" "${plusargs[@]}" $run_args > "$out/$name.log" 2>&1 &
+done
+wait
+status=0
+for run in "${runs[@]}"; do
+  name=${run%% *}
+  echo "$name:"
+  cat "$out/$name.log"
+  grep -qx "SCAN SHIFT PASS" "$out/$name.log" || status=1
+done
 [ -s "$activity" ] || fail "the run wrote no activity to $activity"
+[ "$status" -eq 0 ] || fail "a shift run failed"
+echo "SCAN SHIFT PASS at ${corners[*]}"

@@ -1,5 +1,14 @@
 `timescale 1ns/1ps
 
+// CLOCK AND DATA PHASES
+// Delays of the layout's clock tree and of the paths into the scan inputs, one per netlist pin, from a table read at
+// time 0.
+package scan_phases;
+  localparam int MAX_PHASES = 65536;
+  real delay_ns [MAX_PHASES];
+  int  loaded = 0;
+endpackage
+
 module scan_shift_tb;
 
   // TEST PROTOCOL
@@ -16,9 +25,9 @@ module scan_shift_tb;
 
   logic        core_clk = 1'b0;
   logic [7:0]  in_data = '0;
-  logic        rst_n = 1'b0;
-  logic        test_mode = 1'b1;
-  logic        scan_en = 1'b1;
+  logic        rst_n = 1'b1;
+  logic        test_mode = 1'b0;
+  logic        scan_en = 1'b0;
   wire         in_hold;
   wire         vid_clk;
   wire  [19:0] vid_data;
@@ -58,6 +67,8 @@ module scan_shift_tb;
   bit    response [CHAINS][MAX_LENGTH + EXTRA];
   logic  last_out [CHAINS];
   string activity;
+  string phase_table;
+  bit    flush;
 
   function automatic void fail(string message);
     failures++;
@@ -83,6 +94,29 @@ module scan_shift_tb;
     bit [31:0] state;
     string group;
 
+    // PHASES
+    if ($value$plusargs("phases=%s", phase_table)) begin
+      int stream;
+      int index;
+      real delay;
+      stream = $fopen(phase_table, "r");
+      if (stream == 0) begin
+        $display("SCAN SHIFT FAIL: cannot read %s", phase_table);
+        $finish;
+      end
+      while ($fscanf(stream, "%d %f", index, delay) == 2) begin
+        if (index < 0 || index >= scan_phases::MAX_PHASES) begin
+          $display("SCAN SHIFT FAIL: %s holds phase %0d, beyond the bench's %0d", phase_table, index,
+                   scan_phases::MAX_PHASES);
+          $finish;
+        end
+        scan_phases::delay_ns[index] = delay;
+        scan_phases::loaded++;
+      end
+      $fclose(stream);
+      $display("phases: %0d delays from %s", scan_phases::loaded, phase_table);
+    end
+
     cycles = 0;
     for (int chain = 0; chain < CHAINS; chain++) begin
       if (!$value$plusargs($sformatf("length%0d=%%d", chain), length[chain]) || length[chain] < 1
@@ -96,20 +130,28 @@ module scan_shift_tb;
                        GROUP_NAME[GROUP_OF[chain]]));
       end
 
-      // xorshift pattern, a different one for every chain
+      // xorshift pattern, a different one for every chain, or the flush pattern 0011 repeated
+      flush = $test$plusargs("flush");
       state = 32'h9e3779b9 * (chain + 1);
       for (int bit_index = 0; bit_index < length[chain] + EXTRA; bit_index++) begin
         state = state ^ (state << 13);
         state = state ^ (state >> 17);
         state = state ^ (state << 5);
-        pattern[chain][bit_index] = state[0];
+        pattern[chain][bit_index] = flush ? bit_index % 4 >= 2 : state[0];
       end
       cycles = (GROUPS * (length[chain] + EXTRA) > cycles) ? GROUPS * (length[chain] + EXTRA) : cycles;
     end
 
     // RESET IN SHIFT MODE
-    // With scan_en high from reset on, scan_stagger enables group A on the first edge after the reset is released.
-    repeat (4) @(posedge core_clk);
+    // The mode pins and the reset change after time 0, because a delayed copy of a net only follows its events and a
+    // value that settles at time 0 raises none. With scan_en high from reset on, scan_stagger enables group A on the
+    // first edge after the reset is released.
+    #1.0;
+    rst_n = 1'b0;
+    test_mode = 1'b1;
+    #1.0;
+    scan_en = 1'b1;
+    repeat (8) @(posedge core_clk);
     #(DRIVE);
     rst_n = 1'b1;
     drive(0);
@@ -150,7 +192,8 @@ module scan_shift_tb;
 
     // CHECK
     // After shift j the scan output holds pattern bit j - length + 1. The delay at which the whole response matches
-    // the pattern is the measured length.
+    // the pattern is the measured length. The flush pattern repeats every four bits, so it cannot measure a length
+    // and is only compared at the report's.
     for (int chain = 0; chain < CHAINS; chain++) begin
       int shifted;
       int measured;
@@ -158,7 +201,7 @@ module scan_shift_tb;
 
       shifted = length[chain] + EXTRA;
       measured = 0;
-      for (int delay = 1; delay <= shifted - MIN_COMPARED && measured == 0; delay++) begin
+      for (int delay = 1; delay <= shifted - MIN_COMPARED && measured == 0 && !flush; delay++) begin
         bit match;
         match = 1'b1;
         for (int shift = delay - 1; shift < shifted && match; shift++) begin
@@ -177,9 +220,9 @@ module scan_shift_tb;
       end
 
       $display("chain %0d group %c: length %0d in the report, %s measured, %0d of %0d pattern bits wrong", chain,
-               GROUP_NAME[GROUP_OF[chain]], length[chain], measured > 0 ? $sformatf("%0d", measured) : "none",
-               mismatches, EXTRA + 1);
-      if (measured != length[chain] || mismatches > 0) begin
+               GROUP_NAME[GROUP_OF[chain]], length[chain], flush ? "flush, not" : measured > 0 ?
+               $sformatf("%0d", measured) : "none", mismatches, EXTRA + 1);
+      if ((measured != length[chain] && !flush) || mismatches > 0) begin
         fail($sformatf("chain %0d does not deliver the pattern after %0d shifts", chain, length[chain]));
       end
     end
