@@ -10,75 +10,145 @@ Supplies and pads
 
 The core runs from 1.2 V (VDD, VSS) and the pad ring from 3.3 V (IOVDD, IOVSS). Each core rail has six pads, two on
 the north and south edges and one on the east and west edges, and each I/O rail has five. The order of the pads on
-every edge is the one in ``doc/spec.rst`` (Pads), and ``scripts/check_floorplan.tcl`` holds the layout to it. Signal
+every edge is the one in the specification (Pads), and ``scripts/check_floorplan.tcl`` holds the layout to it. The
+:doc:`pad_order` table gives every pad with its instance, edge, position and bond-pad coordinates. It is generated from
+the final database by ``make pad-order``, so it follows the layout when the floorplan changes. Signal
 outputs use the kit's 30 mA output cell, sized for the 8 pF board load.
 
-Board timing
-------------
+Board notes
+-----------
 
-- Ingress: ``in_data``, ``in_valid``, ``in_sop`` and ``in_eop`` must be valid from 1.0 to 4.5 ns after the rising edge
-  of ``in_clk`` at the pins. The MAC must stop within four ``in_clk`` cycles of ``in_hold`` and hold at least 2,048
-  bytes while it is high.
-- Video: ``vid_data`` meets 5.4 ns of setup and 1.0 ns of hold against the rising edge of ``vid_clk`` at the board,
-  with 8 pF on every pin. Route ``vid_clk`` and ``vid_data`` with matched lengths.
-- ``spi_sclk`` runs at up to one eighth of the core clock. ``irq`` is a level.
-- Every reset pin must be held low for at least 250 ns. The resets may be released in any order.
+Ingress
+~~~~~~~
 
-Test protocol
--------------
+The MAC forwards ``in_clk`` (100 MHz) with its data. ``in_data``, ``in_valid``, ``in_sop`` and ``in_eop`` must be
+valid from 1.0 to 4.5 ns after the rising edge of ``in_clk`` at the pins, and the chip takes them on the next rising
+edge. ``in_hold`` is asynchronous and the MAC synchronizes it. The MAC must stop within four ``in_clk`` cycles of
+seeing ``in_hold`` high, and it must be able to hold at least 2,048 bytes while ``in_hold`` stays high.
 
-Test mode is entered with ``test_mode`` high and the 30 MHz test clock on ``core_clk``. ``test_mode`` is static for
-the whole test. The test clock reaches every register, including those of the ingress and video domains, through the
-clock muxes, so ``in_clk`` and ``vid_refclk`` may be left running or stopped.
+The 2,048 bytes come from the start rule. The bank of precinct k is freed when line 2k - 4 (the last line of precinct k - 2) has
+ended, and a source that spreads its precincts evenly has by then sent 960 (L - 3) bytes of the waiting precinct, where L is the
+latency in lines from the first byte to line 0. L is at most 5, which gives 1,920 bytes, and we round up to 2,048.
+``in_hold`` is also high while any of the three resets is asserted and until the ingress FIFO is out of reset on both
+sides.
 
-In shift mode (``scan_en`` high) the eight chains run from ``in_data[7:0]`` to ``vid_data[7:0]``. The groups shift
-on successive test-clock edges, so each chain moves one bit every three test-clock cycles:
+Start latency
+~~~~~~~~~~~~~
+
+The raster runs freely from the release of ``rst_vid_n`` and sends vertical blanking until a frame is announced, which
+happens when the first byte of precinct 0's header has arrived. Active video then starts 4 to 5 lines later
+(118.5 to 148.1 us at 29.63 us a line). A source that must show a frame at a given line has to start its codestream
+at least 5 lines ahead. Each following precinct must be in before its first line's slot, or the two lines are sent
+black and counted in UNDERFLOWS.
+
+Forwarded clocks
+~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
 
-   * - Chain
-     - Group
-     - Shifts on edge
-     - Scan flip-flops
-     - Lockup latches
-     - Scan input
-     - Scan output
-   * - 0, 1, 2
-     - A
-     - 1, 4, 7, ...
-     - 511, 511, 511
-     - 7, 9, 5
-     - ``in_data[0]`` to ``in_data[2]``
-     - ``vid_data[0]`` to ``vid_data[2]``
-   * - 3, 4, 5
-     - B
-     - 2, 5, 8, ...
-     - 492, 491, 491
-     - 15, 4, 8
-     - ``in_data[3]`` to ``in_data[5]``
-     - ``vid_data[3]`` to ``vid_data[5]``
-   * - 6, 7
-     - C
-     - 3, 6, 9, ...
-     - 557, 557
-     - 10, 3
-     - ``in_data[6]``, ``in_data[7]``
-     - ``vid_data[6]``, ``vid_data[7]``
+   * - Clock
+     - Direction
+     - Frequency
+     - Phase at the pins
+   * - ``in_clk``
+     - from the MAC
+     - 100 MHz
+     - data valid 1.0 to 4.5 ns after its rising edge, taken on the next rising edge
+   * - ``vid_refclk``
+     - from the board
+     - 74.25 MHz
+     - launches ``vid_data`` inside the chip on its rising edge
+   * - ``vid_clk``
+     - to the video receiver
+     - 74.25 MHz
+     - ``vid_refclk`` inverted and delayed by about 2 ns at the slow corner, so its rising edge comes about half a
+       period (6.7 ns) plus 2 ns after the launching edge
 
-Edges are counted from the first rising test-clock edge after ``scan_en`` rises. Loading the longest chain takes
-3 x 557 = 1,671 test-clock cycles. Lockup latches hold data across clock-tree boundaries and are not scan cells, so
-they add no bit to a chain. Group A holds 37.2%, group B 35.8% and group C 27.0% of the 4,121 scan flip-flops.
+The receiver samples ``vid_data`` on the rising edge of ``vid_clk``. The data meets 5.4 ns of setup and 1.0 ns of
+hold there at both corners, with 8 pF on every pin, so ``vid_clk`` and ``vid_data`` must be routed with matched
+lengths. ``vid_clk`` is held low while ``test_mode`` is high. ``spi_sclk`` runs at up to one eighth of the core clock
+and ``irq`` is a level.
 
-Tester timing:
+Reset order
+~~~~~~~~~~~
 
-- inputs (``in_data``, ``scan_en``) change 13.333 ns after a rising test-clock edge;
-- outputs are strobed 13.333 ns before the next rising edge;
-- capture is one test-clock cycle with ``scan_en`` low, after which ``scan_en`` rises again 13.333 ns after the
-  capture edge;
-- every SRAM is disabled while ``scan_en`` is high, and the SRAMs are not part of the chains;
-- ``vid_clk`` is held low in test mode and is not strobed.
+Each domain has its own reset pin, asserted asynchronously and released through a synchronizer on its own clock, so
+the clock of a domain must run while its reset is released. We use this order at power-up:
 
-The order of the flip-flops in each chain is written by the scan stage of the flow to ``build/pnr/scan_chains.rpt``.
-The figures above come from the placed and stitched database of the first full pass (``runs/03-first-full-pass.rst``);
-the chains are not changed after stitching.
+#. Apply the supplies and start ``core_clk``, ``vid_refclk`` and, once the MAC runs, ``in_clk``.
+#. Hold ``rst_core_n``, ``rst_in_n`` and ``rst_vid_n`` low together for at least 250 ns with the clocks running.
+#. Release them. The order does not matter, because the core discards input until both neighbours' released resets
+   have come back through its synchronizers, and ``in_hold`` stays high until the ingress FIFO is out of reset.
+#. The MAC sends the first ``in_sop`` once ``in_hold`` is low.
+
+A single reset later (for example ``rst_vid_n`` alone) drops the frame in progress, and the decoder resumes at the
+next ``in_sop``.
+
+Test protocol
+-------------
+
+Test mode puts the 30 MHz test clock on ``core_clk``. The clock muxes pass it to the ingress and video domains as
+well, so every register runs on it, and ``in_clk`` and ``vid_refclk`` may be left running or stopped. Each domain's
+reset comes straight from its pin in test mode.
+
+Mode pins
+~~~~~~~~~
+
+The mode pins change in this order:
+
+#. With the three resets low, raise ``test_mode`` and then start the test clock. ``test_mode`` stays high for the
+   whole test and changes only while the resets are low.
+#. Raise ``scan_en``, keep the resets low for at least 8 test-clock cycles (250 ns), and release all three 13.333 ns
+   after a rising edge. The next rising edge is shift edge 1.
+#. Shift: ``scan_stagger`` clocks group A on edge 1, group B on edge 2 and group C on edge 3, and repeats, so every
+   chain moves one bit in three test-clock cycles.
+#. Capture: lower ``scan_en`` 13.333 ns after the last shift edge. The next edge clocks every group at once. Raise
+   ``scan_en`` again 13.333 ns after the capture edge, and the stagger starts again at group A on the next edge.
+
+Shift edges are always counted from the first rising edge with ``scan_en`` high, because the stagger's ring is held
+at group A while ``scan_en`` is low. Every SRAM is disabled while ``scan_en`` is high, and the SRAMs are not in the
+chains.
+
+Tester timing
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Test clock
+     - ``core_clk``, 33.333 ns (30 MHz), 50% duty
+   * - Inputs (``in_data[7:0]``, ``scan_en``, resets)
+     - change 13.333 ns (40% of the period) after the rising edge
+   * - Strobe (``vid_data[7:0]``)
+     - 13.333 ns (40% of the period) before the next rising edge, 20.0 ns after the edge
+   * - Outputs strobed in shift
+     - ``vid_data[7:0]`` only, with ``vid_clk`` held low
+   * - Output load
+     - 8 pF
+
+Chains
+~~~~~~
+
+Scan inputs are ``in_data[7:0]`` and scan outputs ``vid_data[7:0]``, chain k from ``in_data[k]`` to
+``vid_data[k]``. A lockup latch (``sg13g2_dllrq_1``) sits wherever a chain passes from one clock gate's tree to
+another. It is not a scan cell and adds no bit to the chain.
+
+.. include:: scan_chains.rst
+
+Exit checks
+~~~~~~~~~~~
+
+- ``scripts/scan_shift.sh`` writes the netlist of the final database, puts the layout's test-clock phases in front
+  of it, and shifts every chain in the staggered order, once per corner (slow and fast) with a random pattern and
+  once with the flush pattern. The phases are the test-clock arrival at every flip-flop, latch and clock gate, and
+  the delay from each launch to every scan data and shift-enable input, taken from the extracted parasitics. A chain
+  passes when it delivers its pattern after exactly its reported length and never moves on another group's edge.
+- ``scripts/scan_groups.tcl`` traces every scan flip-flop to its clock gate and the gate to its stagger bit, and
+  fails if one edge clocks more than 40% of the scan flip-flops.
+- ``make check-scan-bad`` (part of ``make test``) shows that both fail on a bad input: a database whose clock gates
+  all take the first stagger bit, and a chain report that puts chain 3 in group A.
+
+Capture was not simulated on the netlist. It is covered by static timing in the capture mode of sign-off.
