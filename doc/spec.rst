@@ -613,3 +613,60 @@ Timing budgets
   pins are held to their tables' range.
 - Crossings: Gray pointers, toggles with held data, synchronized static configuration and the asynchronous inputs are
   bounded by ``set_max_delay`` of at most 8.696 ns with ``set_false_path -hold``.
+
+Power
+-----
+
+Sign-off computes power at the typical corner (typ_1p20V_25C) from the activity of a gate-level run of the bench,
+and the static IR drop from that power. Run B (commit f632059, build folder
+``/var/cache/rotorua-vdec/release2_build``) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Bench run
+     - Window
+     - Power
+     - Worst IR drop
+   * - func
+     - ``test=workload``
+     - 2,205.7 us
+     - 92.8 mW
+     - 2.49 mV (0.21%, VSS)
+   * - shift
+     - ``test=shift +shift_edges=1800 +shift_only``, last burst
+     - 60.0 us, 1,800 test-clock edges
+     - 17.8 mW
+     - 0.60 mV (0.05%, VSS)
+
+The drop maps of both modes and the drop beside each SRAM are in the run record IR drop per mode.
+
+Shift activity
+~~~~~~~~~~~~~~
+
+The shift figure is only as good as the power run's activity, which must move data through the chains the way the
+tester does. We compare it with the shift simulation of run B's final netlist (integration notes, Exit checks), run by
+``make scan-shift`` in ``/var/cache/rotorua-vdec/h_hand_build/scan``. Its activity covers the last 768 test-clock
+edges of a shift of random data with the slow corner's clock phases.
+``scripts/shift_activity.py`` (``make shift-activity``) reads both activity files and counts, for every one of the
+4,121 scan flip-flops, the transitions of Q and the pulses on CLK per test-clock edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Shift power run
+     - Shift simulation
+   * - Q toggles per scan flip-flop and test-clock edge
+     - 0.1526
+     - 0.1686
+   * - Share of test-clock edges that clock a scan flip-flop of group A, B, C
+     - 0.3335, 0.3335, 0.3333
+     - 0.3333, 0.3333, 0.3333
+
+Random data toggles a flip-flop on half of its shifts, and each flip-flop shifts on one edge in three, so about
+0.167 toggles an edge are expected. Both runs clock every group on one edge in three. The power run toggles its scan
+flip-flops at 0.905 times the simulation's rate. We have not traced the difference. Scaled to the simulation's rate,
+the flip-flop and logic power of the shift run (3.77 and 5.33 mW) would grow by about 1 mW, which leaves the shift
+power far below the functional figure.
