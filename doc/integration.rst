@@ -26,9 +26,9 @@ valid from 1.0 to 4.5 ns after the rising edge of ``in_clk`` at the pins, and th
 edge. ``in_hold`` is asynchronous and the MAC synchronizes it. The MAC must stop within four ``in_clk`` cycles of
 seeing ``in_hold`` high, and it must be able to hold at least 2,048 bytes while ``in_hold`` stays high.
 
-The 2,048 bytes come from the start rule. The bank of precinct k is freed when line 2k - 4 (the last line of precinct k - 2) has
-ended, and a source that spreads its precincts evenly has by then sent 960 (L - 3) bytes of the waiting precinct, where L is the
-latency in lines from the first byte to line 0. L is at most 5, which gives 1,920 bytes, and we round up to 2,048.
+The 2,048 bytes come from the start rule. The bank of precinct k is freed when line 2k - 4 (the last line of
+precinct k - 2) has ended, and a source that spreads its precincts evenly has by then sent 960 (L - 3) bytes of the
+waiting precinct, where L is the latency in lines from the first byte to line 0. L is at most 5, which gives 1,920 bytes, and we round up to 2,048.
 ``in_hold`` is also high while any of the three resets is asserted and until the ingress FIFO is out of reset on both
 sides.
 
@@ -74,7 +74,7 @@ Reset order
 ~~~~~~~~~~~
 
 Each domain has its own reset pin, asserted asynchronously and released through a synchronizer on its own clock, so
-the clock of a domain must run while its reset is released. We use this order at power-up:
+the clock of a domain must run while its reset is released. The order at power-up is:
 
 #. Apply the supplies and start ``core_clk``, ``vid_refclk`` and, once the MAC runs, ``in_clk``.
 #. Hold ``rst_core_n``, ``rst_in_n`` and ``rst_vid_n`` low together for at least 250 ns with the clocks running.
