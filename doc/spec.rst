@@ -647,7 +647,7 @@ Shift activity
 
 The shift figure is only as good as the power run's activity, which must move data through the chains the way the
 tester does. We compare it with the shift simulation of run B's final netlist (integration notes, Exit checks), run by
-``make scan-shift`` in ``/var/cache/rotorua-vdec/h_hand_build/scan``. Its activity covers the last 768 test-clock
+``scripts/scan_shift.sh`` in ``/var/cache/rotorua-vdec/h_hand_build/scan_rerun``. Its activity covers the last 768 test-clock
 edges of a shift of random data with the slow corner's clock phases.
 ``scripts/shift_activity.py`` (``make shift-activity``) reads both activity files and counts, for every one of the
 4,121 scan flip-flops, the transitions of Q and the pulses on CLK per test-clock edge:
