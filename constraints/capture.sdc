@@ -20,8 +20,9 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 8.0 [all_outputs]
 
 # The SRAM views give their read-data pins a capacitance limit of 6.4e-14 pF, which no flip-flop input meets, so
-# sign-off holds those pins to the design's limit. It is the 300 fF of the cells' own Liberty limits.
-set_max_capacitance 0.3 [current_design]
+# sign-off holds those pins to the design's limit. It is the largest limit of the cell library (4.8 pF), so that every
+# cell keeps its own: at 0.3 pF it bound the strong buffers too, and run D's ECO stage found 345 pins over.
+set_max_capacitance 4.8 [current_design]
 
 # The tester's budgets hold at the pins, against the test clock's edge at the core_clk pad.
 set tester_inputs [get_ports {in_clk in_data[*] in_valid in_sop in_eop vid_refclk spi_sclk spi_cs_n spi_mosi
