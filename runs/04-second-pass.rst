@@ -114,7 +114,7 @@ kept off the SRAMs on Metal1 to Metal4. In run A it took 376 s (1.9 GB)::
     [seal_fill] density TopMetal1   51.0 %
     [seal_fill] density TopMetal2   46.0 %
 
-.. image:: layout.png
+.. image:: layout-second-pass.png
 
 The picture is run B's ``final.odb``, drawn by ``flow/picture.py`` (cells coloured by unit, macros dark, supply pads
 red and blue).

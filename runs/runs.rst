@@ -106,3 +106,21 @@ setup slack is per clock, with ideal clocks unless the row says otherwise. Each 
      - not applicable
      - 1 router marker (the short to VDD, listed at 2 points); 0 antenna nets; slew 1 pin, capacitance 0 (without SRAM outputs)
      - not recorded
+   * - :doc:`07-floorplan-study` columns
+     - 954b53a
+     - placement and its global route (five rounds); route stage stopped by hand in detailed routing
+     - core clock +0.73 (slow, ideal clocks, placement)
+     - not recorded
+     - not run
+     - 1,740 at placement, 180 in the route stage
+     - about 1,900 detailed-route violations after ten rounds when stopped
+     - 443,552 at placement (50.3%)
+   * - :doc:`09-run-d`
+     - ce12700
+     - GDS with seal ring and fill; ECO stage; sign-off in all modes (one ``make signoff`` from a clean checkout)
+     - func setup +0.100 (slow, extracted); test modes above +8
+     - 0
+     - +0.063 (fast, every mode)
+     - 182
+     - 40 router violations; DRC 2 rules (M5.b 2, M5Fil.h 6 windows); LVS 18 shorts
+     - 617,226 (54.1% utilization)

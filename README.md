@@ -8,121 +8,135 @@ cells, 13 SRAM macros and 68 pads, with staggered-clock scan in three groups.
 
 ![routed layout](runs/layout.png)
 
-The design is **not signed off**. The second pass (`runs/04-second-pass.rst`) is one `make signoff` from a clean
-checkout of commit `f632059` (run B): every stage to a GDS with seal ring and fill, the hand-off views, `signoff run`
-in all three modes and the project's own scripts. Sign-off ended SIGNOFF FAIL, with the misses listed in
-`signoff/pending` and the record of figures renewed afterwards (see Open items). RTL freeze is declared in
-`runs/03-first-full-pass.rst`.
+The design is **not signed off**. The layout of record is run D (`runs/09-run-d.rst`): one `make signoff THREADS=8`
+from a clean checkout of commit `ce12700`, on the 3:2 floorplan with the SRAMs on end in four columns. It built every
+stage to a GDS with seal ring and fill, the ECO stage on the routed database and the hand-off views, and ran
+`signoff run` in all three modes and the project's own scripts. Sign-off ended SIGNOFF FAIL (22 checks passed; routing, antenna, DRC, LVS, clocks and electrical open; the record compared against run B), with the misses
+listed in `signoff/pending` and under Open items.
+
+Release 1.0 is not made. This commit differs from `ce12700` in one constraint line (the design capacitance limit, see
+Open items) and in documents, the hand-over scripts and their make targets, which were run on run D's build. Its own
+clean `make signoff` has not been run, so the figures below are run D's and not a release's.
 
 ## Targets
 
-Figures come from run B, commit `f632059`: `make signoff THREADS=8` from a fresh clone (`runs/04-second-pass.rst`).
-Bench figures are sign-off's bench on the same commit.
+Figures come from run D, commit `ce12700`: `make signoff THREADS=8` from a fresh clone (`runs/09-run-d.rst`), and
+from the project's scripts run on run D's build where the row says so. Bench figures are sign-off's bench and
+gate-level runs in run D.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Units, SRAMs, pads | all units, 13 SRAMs, 68 pads | all in the routed design | run B | met |
-| Cells | about 30,000 | 24,062 logic cells and 30,144 in all after synthesis; 36,276 standard cells placed with scan, tree, repairs and diodes | `signoff` size, run B | met |
-| Throughput: underflows in the workload | 0 | 0 | `signoff` bench, workload | met at RTL |
-| Throughput: first bank write to end of horizontal synthesis | at most 6,815 cycles | 6,125 | same | met at RTL |
-| Latency, first byte to first pixel | at most 6 lines | at most 5.1 lines in every bench run | bench | met at RTL |
-| Coverage, lines and branches | 90% | 98.4% lines, 96.8% branches | `signoff` coverage (also in CI) | met |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | `signoff` mutants | met, 5 survivors listed |
-| Core utilization | 53% | 54.4% (584,309 um2 of cells, 1,846,538 um2 of macros) | `scripts/utilization.tcl` | met |
-| Die outline | about 3:2, taller than wide | 2,750 x 2,882 um (1.05:1) | run B | **open** |
-| Setup, every mode and corner, extracted | no violation | func slow -0.49 ns (5 endpoints, bank writes through a net routed round a macro row); test modes met | `signoff` slack | **open** |
-| Hold, every mode and corner, extracted | no violation | met: worst +0.017 ns (func and capture, fast corner); shift +0.087 ns with every scan flip-flop clocked (run B's layout timed with the shift constraints of `runs/05-scan-shift-and-balance.rst`) | `signoff` slack | met |
-| Insertion delay, each pad | at most 3.5 ns | at most 2.954 ns (core and test clock, slow corner, nominal delays, sign-off's extraction) | `scripts/clock_tree_report.tcl` | met |
-| Skew per domain, every mode | at most 0.6 ns | core_clk 0.426, test_clk 0.589 (shift and capture), in_clk 0.160, vid_refclk 0.121 ns at slow; clock-pin slew is open (sign-off clocks) | same | met |
-| Video output budget | 5.4 ns setup, 1.0 ns hold at 8 pF | sign-off's output items pass at all three corners | `signoff` slack, func | met |
-| Scan flip-flops per shift edge | at most 40% | 37.2%, 37.7%, 25.1% | `scripts/scan_groups.tcl` on the stitched database of `make scan` in `h_scan_build` (`runs/05-scan-shift-and-balance.rst`); run B 37.2%, 35.8%, 27.0% | met |
-| Scan chain length | within 2% of the mean | 511 to 518 flip-flops, -0.8% to +0.6% of 515.1 (run B: 491 to 557, +8.1%) | same | met at stitching |
-| Final-netlist shift simulation | every chain in staggered order | 8 chains, 491 to 557 flip-flops, 0 of 257 bits wrong each | `scripts/scan_shift.sh` on `final.odb` | met |
-| Hold buffers | under 10% of cell area | 0.70% (251 cells) | `scripts/hold_buffers.tcl` | met |
-| IR drop per core rail, functional | 1.6% of 1.2 V | 0.21% (2.48 mV) on VSS, 0.15% on VDD, at 92.8 mW of workload power | `signoff` ir | met |
-| IR drop per core rail, shift | 1.6% of 1.2 V | 0.05% (0.60 mV) on VSS at 17.8 mW | `signoff run signoff/rotorua_vdec_shift.toml --only power,ir` | met |
-| Global-route overflow | 0 | 108 after the tree, left to the detailed router | route stage | **open** |
-| Detailed-route markers, antennas | none | 1 router marker (a Metal3 short to VDD); 4 antenna nets, three of them into SRAM data pins | antenna stage, `signoff` routing and antenna | **open** |
-| DRC, LVS of the GDS with seal ring and fill | clean | DRC: 7 of the deck's rules fail, 422 markers (TopVia2 width and spacing in the grid's via arrays 200 each, TopMetal1 and TopMetal2 stripes without slots 12, TopMetal2 spacing beside wide lines 5, Metal2 and Metal3 coverage in 5 of the 800 um windows); LVS: 1 short, the router's | `signoff` drc, lvs | **open** |
+| Units, SRAMs, pads | all units, 13 SRAMs, 68 pads | all in the routed design | run D | met |
+| Cells | about 30,000 | 24,062 logic cells and 30,144 in all after synthesis; 39,288 placed cells with scan, tree, repairs, diodes and fill | `signoff` size, run D | met |
+| Throughput: underflows in the workload | 0 | 0 | `signoff` bench and gate-level runs, run D | met |
+| Throughput: first bank write to end of horizontal synthesis | at most 6,815 cycles | 6,125 at the workload's pace; 6,104 (`decode_cycles`) at the full ingress rate, 11.6% frame-rate margin | `signoff` bench, run D | met at RTL |
+| Latency, first byte to first pixel | at most 6 lines | at most 4.97 lines in the workload | bench at `21c4711` | met at RTL |
+| Coverage, lines and branches | 90% | 98.4% lines, 96.8% branches | `signoff` coverage, run D | met |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20; the 4 survivors fail their own checks in `make formal` | `signoff` mutants, run D | met |
+| Die outline | about 3:2, taller than wide; at most 8.15 mm2 | 2,331 x 3,494 um (1.499), 8,144,514 um2 | `scripts/check_floorplan.tcl`, `signoff` goals, run D | met |
+| Core utilization | 53% within one point | 54.1% (617,226 um2 of cells, 1,846,538 um2 of macros) | `scripts/utilization.tcl`, run D | **open** (1.1 points over) |
+| Setup, every mode and corner, extracted | no violation | met: func slow +0.100 ns, capture and shift above +8 ns | `signoff` slack, run D | met |
+| Hold, every mode and corner, extracted | no violation | met: +0.063 ns at the fast corner in func, capture and shift, with all 4,121 scan flip-flops clocked in shift | `signoff` slack, run D | met |
+| Insertion delay, each pad | at most 3.5 ns | core and test clock 4.029 ns at the slow corner (tree stage: 3.455 ns) | `scripts/clock_tree_report.tcl`, run D | **open** |
+| Skew per domain, every mode | at most 0.6 ns | core and test clock 1.018 ns slow, 0.649 ns fast; in_clk 0.052, vid_refclk 0.076 ns | same | **open** |
+| Clock-pin slew | 150 ps at typical | 391 ps on 21 of 4,184 pins | `signoff` clocks, run D | **open** |
+| Video output budget | 5.4 ns setup, 1.0 ns hold at 8 pF | sign-off's output items pass at all three corners | `signoff` slack, run D | met |
+| Scan flip-flops per shift edge | at most 40% | 37.2%, 37.7%, 25.1% | `scripts/scan_groups.tcl` on run D's `final.odb` | met |
+| Scan chain length | within 2% of the mean | 511 to 518 flip-flops, -0.8% to +0.6% of the mean | same | met |
+| Final-netlist shift simulation | every chain in staggered order | 8 chains of 511 to 518 flip-flops pass in staggered order at the slow and fast corners with the layout's test-clock phases, 0 bits wrong, flush pattern too (3,314 s, 18.1 GB) | `make scan-shift` (`scripts/scan_shift.sh` of `2d57249`) on run D's build; the version of `ce12700` in run D's `make signoff` also passed | met |
+| Hold buffers | under 10% of cell area | 2.56% (964 cells) | `scripts/hold_buffers.tcl`, run D | met |
+| IR drop per core rail, functional | 1.6% of 1.2 V | 0.27% (3.26 mV) on VDD, 0.23% on VSS, at 93.6 mW of workload power | `signoff` ir, run D; maps in `runs/ir/` | met |
+| IR drop per core rail, shift | 1.6% of 1.2 V | 0.05% (0.65 mV) on VDD at 18.1 mW | `signoff run signoff/rotorua_vdec_shift.toml --only power,ir`, run D | met |
+| Slew and capacitance | the cells' and SDC's limits | slew over on 4 SRAM data pins (1.124 ns against 0.595 ns); capacitance over on 211 pins against the SDC's 0.3 pF design limit | `signoff` electrical, run D | **open** |
+| Global-route overflow | 0 | 182 after the tree, left to the detailed router | route stage, run D | **open** |
+| Detailed-route markers, antennas | none | 40 router violations (38 on Metal5 over the middle SRAM columns, 2 Metal3 shorts to the grid); 7 antenna nets; strict SRAM-input deck 30 of 176 markers over 220 | antenna and ECO stages, `signoff` routing and antenna, `make antenna-strict`, run D | **open** |
+| DRC, LVS of the GDS with seal ring and fill | clean | DRC: M5.b (2) at a router marker and M5Fil.h in 6 windows; run B's seven failing rules pass. LVS: 18 shorts, the router's | `signoff` drc, lvs, run D | **open** |
 
 ## Open items
 
 Each is listed with its figure in `signoff/pending` (sign-off's checks) or here (the project's own scripts).
 
-- **Record of figures.** `runs/signoff.csv` held the first pass's figures, so run B's record check failed (setup
-  slack, wire length and excepted endpoints moved). It was renewed afterwards with
-  `signoff run signoff/rotorua_vdec.toml --only size,placement,slack,exceptions,routing --record` on run B's build; the next whole run is judged
-  against it.
-- **Long nets across the macro rows.** Setup, slew and capacitance misses sit on nets that cross a back-to-back macro
-  row: `place14152` (a `buf_1`) drives 449 fF over 790 um of placement distance, which the router stretches round the
-  macros, and slews reach 1.78 ns at SRAM data pins (limit 0.60 at the slow corner). The ECO stage now mends them on
-  the routed database (run record "ECO stage on the routed database"). On a copy of run B's antenna database it took
-  setup from -0.493 to +0.157 ns and the slew and capacitance pins from 75 and 41 to 1 and 0 at the slow corner, with
-  OpenROAD's own reports; no sign-off run has judged it yet. One SRAM data pin stays 5 ps over its slew limit.
-- **Clock-pin slew.** One leaf of the bank controller's gated clock (`clknet_5_18__leaf_u_core.u_pbuf.ctrl_clk`)
-  reaches six flip-flops spread over 1,400 um; 15 clock pins see up to 455 ps at the typical corner (limit 150 ps).
-  The tree stage needs to split leaves by their spread.
-- **Router leftovers.** One Metal3 short to VDD beside a TopMetal1-to-Metal1 via stack of the grid (run A had four
-  such shorts, all at the same kind of via stack); LVS reports the same short. The ECO stage routed its net from
-  scratch and moved its cells, and the router drew the same short again.
-- **Antennas into the SRAMs.** Three nets into SRAM data pins and one into a flip-flop stayed over the ratio (up to
-  644) after two rounds of diodes in run B. The ECO stage's antenna round left none on the copy of run B's database;
-  the strict deck that sign-off's help names for SRAM inputs was not run.
-- **DRC of the grid and fill.** The own fill now passes its end-cap, density and spacing rules. Left: the grid's
-  TopVia2 arrays (TV2.a and TV2.b, 200 markers each), 12 places where the 10 um TopMetal1 and TopMetal2 stripes need
-  slots, 5 TopMetal2 spacings beside wide lines, and Metal2 and Metal3 coverage under 25% in five 800 um windows over
-  the spine (the cause was not read yet). 963 markers where bond pads meet
-  their I/O cells lie inside the kit's cells and are not counted by sign-off.
-- **ECO stage.** `flow/eco.tcl` now sits between the antenna and finish stages, and its detailed routes end with only
-  run B's short to VDD (run record "ECO stage on the routed database"). It takes about 27 minutes and 5.6 GB. The SRAM
-  outputs' capacitance waits for a `set_max_capacitance` in the SDC, and the route stage still reports slack on one
-  nominal SPEF for every scene.
-- **Die outline.** 53% with two 784 um macro columns, a 360 um spine and 60 um edge channels gives a 1.05:1 die; 3:2
-  at that width would hold 34% (`doc/spec.rst`, Outline).
-- **A late precinct costs three lines, not two,** when the stream itself pauses: the next precinct's bytes come behind
-  the pause (bench run `late`, `doc/design_review.rst`).
-- **Mutant survivors** that the bench cannot see at the ports or registers, each worked through by hand (listed in
-  `runs/03-first-full-pass.rst`): bank A's cycle-counter gate enable stuck on, `lift53`'s `pipe_last_q` without
-  reset, the first stage of the ingress reset synchronizer stuck at 1, `bpc_decoder`'s `dat_pending` condition
-  inverted, and one macro clock gate's scan term stuck.
-- **PRC_CYCLES depends on the source's pace.** The workload delivers each precinct within the first line of its
-  window; a source that spreads a precinct evenly over two lines gives about 8,800 cycles on the first precincts,
-  because the figure counts the wait for bytes.
-- **Shift-mode timing after a full run.** The timer ignores the clock gate's SCE pin, so run B's constraints left
-  all 4,121 scan flip-flops unclocked in shift, in sign-off and in the flow. `constraints/shift.sdc` now holds
-  each gate's GATE at 1 in its place, and the tree and route stages stop if a scan flip-flop is unclocked in the shift
-  scene. Sign-off's timing checks on run B's layout clock all 4,121 (`runs/05-scan-shift-and-balance.rst`); no full
-  run has been made with the flow's own shift-mode hold repair yet.
+- **Metal5 over the middle SRAM columns.** The turned SRAMs' Metal4 supply bars meet the macro grid's TopMetal1 straps
+  with via stacks, and each stack leaves a Metal5 pad; about half of the Metal5 tracks that cross a macro end at a
+  pad. The traffic between the two logic bands crosses the middle columns on Metal5, so detailed routing stopped at
+  746 markers after ten rounds (global route: 182 overflow). Next: connect one supply bar in four, which the SRAM's own
+  grid joins, and give the route stage more rounds (`runs/09-run-d.rst`).
+- **ECO stage marker rounds.** They route the nets at each marker again from scratch with ten rounds, and in run D
+  the markers grew from 239 to 461. The stage fixed setup (to +0.10 ns in sign-off) and slew but left 7 antenna nets
+  and 4 SRAM data pins over their slew limit, routed again after its last timing round.
+- **Capacitance limit.** Run D's SDC set a design limit of 0.3 pF for the SRAM read-data pins, which bound every strong
+  buffer too: 211 pins over at the slow corner, and the repairs spent buffers on them. `0120cb5` sets it to the cell
+  library's largest (4.8 pF); no run has used it yet.
+- **Clock trees after routing.** The tree stage measured 3.455 ns of insertion and 0.29 ns of skew at the slow corner;
+  on the final layout the script measures 4.029 ns and 1.018 ns, the latest register being `u_unpack.write_word[42]`.
+  Not yet traced; the ECO stage's buffers and resizing on nets over the 0.3 pF limit are the first suspect. Clock-pin
+  slew is 391 ps on 21 pins (limit 150 ps), on leaves of `u_pbuf`'s controller clock.
+- **Utilization.** 54.1% against 53% within one point: the cell area grew from the first pass's 569,613 um2, which
+  sized the outline, to 617,226 um2, with 964 hold buffers (margin 0.15 ns, scan paths now timed in shift) and the
+  repairs against the 0.3 pF limit.
+- **Router shorts to the grid.** Two Metal3 shorts to VDD and VSS beside TopMetal1-to-Metal1 via stacks of the grid,
+  as in runs A and B.
+- **Metal5 coverage.** M5Fil.h fails in 6 of the 800 um windows in the middle of the core, where Metal5 now carries no
+  macro straps; the fill does not yet add Metal5 there.
+- **Release.** Release 1.0 needs a clean `make signoff` of the release commit; this commit's own run has not been
+  made. The scan shift simulation with the layout's clock phases adds about 50 minutes and 18 GB to it.
+- **Shift power activity.** The shift power run toggles its scan flip-flops 0.905 times as often as the shift
+  simulation (run B's figures, `doc/spec.rst`, Power); the cause was not traced.
+- **A source pause inside a precinct** of more than two lines darkens line 2k-1 of precinct k, and more lines for
+  longer pauses (`doc/spec.rst`, Bank schedule).
+- **Mutant survivors.** Survivors 26, 28, 105 and 106 cannot be seen at the ports; `make formal` proves or checks each
+  and is seen to fail on each mutant (`doc/spec.rst`, Verification). Sign-off's mutant check still counts them.
 - **Conformance:** the codestream is our subset of JPEG XS with compact headers; no conformance stream was run.
+- **Capture on the netlist** was not simulated; capture is covered by sign-off's static timing only.
+
+## Hand-off views
+
+Each is built by `make` into `build/` (never committed). The figures above name run D, whose build made these.
+
+| View | Made by | File |
+|---|---|---|
+| GDS with seal ring and fill | `make gds` (finish stage) | `build/pnr/final.gds` |
+| Final netlist, with and without supply pins | `make views` | `build/views/rotorua_vdec.v`, `rotorua_vdec_pg.v` |
+| SPEF, slow and fast corner | `make views` | `build/views/rotorua_vdec_slow.spef`, `rotorua_vdec_fast.spef` |
+| SDC per mode | `make views` | `build/views/func.sdc`, `capture.sdc`, `shift.sdc` |
+| LEF of the outline and pads | `make views` | `build/views/rotorua_vdec.lef` |
+| Timing model per corner, one session each | `make views` | `build/views/rotorua_vdec_{slow,typical,fast}.lib` |
+| Pad order | `make pad-order RUN_DIR=...` | `doc/pad_order.rst` |
+| Scan chains and test protocol | `make scan-protocol RUN_DIR=...` | `doc/scan_chains.rst`, `doc/integration.rst` |
+| IR maps per rail and mode | `make ir-maps RUN_DIR=...` | `runs/ir/` |
+
+The views hold no typical-corner SPEF; sign-off extracts its own for each corner.
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; kit cells only behind the wrappers (`sram_*`, `clk_gate`, `clk_mux`, `sync2`, `rst_sync`, `clk_fwd`, `scan_out_mux`, `pad_*`) |
-| `tb/` | the self-checking top-level bench, the four-state reset check and the final-netlist scan shift bench |
+| `tb/` | the self-checking top-level bench, the four-state reset check, the final-netlist scan shift bench, and the formal checks in `tb/formal/` |
 | `model/` | the reference model (encoder, decoder, bank map, BT.1120 lines) and the generator of `tests/cases/` |
-| `tests/cases/` | generated codestreams and expected line checksums, with their generator's command line |
+| `tests/` | generated codestreams and expected line checksums with their generator's command line, and the bad inputs of the scan checks |
 | `constraints/` | one SDC per mode: `func.sdc`, `shift.sdc`, `capture.sdc` |
 | `flow/` | the Yosys and OpenROAD scripts, one per stage, and their make rules |
-| `scripts/` | the project's own checks: floorplan rules, scan groups, scan shift simulation, clock trees, hold buffers, utilization, IR maps |
+| `scripts/` | the project's own checks: floorplan rules, scan groups, scan shift simulation and its clock phases, clock trees, hold buffers, utilization, strict antenna run, pad order, test protocol, shift activity, IR maps, macro-net length |
 | `signoff/` | the sign-off configuration; `rotorua_vdec.limits.toml` is the specification's locked limits |
-| `doc/` | `spec.rst` (the plan of record), `interface.rst` (ports and registers), `design_review.rst`, `integration.rst` |
+| `doc/` | `spec.rst` (the plan of record), `interface.rst` (ports and registers), `design_review.rst`, `integration.rst` with the test protocol and board notes, and the generated `pad_order.rst` and `scan_chains.rst` |
 | `runs/` | the table of runs, their records, report excerpts and layout pictures |
 
 ## Tools
 
 The build needs the installed tools of the machine: Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator 5,
-Icarus Verilog, KLayout, Python 3 with NumPy, the IHP SG13G2 kit in `$PDK_ROOT` and the OpenROAD flow platform files in
-`$FLOW_HOME` (read in place, never copied). Sign-off is the machine's `signoff` command; only its verdict SIGNOFF PASS
-counts as signed off.
+Icarus Verilog, SymbiYosys with Yices and ABC (for `make formal`), KLayout, Python 3 with NumPy, the IHP SG13G2 kit in
+`$PDK_ROOT` and the OpenROAD flow platform files in `$FLOW_HOME` (read in place, never copied). Sign-off is the
+machine's `signoff` command; only its verdict SIGNOFF PASS counts as signed off.
 
 ## Use
 
-    make test          # what CI runs: model checks, bench, coverage and mutants, synthesis, placement, early sign-off, floorplan rules
+    make test          # what CI runs: model checks, bench, coverage and mutants, formal checks, synthesis, placement, early sign-off, floorplan and scan rules with their bad inputs
+    make formal        # sby proofs, the reset check of every flip-flop, and each check failing on its mutant
     make signoff       # every stage from a clean checkout to GDS and the views, then signoff run in all modes and the project's own checks
+    make antenna-strict  # the kit's antenna deck without the diode credit for gates reached through a higher metal, on the final GDS
     make cases         # regenerate tests/cases from the model
 
-`make signoff THREADS=8` took 5,480 s and 13.4 GB at its peak in run B. `build/` holds every result and may be a link
-to a cache folder. A stage is redone when the content of its inputs
-changes.
+`make signoff THREADS=8` took 8,789 s and 12.6 GB at its peak in run D. The scan shift simulation with the layout's clock phases,
+which `make signoff` runs since `2d57249`, takes about 50 minutes and 18 GB more. `build/` holds every result and may
+be a link to a cache folder. A stage is redone when the content of its inputs changes.
