@@ -14,7 +14,7 @@ stage to a GDS with seal ring and fill, the ECO stage on the routed database and
 `signoff run` in all three modes and the project's own scripts. Sign-off ended SIGNOFF FAIL (22 checks passed; routing, antenna, DRC, LVS, clocks and electrical open; the record compared against run B), with the misses
 listed in `signoff/pending` and under Open items.
 
-Release 1.0 is not made. This commit differs from `ce12700` in one constraint line (the design capacitance limit, see
+Release 1.0 is not made. This commit differs from `ce12700` in one line of each mode's SDC (the design capacitance limit, see
 Open items) and in documents, the hand-over scripts and their make targets, which were run on run D's build. Its own
 clean `make signoff` has not been run, so the figures below are run D's and not a release's.
 
