@@ -68,7 +68,8 @@ First review
      - ``late``: the stream paused for three lines inside precinct 3. Lines 5 and 7 are black and counted, line 6
        and all later lines are on time and unshifted. Line 7 belongs to precinct 4, whose bytes come behind the
        pause, so the plan's "two lines and no more" holds only when the next precinct's bytes are not delayed too.
-       This is listed as open in the README.
+       The specification states what the design does for each length of pause (Bank schedule), and the README
+       lists it among the known limits.
    * - 8
      - Clocking the macros 0.8 ns early breaks the 0.6 ns skew limit and is not needed.
      - medium

@@ -283,6 +283,11 @@ foreach iterm [loads $root_net] {
   lappend tap_sinks($nearest) $iterm
 }
 
+# A stop with taps below which the trunk goes on gets a stop buffer of its own for them, so that each trunk net
+# between stops carries the next trunk buffer alone. In run D the trunk net of the north stop also fed both north
+# taps and the clock muxes: 4,362 um of wire and 0.65 pF, with 0.87 ns of slew at the next trunk buffer 1,000 um
+# south, which put every register below the middle and south stops 0.4 to 0.7 ns later on the extraction than on
+# the tree stage's estimate (core clock skew 1.018 ns, insertion 4.029 ns, slow corner).
 set input $root_net
 set index 0
 set trunk_cells {}
@@ -290,6 +295,12 @@ foreach stop $stops {
   lassign $stop y taps
   set output [add_net clknet_trunk_$index]
   lappend trunk_cells [add_buffer clkbuf_trunk_$index $trunk_master $spine_x $y $input $output]
+  set trunk_output $output
+  if {[llength $taps] && $index < [llength $stops] - 1} {
+    set output [add_net clknet_stop_$index]
+    lappend trunk_cells [add_buffer clkbuf_stop_$index $trunk_master [expr {$spine_x - 10 * $site}] $y \
+      $trunk_output $output]
+  }
   set offset 10
   foreach name $taps {
     if {$name eq "test"} {
@@ -315,7 +326,7 @@ foreach stop $stops {
     incr offset 10
     puts [format "core clock tap %s at y %.1f um: %d sinks" $name [microns $y] [llength $tap_sinks($name)]]
   }
-  set input $output
+  set input $trunk_output
   incr index
 }
 
@@ -473,6 +484,108 @@ foreach port {core_clk in_clk vid_refclk} {
   }
 }
 puts "fanout splits in the tree: $split buffers"
+
+# LEAF SPREAD
+# The builder clusters each gated net's sinks by its own geometry. Where a net's registers lie in several places
+# (the bank macros' capture registers beside their columns, registers in the spine's gaps) a leaf reached registers
+# up to 1,036 um apart: run D's tree stage had 50 leaves over 200 um, and the far registers of such a leaf saw up to
+# 391 ps of clock slew at the typical corner (limit 150 ps). The sinks of a leaf that drives only register and macro
+# clock pins are cut at the widest gap along the longer side until each group spreads over at most 150 um (half
+# perimeter). A group whose centre lies over 100 um from the leaf buffer gets a buffer of its own at that centre,
+# driven from the leaf net, so that every register sees a near buffer's edge. Nets above the leaves keep their
+# loads: a first version hung the new buffers on the leaf buffer's input net and gave that net 0.81 ns of slew on
+# the placement estimate.
+set spread_limit [ord::microns_to_dbu 150]
+set spread_reach [ord::microns_to_dbu 100]
+set spread_master sg13g2_buf_8
+
+proc spread_of {items} {
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+proc spread_groups {items limit} {
+  if {[llength $items] < 2 || [spread_of $items] <= $limit} {
+    return [list $items]
+  }
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $items]
+  set cut 1
+  set widest -1
+  for {set i 1} {$i < [llength $sorted]} {incr i} {
+    set gap [expr {[lindex $sorted $i $axis] - [lindex $sorted [expr {$i - 1}] $axis]}]
+    if {$gap > $widest} {
+      set widest $gap
+      set cut $i
+    }
+  }
+  return [concat [spread_groups [lrange $sorted 0 [expr {$cut - 1}]] $limit] \
+    [spread_groups [lrange $sorted $cut end] $limit]]
+}
+
+proc centre_of {items} {
+  set count [llength $items]
+  return [list [expr {[tcl::mathop::+ {*}[lmap item $items {lindex $item 1}]] / $count}] \
+    [expr {[tcl::mathop::+ {*}[lmap item $items {lindex $item 2}]] / $count}]]
+}
+
+# A leaf sink: a register's or macro's clock pin, a lockup latch's enable, or a dummy load of the builder.
+proc is_leaf_sink {iterm} {
+  set inst [$iterm getInst]
+  set master [$inst getMaster]
+  return [expr {[$master isBlock] || [string match clkload* [$inst getName]]
+    || ([regexp {^sg13g2_(s?df|dl)} [$master getName]] && [[$iterm getMTerm] getName] in {CLK GATE GATE_N})}]
+}
+
+set spread_leaves 0
+set spread_buffers 0
+foreach port {core_clk in_clk vid_refclk} {
+  foreach net [clock_network_nets [pad_output_net $port]] {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    set sinks [loads $net]
+    if {$driver eq "" || ![is_buffer_master [$driver getMaster]] || $driver in $trunk_cells || [llength $sinks] < 2} {
+      continue
+    }
+    if {[llength [lsearch -all -inline [lmap iterm $sinks {is_leaf_sink $iterm}] 0]]} {
+      continue
+    }
+    set items [lmap iterm $sinks {list $iterm {*}[location $iterm]}]
+    set spread [spread_of $items]
+    if {$spread <= $spread_limit} {
+      continue
+    }
+    set groups [spread_groups $items $spread_limit]
+    set box [$driver getBBox]
+    set driver_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set driver_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set added 0
+    foreach group $groups {
+      lassign [centre_of $group] x y
+      if {abs($x - $driver_x) + abs($y - $driver_y) <= $spread_reach} {
+        continue
+      }
+      set pins [lmap item $group {sta::find_pin [pin_name [lindex $item 0]]}]
+      insert_buffer -buffer_cell $spread_master -load_pins $pins -location [list [microns $x] [microns $y]] \
+        -buffer_name clkbuf_spread -net_name clknet_spread
+      incr added
+    }
+    incr spread_buffers $added
+    incr spread_leaves
+    puts [format "leaf %s: sinks over %.0f um, %d groups, %d buffers" [$net getName] [microns $spread] \
+      [llength $groups] $added]
+  }
+}
+puts "spread leaves: $spread_leaves cut, $spread_buffers buffers added"
 
 set_propagated_clock [all_clocks]
 detailed_placement

@@ -366,7 +366,7 @@ proc repair_extracted_loads {} {
 
 file delete -force $pnr_dir/6_eco_droute.log
 set masters_initial [cell_masters]
-set rounds [env_or ECO_ROUNDS 2]
+set timing_rounds {
 for {set round 1} {$round <= $rounds && [timing_misses]} {incr round} {
   set masters_before [cell_masters]
   set pins_before [net_pins]
@@ -397,15 +397,20 @@ for {set round 1} {$round <= $rounds && [timing_misses]} {incr round} {
   rename design_is_routed {}
   rename design_is_routed_checked design_is_routed
 
-  route_changes $masters_before $pins_before "timing round $round"
-  read_parasitics 6_eco_round$round
-  report_state "timing round $round, routed" [drc_markers $last_markers]
+  route_changes $masters_before $pins_before "${phase}timing round $round"
+  read_parasitics 6_eco_${phase_file}round$round
+  report_state "${phase}timing round $round, routed" [drc_markers $last_markers]
 }
+}
+set phase ""
+set phase_file ""
+set rounds [env_or ECO_ROUNDS 2]
+eval $timing_rounds
 
 # ANTENNAS
 # Long nets routed again can break the ratio again, so the repair is repeated on the new routes. Diodes also go on
 # the held clock nets: a diode only adds a pin.
-set rounds [env_or ECO_ANTENNA_ROUNDS 3]
+set antenna_rounds {
 for {set round 1} {$round <= $rounds && [check_antennas] > 0} {incr round} {
   set masters_before [cell_masters]
   set pins_before [net_pins]
@@ -418,9 +423,12 @@ for {set round 1} {$round <= $rounds && [check_antennas] > 0} {incr round} {
   foreach net $held_nets {
     $net setDoNotTouch 1
   }
-  route_changes $masters_before $pins_before "antenna round $round"
-  report_state "antenna round $round, routed" [drc_markers $last_markers]
+  route_changes $masters_before $pins_before "${phase}antenna round $round"
+  report_state "${phase}antenna round $round, routed" [drc_markers $last_markers]
 }
+}
+set rounds [env_or ECO_ANTENNA_ROUNDS 3]
+eval $antenna_rounds
 
 # ROUTER MARKERS
 # The nets at a marker have been routed again from scratch in each round above. Where a marker outlives that, its
@@ -474,6 +482,17 @@ for {set round 1} {$round <= $rounds && [drc_markers $last_markers] > 0} {incr r
   route_changes $masters_before $pins_before "marker round $round"
   report_state "marker round $round, routed" [drc_markers $last_markers]
 }
+
+# CLOSING ROUNDS
+# The marker rounds route nets again, and in run D they raised the antenna nets from 2 to 7 and left an SRAM data
+# pin at 1.124 ns of slew (limit 0.595 ns) on a net routed after the last timing round. One more timing round and
+# antenna rounds follow, each only where its check still fails.
+set phase "closing "
+set phase_file closing_
+set rounds 1
+eval $timing_rounds
+set rounds [env_or ECO_ANTENNA_ROUNDS 3]
+eval $antenna_rounds
 
 # FILL
 # The input's fill stays where no round ran.

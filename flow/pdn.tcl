@@ -47,7 +47,7 @@ foreach shift {0 1} {
   add_pdn_stripe -grid core_grid -layer TopMetal2 -width $strip_width -pitch $stripe_pitch \
     -offset [expr {$stripe_pitch / 4 + $shift * ($strip_width + $strip_gap)}] -extend_to_core_ring
 }
-add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1} -max_columns 2
 add_pdn_connect -grid core_grid -layers {TopMetal1 TopMetal2}
 
 # MACRO GRID
@@ -63,6 +63,74 @@ add_pdn_connect -grid sram_grid -layers {Metal4 TopMetal1}
 add_pdn_connect -grid sram_grid -layers {TopMetal1 TopMetal2}
 
 pdngen
+
+# MACRO VIA STACKS ON ONE BAR IN FOUR
+# Each SRAM has a VDD bar (VDD! and VDDARRAY! share it) and a VSS bar every 11.24 um, 2.81 um wide, so bars cover
+# half the macro, and pdngen stacks vias from every bar up to each TopMetal1 strap it crosses. A Metal5 track that
+# meets one of those stacks cannot cross the column, and run D's detailed route left 38 of its 40 markers on Metal5
+# over the middle columns. Only the stacks on one bar in four of each net are kept (the two end bars of a net too),
+# so a net keeps 17 to 18 bars on a bank SRAM and five to six on the counter SRAM. The SRAM's own grid joins its
+# bars; the drop over each macro is read from sign-off's IR map of the final layout.
+set bar_step [env_or MACRO_BAR_STEP 4]
+
+proc via_layers {box} {
+  if {[set via [$box getBlockVia]] ne "NULL"} {
+    return [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+  }
+  set via [$box getTechVia]
+  return [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+}
+
+proc thin_macro_stacks {step} {
+  set block [ord::get_db_block]
+  set removed 0
+  set kept 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $::macro_masters} {
+      continue
+    }
+    set inst_box [$inst getBBox]
+    foreach net_name {VDD VSS} {
+      # Vias from Metal4 to Metal5 and Metal5 to TopMetal1 inside the macro, by the centre line of their bar.
+      set by_bar [dict create]
+      foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+          if {![$box isVia] || [via_layers $box] ni {{Metal4 Metal5} {Metal5 TopMetal1}}} {
+            continue
+          }
+          set x [expr {([$box xMin] + [$box xMax]) / 2}]
+          set y [expr {([$box yMin] + [$box yMax]) / 2}]
+          if {$x < [$inst_box xMin] || $x > [$inst_box xMax] || $y < [$inst_box yMin] || $y > [$inst_box yMax]} {
+            continue
+          }
+          # The bars run along the macro's short side: east to west on a macro stood on end.
+          set upright [expr {[$inst_box getDY] > [$inst_box getDX]}]
+          set key [expr {$upright ? $y : $x}]
+          dict lappend by_bar $key $box
+        }
+      }
+      set bars [lsort -integer [dict keys $by_bar]]
+      set last [expr {[llength $bars] - 1}]
+      if {$last < 0} {
+        error "thin_macro_stacks: no via stacks to $net_name in [$inst getName]"
+      }
+      set index -1
+      foreach key $bars {
+        incr index
+        if {$index % $step == 0 || $index == $last} {
+          incr kept
+          continue
+        }
+        foreach box [dict get $by_bar $key] {
+          odb::dbSBox_destroy $box
+          incr removed
+        }
+      }
+    }
+  }
+  puts "macro via stacks: $removed vias removed, $kept bars per macro and net kept in all"
+}
+thin_macro_stacks $bar_step
 
 # PAD STRAPS
 # pdngen joins pads to the ring only across the west and east edges, and there to every pad of the I/O ring.

@@ -237,8 +237,10 @@ global_connect
 # DETAILED ROUTE
 file delete -force $pnr_dir/5_route_droute.log
 # The router's passes are capped so that a route that does not converge still ends with a database and its markers.
+# Run D's route still fell from 1,731 to 746 markers in its tenth and last pass, so the cap here is twenty; the
+# router stops earlier once no marker is left.
 tee -file $pnr_dir/5_route_droute.log [list detailed_route -output_drc $pnr_dir/5_route_drc.rpt -verbose 1 \
-  -droute_end_iter [env_or DROUTE_END_ITER 10]]
+  -droute_end_iter [env_or DROUTE_END_ITER 20]]
 
 write_db $pnr_dir/5_route.odb
 write_def $pnr_dir/5_route.def

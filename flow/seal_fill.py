@@ -49,7 +49,9 @@ MACRO_METALS = ("Metal1", "Metal2", "Metal3", "Metal4")
 # Between the routes of the core the squares above fit too seldom: Metal2 and Metal3 stayed at 22.6 % and 24.9 % in
 # the 800 um windows over the middle of the core (limit 25 %). These layers get 1.0 um squares (the filler's minimum
 # width) in what is left, on a 1.42 um pitch laid three times with a diagonal shift of a third of the pitch.
-FINE_METALS = ("Metal2", "Metal3")
+# Metal5 over the middle columns, where it carries the crossing routes, was at 22.8 % in run D's worst window
+# (12.3 % routes, 10.5 % squares, at x 800 to 1,600 um and y 1,600 to 2,400 um), so it gets them too.
+FINE_METALS = ("Metal2", "Metal3", "Metal5")
 FINE_SIZE = 1.0
 FINE_PITCH = 1.42
 FINE_SHIFTS = (0.0, 0.475, 0.945)
