@@ -772,11 +772,12 @@ Shift activity
 ~~~~~~~~~~~~~~
 
 The shift figure is only as good as the power run's activity, which must move data through the chains the way the
-tester does. We compare it with the shift simulation of run B's final netlist (integration notes, Exit checks), run by
-``scripts/scan_shift.sh`` in ``/var/cache/rotorua-vdec/h_hand_build/scan_rerun``. Its activity covers the last 768 test-clock
-edges of a shift of random data with the slow corner's clock phases.
-``scripts/shift_activity.py`` (``make shift-activity``) reads both activity files and counts, for every one of the
-4,121 scan flip-flops, the transitions of Q and the pulses on CLK per test-clock edge:
+tester does. ``scripts/shift_activity.py`` (``make shift-activity``) compares the activity of sign-off's shift power
+run with the shift simulation of the final netlist (integration notes, Exit checks; ``scripts/scan_shift.sh``, whose
+activity covers the last 768 test-clock edges of a shift of random data with the slow corner's clock phases). For
+every one of the 4,121 scan flip-flops it counts the transitions of Q and the pulses on CLK per test-clock edge.
+Run D (commit ce12700; power run in its sign-off folder, shift simulation in
+``/var/cache/rotorua-vdec/scan_runD/scan``) gave:
 
 .. list-table::
    :header-rows: 1
@@ -785,14 +786,21 @@ edges of a shift of random data with the slow corner's clock phases.
      - Shift power run
      - Shift simulation
    * - Q toggles per scan flip-flop and test-clock edge
-     - 0.1526
-     - 0.1686
+     - 0.1528
+     - 0.1688
    * - Share of test-clock edges that clock a scan flip-flop of group A, B, C
-     - 0.3335, 0.3335, 0.3333
+     - 0.3336, 0.3334, 0.3332
      - 0.3333, 0.3333, 0.3333
+   * - Q toggles in the first, second, third and last quarter of each chain
+     - 0.1650, 0.1562, 0.1487, 0.1412
+     - 0.1708, 0.1677, 0.1674, 0.1693
 
 Random data toggles a flip-flop on half of its shifts, and each flip-flop shifts on one edge in three, so about
 0.167 toggles an edge are expected. Both runs clock every group on one edge in three. The power run toggles its scan
-flip-flops at 0.905 times the simulation's rate. We have not traced the difference. Scaled to the simulation's rate,
-the flip-flop and logic power of the shift run (3.77 and 5.33 mW) would grow by about 1 mW, which leaves the shift
+flip-flops at 0.905 times the simulation's rate, and its rate falls along the chain while the simulation's does
+not. The power run's window starts at the first edge of its last burst, when the chains hold the data captured
+before it: a flip-flop at a fraction f along its chain shifts that data out for about f times the 1,554 edges of a
+full shift, out of the window's 1,800, while one near the scan input sees random data almost from the start. The
+simulation's window starts after the chains are full of random data. Scaled to the simulation's rate, the
+flip-flop and logic power of run B's shift run (3.77 and 5.33 mW) would grow by about 1 mW, which leaves the shift
 power far below the functional figure.

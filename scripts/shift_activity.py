@@ -27,9 +27,14 @@ with open(chain_report) as stream:
 for fields in rows:
     if len(fields) == 6 and fields[0].isdigit():
         chain_group[int(fields[0])] = fields[1]
+flop_place = {}
 for fields in rows:
     if len(fields) == 5 and fields[2] == "flop":
         flop_group[fields[3]] = chain_group.get(int(fields[0]))
+        flop_place[fields[3]] = (int(fields[0]), int(fields[1]))
+chain_length = {}
+for chain, position in flop_place.values():
+    chain_length[chain] = max(chain_length.get(chain, 0), position + 1)
 if not flop_group or None in flop_group.values():
     fail(f"{chain_report} gives no group for its scan flip-flops")
 
@@ -65,7 +70,8 @@ edges_per_second = rates["core_clk"] / 2
 for flop in flop_group:
     if f"{flop}.Q" not in rates or f"{flop}.CLK" not in rates:
         fail(f"{power_activity} has no Q or CLK of {flop}")
-power = summary("power run", 1.0, {flop: rates[f"{flop}.Q"] / edges_per_second for flop in flop_group},
+power_rates = {flop: rates[f"{flop}.Q"] / edges_per_second for flop in flop_group}
+power = summary("power run", 1.0, power_rates,
                 {flop: rates[f"{flop}.CLK"] / 2 / edges_per_second for flop in flop_group})
 power["edges"] = None
 
@@ -121,6 +127,7 @@ if "core_clk" not in net_rises:
 missing = wanted - set(net_transitions)
 if missing:
     fail(f"{simulation_activity} lacks {len(missing)} nets, for example {sorted(missing)[0]}")
+simulation_rates = {flop: net_transitions[pins[flop][0]] / net_rises["core_clk"] for flop in flop_group}
 simulation = summary("shift simulation", net_rises["core_clk"],
                      {flop: net_transitions[pins[flop][0]] for flop in flop_group},
                      {flop: net_rises[pins[flop][1]] for flop in flop_group})
@@ -135,6 +142,19 @@ print(f"{'edges that clock a flip-flop':34s} {power['clocked']:10.4f} {simulatio
 for group in groups:
     print(f"{'  of group ' + group:34s} {power['shares'][group]:10.4f} {simulation['shares'][group]:10.4f}")
 print(f"ratio of toggles, power run to simulation: {power['toggles'] / simulation['toggles']:.3f}")
+
+# BY PLACE IN THE CHAIN
+# A flip-flop far from its scan input shifts out the data captured before the burst for longer than one near it, so
+# a window that starts at a burst's first edge sees fewer random toggles towards the scan outputs.
+quarters = ("first", "second", "third", "last")
+print(f"{'Q toggles by quarter of the chain':34s} {'power run':>10s} {'simulation':>10s}")
+for quarter, name in enumerate(quarters):
+    members = [flop for flop, (chain, position) in flop_place.items()
+               if position * len(quarters) // chain_length[chain] == quarter]
+    by_run = []
+    for figures in (power_rates, simulation_rates):
+        by_run.append(sum(figures[flop] for flop in members) / len(members))
+    print(f"{'  ' + name + ' quarter':34s} {by_run[0]:10.4f} {by_run[1]:10.4f}")
 
 # Staggered shift clocks each group on one edge in three; activity that does not is not a shift.
 failed = False

@@ -81,7 +81,9 @@ Each is listed with its figure in `signoff/pending` (sign-off's checks) or here 
 - **Release.** Release 1.0 needs a clean `make signoff` of the release commit; this commit's own run has not been
   made. The scan shift simulation with the layout's clock phases adds about 50 minutes and 18 GB to it.
 - **Shift power activity.** The shift power run toggles its scan flip-flops 0.905 times as often as the shift
-  simulation (run B's figures, `doc/spec.rst`, Power); the cause was not traced.
+  simulation (run D), because its window starts while the chains still shift out captured data: its rate falls
+  from 0.165 in the first quarter of each chain to 0.141 in the last, where the simulation's stays at 0.17
+  (`doc/spec.rst`, Shift activity). The power figure is therefore about 1 mW low.
 - **A source pause inside a precinct** of more than two lines darkens line 2k-1 of precinct k, and more lines for
   longer pauses (`doc/spec.rst`, Bank schedule).
 - **Mutant survivors.** Survivors 26, 28, 105 and 106 cannot be seen at the ports; `make formal` proves or checks each
