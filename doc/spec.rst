@@ -566,12 +566,17 @@ The bands share the free width 44 to 56, because with equal bands the east band 
 macros of each column are spread evenly over the core height, which leaves gaps of 110 um in the three-macro columns
 and 41 um in the west column. Traffic between the bands crosses the middle columns in their gaps and over the macros
 on Metal5 and TopMetal2. The core clock comes down from its pad between the middle columns and feeds one tap in
-each of their two inner gaps. Macro halos are 20 um, and each pin edge has a soft blockage of 30 um beyond its halo.
+each of their two inner gaps. A trunk buffer stands in each gap, and the taps of the north gap hang on a stop buffer
+of their own, so that the trunk net between the gaps carries one load. Below the taps the tree builder's leaves are
+cut where their sinks spread over 150 um, and each group of a cut leaf that lies over 100 um from the leaf buffer gets
+a buffer beside it. Macro halos are 20 um, and each pin edge has a soft blockage of 30 um beyond its halo.
 
-The turned macros' Metal4 supply pins run across the column. TopMetal1 straps of 4 um at a 40 um pitch over each
-macro cross all of them with via stacks, one VDD strap within the 39 um of ``VDD!`` at the pin edge, and meet the
-TopMetal2 stripes of the core grid. The rest of the grid is a TopMetal1 and TopMetal2 ring fed from the core supply
-pads, stripes on both over the core and Metal1 rails. Its pitch is set from the drop budget of 1.6% of 1.2 V
+The turned macros' Metal4 supply bars run across the column, one every 5.62 um, alternating VDD and VSS. TopMetal1
+straps of 4 um over each macro, VDD and VSS alternating 40 um apart, cross them and meet the TopMetal2 stripes. Via
+stacks join the straps to one bar in four of each net and to the end bars, so that the Metal5 pads of the stacks leave
+most Metal5 tracks free to cross the column. The macro's own grid joins its bars. The Metal1 rails meet the TopMetal1
+stripes with stacks two cuts wide, to keep Metal2 to Metal4 open under the stripes. The rest of the grid is a
+TopMetal1 and TopMetal2 ring fed from the core supply pads, stripes on both over the core and Metal1 rails. Its pitch is set from the drop budget of 1.6% of 1.2 V
 (19.2 mV) on each core rail.
 
 The video output flip-flops, the scan output muxes and the forwarded clock's inverter and delay cells are placed in
@@ -744,8 +749,8 @@ Power
 -----
 
 Sign-off computes power at the typical corner (typ_1p20V_25C) from the activity of a gate-level run of the bench,
-and the static IR drop from that power. Run B (commit f632059, build folder
-``/var/cache/rotorua-vdec/release2_build``) gave:
+and the static IR drop from that power. Run E (commit 04ae6dd, build folder
+``/var/cache/rotorua-vdec/release5_build``) gave:
 
 .. list-table::
    :header-rows: 1
@@ -758,13 +763,13 @@ and the static IR drop from that power. Run B (commit f632059, build folder
    * - func
      - ``test=workload``
      - 2,205.7 us
-     - 92.8 mW
-     - 2.49 mV (0.21%, VSS)
+     - 93.1 mW
+     - 5.21 mV (0.43%, VSS)
    * - shift
      - ``test=shift +shift_edges=1800 +shift_only``, last burst
      - 60.0 us, 1,800 test-clock edges
-     - 17.8 mW
-     - 0.60 mV (0.05%, VSS)
+     - 17.9 mW
+     - 1.71 mV (0.14%, VSS)
 
 The drop maps of both modes and the drop beside each SRAM are in the run record IR drop per mode.
 
@@ -776,8 +781,8 @@ tester does. ``scripts/shift_activity.py`` (``make shift-activity``) compares th
 run with the shift simulation of the final netlist (integration notes, Exit checks; ``scripts/scan_shift.sh``, whose
 activity covers the last 768 test-clock edges of a shift of random data with the slow corner's clock phases). For
 every one of the 4,121 scan flip-flops it counts the transitions of Q and the pulses on CLK per test-clock edge.
-Run D (commit ce12700; power run in its sign-off folder, shift simulation in
-``/var/cache/rotorua-vdec/scan_runD/scan``) gave:
+Run E (commit 04ae6dd; power run and shift simulation in its ``make signoff``, build folder
+``/var/cache/rotorua-vdec/release5_build``) gave:
 
 .. list-table::
    :header-rows: 1
@@ -786,18 +791,18 @@ Run D (commit ce12700; power run in its sign-off folder, shift simulation in
      - Shift power run
      - Shift simulation
    * - Q toggles per scan flip-flop and test-clock edge
-     - 0.1528
+     - 0.1510
      - 0.1688
    * - Share of test-clock edges that clock a scan flip-flop of group A, B, C
-     - 0.3336, 0.3334, 0.3332
+     - 0.3335, 0.3334, 0.3333
      - 0.3333, 0.3333, 0.3333
    * - Q toggles in the first, second, third and last quarter of each chain
-     - 0.1650, 0.1562, 0.1487, 0.1412
-     - 0.1708, 0.1677, 0.1674, 0.1693
+     - 0.1622, 0.1543, 0.1481, 0.1395
+     - 0.1708, 0.1676, 0.1674, 0.1693
 
 Random data toggles a flip-flop on half of its shifts, and each flip-flop shifts on one edge in three, so about
 0.167 toggles an edge are expected. Both runs clock every group on one edge in three. The power run toggles its scan
-flip-flops at 0.905 times the simulation's rate, and its rate falls along the chain while the simulation's does
+flip-flops at 0.895 times the simulation's rate, and its rate falls along the chain while the simulation's does
 not. The power run's window starts at the first edge of its last burst, when the chains hold the data captured
 before it: a flip-flop at a fraction f along its chain shifts that data out for about f times the 1,554 edges of a
 full shift, out of the window's 1,800, while one near the scan input sees random data almost from the start. The

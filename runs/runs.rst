@@ -124,3 +124,39 @@ setup slack is per clock, with ideal clocks unless the row says otherwise. Each 
      - 182
      - 40 router violations; DRC 2 rules (M5.b 2, M5Fil.h 6 windows); LVS 18 shorts
      - 617,226 (54.1% utilization)
+   * - :doc:`10-run-e` trial 1
+     - 04ae6dd's flow files on run D's netlist (scratch clone)
+     - ECO stage (``6_eco.odb``); no sign-off run
+     - func setup +0.057 (slow, extracted with the corners' RC scaled)
+     - not recorded
+     - +0.035 (func and capture, fast)
+     - 169 at placement, 2 in the route stage
+     - 0 router markers, 0 antenna nets
+     - 602,533 (53.8%)
+   * - :doc:`10-run-e` trial 2
+     - 04ae6dd with every group of a far clock leaf buffered (scratch clone)
+     - route stage; no sign-off run
+     - func setup +0.027 (slow, route stage's extraction)
+     - not recorded
+     - +0.082 (route stage's extraction)
+     - 0 in the route stage
+     - 0 router markers
+     - 605,407 at the route stage (53.8%)
+   * - :doc:`10-run-e` trial 3
+     - trial 2 with the leaf reach on every leaf and SRAM outputs in the ECO's slew check (scratch clone)
+     - ECO stage (``6_eco.odb``); no sign-off run
+     - func setup -0.167 (slow, extracted with the corners' RC scaled)
+     - not recorded
+     - +0.053 (fast, every mode)
+     - not recorded
+     - 0 router markers, 0 antenna nets; 9 SRAM read-data pins over their slew limit
+     - not recorded
+   * - :doc:`10-run-e`
+     - 04ae6dd (release 1.0); sign-off again at 8f8c1be on the same build
+     - GDS with seal ring and fill; ECO stage; sign-off in all modes (one ``make signoff`` from a clean checkout)
+     - func setup +0.057 (slow, extracted); test modes above +8
+     - 0
+     - +0.035 (fast, func and capture), +0.056 (shift)
+     - 169 at placement, 2 in the route stage
+     - 0 router violations; DRC and LVS clean; 0 antenna nets
+     - 602,533 (53.8% utilization)

@@ -8,92 +8,85 @@ cells, 13 SRAM macros and 68 pads, with staggered-clock scan in three groups.
 
 ![routed layout](runs/layout.png)
 
-The design is **not signed off**. The layout of record is run D (`runs/09-run-d.rst`): one `make signoff THREADS=8`
-from a clean checkout of commit `ce12700`, on the 3:2 floorplan with the SRAMs on end in four columns. It built every
+The design is **not signed off**, and **release 1.0** is made with two sign-off items open. The layout of release 1.0 is
+run E (`runs/10-run-e.rst`): one `make signoff THREADS=8` from a clean checkout of commit `04ae6dd`, which built every
 stage to a GDS with seal ring and fill, the ECO stage on the routed database and the hand-off views, and ran
-`signoff run` in all three modes and the project's own scripts. Sign-off ended SIGNOFF FAIL (22 checks passed; routing, antenna, DRC, LVS, clocks and electrical open; the record compared against run B), with the misses
-listed in `signoff/pending` and under Open items.
+`signoff run` in all three modes and the project's own scripts. Its verdict was SIGNOFF FAIL, because run D's
+pending rows for routing, antenna, DRC and LVS had nothing left to fail under them and the record still held run D's
+figures. Commit `5ddfe73` sets `signoff/pending` to the two open checks and `8f8c1be` renews the record from run E's
+build. `signoff run signoff/rotorua_vdec.toml` at `8f8c1be` on run E's build then ended
+**SIGNOFF OPEN (28 passed; open: clocks, electrical)**, with both listed in `signoff/pending` and under Open items.
 
-Release 1.0 is not made. This commit differs from `ce12700` in one line of each mode's SDC (the design capacitance limit, see
-Open items) and in documents, the hand-over scripts and their make targets, which were run on run D's build. Its own
-clean `make signoff` has not been run, so the figures below are run D's and not a release's.
+Later commits change the pending rows and the record named above, documents, run records and the shift-activity
+script, which `make signoff` does not run. The flow, RTL and constraints are those of `04ae6dd`, so a clean
+`make signoff` of this commit would rebuild run E's layout and judge it as the run at `8f8c1be` did. That run has
+not been made.
 
 ## Targets
 
-Figures come from run D, commit `ce12700`: `make signoff THREADS=8` from a fresh clone (`runs/09-run-d.rst`), and
-from the project's scripts run on run D's build where the row says so. Bench figures are sign-off's bench and
-gate-level runs in run D.
+Figures come from run E, commit `04ae6dd` (`runs/10-run-e.rst`), from the sign-off of its build at `8f8c1be`, and from
+the project's scripts run by its `make signoff` or on its build where the row says so. Bench figures are sign-off's
+bench and gate-level runs.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Units, SRAMs, pads | all units, 13 SRAMs, 68 pads | all in the routed design | run D | met |
-| Cells | about 30,000 | 24,062 logic cells and 30,144 in all after synthesis; 39,288 placed cells with scan, tree, repairs, diodes and fill | `signoff` size, run D | met |
-| Throughput: underflows in the workload | 0 | 0 | `signoff` bench and gate-level runs, run D | met |
-| Throughput: first bank write to end of horizontal synthesis | at most 6,815 cycles | 6,125 at the workload's pace; 6,104 (`decode_cycles`) at the full ingress rate, 11.6% frame-rate margin | `signoff` bench, run D | met at RTL |
+| Units, SRAMs, pads | all units, 13 SRAMs, 68 pads | all in the routed design | run E | met |
+| Cells | about 30,000 | 24,062 logic cells and 30,144 in all after synthesis; 38,372 placed cells with scan, tree, repairs, diodes and fill | `signoff` size and placement, run E | met |
+| Throughput: underflows in the workload | 0 | 0 | `signoff` bench and gate-level runs, run E | met |
+| Throughput: first bank write to end of horizontal synthesis | at most 6,815 cycles | 6,125 at the workload's pace; 6,104 (`decode_cycles`) at the full ingress rate, 11.6% frame-rate margin | `signoff` bench, run E | met at RTL |
 | Latency, first byte to first pixel | at most 6 lines | at most 4.97 lines in the workload | bench at `21c4711` | met at RTL |
-| Coverage, lines and branches | 90% | 98.4% lines, 96.8% branches | `signoff` coverage, run D | met |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20; the 4 survivors fail their own checks in `make formal` | `signoff` mutants, run D | met |
-| Die outline | about 3:2, taller than wide; at most 8.15 mm2 | 2,331 x 3,494 um (1.499), 8,144,514 um2 | `scripts/check_floorplan.tcl`, `signoff` goals, run D | met |
-| Core utilization | 53% within one point | 54.1% (617,226 um2 of cells, 1,846,538 um2 of macros) | `scripts/utilization.tcl`, run D | **open** (1.1 points over) |
-| Setup, every mode and corner, extracted | no violation | met: func slow +0.100 ns, capture and shift above +8 ns | `signoff` slack, run D | met |
-| Hold, every mode and corner, extracted | no violation | met: +0.063 ns at the fast corner in func, capture and shift, with all 4,121 scan flip-flops clocked in shift | `signoff` slack, run D | met |
-| Insertion delay, each pad | at most 3.5 ns | core and test clock 4.029 ns at the slow corner (tree stage: 3.455 ns) | `scripts/clock_tree_report.tcl`, run D | **open** |
-| Skew per domain, every mode | at most 0.6 ns | core and test clock 1.018 ns slow, 0.649 ns fast; in_clk 0.052, vid_refclk 0.076 ns | same | **open** |
-| Clock-pin slew | 150 ps at typical | 391 ps on 21 of 4,184 pins | `signoff` clocks, run D | **open** |
-| Video output budget | 5.4 ns setup, 1.0 ns hold at 8 pF | sign-off's output items pass at all three corners | `signoff` slack, run D | met |
-| Scan flip-flops per shift edge | at most 40% | 37.2%, 37.7%, 25.1% | `scripts/scan_groups.tcl` on run D's `final.odb` | met |
+| Coverage, lines and branches | 90% | 98.4% lines, 96.8% branches | `signoff` coverage, run E | met |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20; the 4 survivors fail their own checks in `make formal` | `signoff` mutants, run E | met |
+| Die outline | about 3:2, taller than wide; at most 8.15 mm2 | 2,331 x 3,494 um (1.499), 8,144,514 um2 | `scripts/check_floorplan.tcl`, `signoff` goals, run E | met |
+| Core utilization | 53% within one point | 53.8% (602,533 um2 of cells, 1,846,538 um2 of macros) | `scripts/utilization.tcl`, run E | met |
+| Setup, every mode and corner, extracted | no violation | func slow +0.057 ns; capture and shift above +8 ns | `signoff` slack, run E | met |
+| Hold, every mode and corner, extracted | no violation | +0.035 ns at the fast corner in func and capture, +0.056 ns in shift, with all 4,121 scan flip-flops clocked in shift | `signoff` slack, run E | met |
+| Insertion delay, each pad | at most 3.5 ns | core and test clock 3.861 ns at the slow corner (run D 4.029 ns); 3.603 ns at the tree stage on the placement estimate | `scripts/clock_tree_report.tcl`, run E | **open** |
+| Skew per domain, every mode | at most 0.6 ns | core clock 0.853 ns slow, 0.553 ns fast; test clock 1.033 ns slow, 0.638 ns fast, its earliest registers being the video ones; in_clk 0.031 ns, vid_refclk 0.161 ns | same | **open** |
+| Clock-pin slew | 150 ps at typical | 183 ps on 7 of 4,186 pins (run D: 391 ps on 21) | `signoff` clocks, run E | **open** |
+| Video output budget | 5.4 ns setup, 1.0 ns hold at 8 pF | sign-off's output items pass at all three corners | `signoff` slack, run E | met |
+| Scan flip-flops per shift edge | at most 40% | 37.2%, 37.7%, 25.1% | `scripts/scan_groups.tcl`, run E | met |
 | Scan chain length | within 2% of the mean | 511 to 518 flip-flops, -0.8% to +0.6% of the mean | same | met |
-| Final-netlist shift simulation | every chain in staggered order | 8 chains of 511 to 518 flip-flops pass in staggered order at the slow and fast corners with the layout's test-clock phases, 0 bits wrong, flush pattern too (3,314 s, 18.1 GB) | `make scan-shift` (`scripts/scan_shift.sh` of `2d57249`) on run D's build; the version of `ce12700` in run D's `make signoff` also passed | met |
-| Hold buffers | under 10% of cell area | 2.56% (964 cells) | `scripts/hold_buffers.tcl`, run D | met |
-| IR drop per core rail, functional | 1.6% of 1.2 V | 0.27% (3.26 mV) on VDD, 0.23% on VSS, at 93.6 mW of workload power | `signoff` ir, run D; maps in `runs/ir/` | met |
-| IR drop per core rail, shift | 1.6% of 1.2 V | 0.05% (0.65 mV) on VDD at 18.1 mW | `signoff run signoff/rotorua_vdec_shift.toml --only power,ir`, run D | met |
-| Slew and capacitance | the cells' and SDC's limits | slew over on 4 SRAM data pins (1.124 ns against 0.595 ns); capacitance over on 211 pins against the SDC's 0.3 pF design limit | `signoff` electrical, run D | **open** |
-| Global-route overflow | 0 | 182 after the tree, left to the detailed router | route stage, run D | **open** |
-| Detailed-route markers, antennas | none | 40 router violations (38 on Metal5 over the middle SRAM columns, 2 Metal3 shorts to the grid); 7 antenna nets; strict SRAM-input deck 30 of 176 markers over 220 | antenna and ECO stages, `signoff` routing and antenna, `make antenna-strict`, run D | **open** |
-| DRC, LVS of the GDS with seal ring and fill | clean | DRC: M5.b (2) at a router marker and M5Fil.h in 6 windows; run B's seven failing rules pass. LVS: 18 shorts, the router's | `signoff` drc, lvs, run D | **open** |
+| Final-netlist shift simulation | every chain in staggered order | 8 chains of 511 to 518 flip-flops pass in staggered order at the slow and fast corners with the layout's test-clock phases, 0 bits wrong, and the flush pattern passes | `scripts/scan_shift.sh` in run E's `make signoff` | met |
+| Hold buffers | under 10% of cell area | 1.73% (637 cells) | `scripts/hold_buffers.tcl`, run E | met |
+| IR drop per core rail, functional | 1.6% of 1.2 V | 0.43% (5.21 mV) on VSS, 0.39% on VDD, at 93.1 mW of workload power | `signoff` ir, run E; maps in `runs/ir/` | met |
+| IR drop per core rail, shift | 1.6% of 1.2 V | 0.14% (1.71 mV) on VSS at 17.9 mW | `signoff run signoff/rotorua_vdec_shift.toml --only power,ir`, run E | met |
+| Slew and capacitance | the cells' and SDC's limits | capacitance met; slew over 1 ns on 4 SRAM read-data pins, worst 1.113 ns | `signoff` electrical, run E | **open** |
+| Global-route overflow | 0 | 2 in the route stage (169 at placement) | route stage, run E | open (the detailed router ended with none) |
+| Detailed-route markers, antennas | none | 0 router violations, 0 antenna nets; strict SRAM-input deck 90 markers, worst ratio 196.5, none over 220 | antenna and ECO stages, `signoff` routing and antenna, `scripts/antenna_strict.sh` on run E's GDS | met |
+| DRC, LVS of the GDS with seal ring and fill | clean | clean | `signoff` drc, lvs, run E | met |
 
 ## Open items
 
-Each is listed with its figure in `signoff/pending` (sign-off's checks) or here (the project's own scripts).
+Each sign-off item is listed with its figure in `signoff/pending`, and each has three tries in `runs/10-run-e.rst`.
 
-- **Metal5 over the middle SRAM columns.** The turned SRAMs' Metal4 supply bars meet the macro grid's TopMetal1 straps
-  with via stacks, and each stack leaves a Metal5 pad; about half of the Metal5 tracks that cross a macro end at a
-  pad. The traffic between the two logic bands crosses the middle columns on Metal5, so detailed routing stopped at
-  746 markers after ten rounds (global route: 182 overflow). Next: connect one supply bar in four, which the SRAM's own
-  grid joins, and give the route stage more rounds (`runs/09-run-d.rst`).
-- **ECO stage marker rounds.** They route the nets at each marker again from scratch with ten rounds, and in run D
-  the markers grew from 239 to 461. The stage fixed setup (to +0.10 ns in sign-off) and slew but left 7 antenna nets
-  and 4 SRAM data pins over their slew limit, routed again after its last timing round.
-- **Capacitance limit.** Run D's SDC set a design limit of 0.3 pF for the SRAM read-data pins, which bound every strong
-  buffer too: 211 pins over at the slow corner, and the repairs spent buffers on them. `0120cb5` sets it to the cell
-  library's largest (4.8 pF); no run has used it yet.
-- **Clock trees after routing.** The tree stage measured 3.455 ns of insertion and 0.29 ns of skew at the slow corner;
-  on the final layout the script measures 4.029 ns and 1.018 ns, the latest register being `u_unpack.write_word[42]`.
-  Not yet traced; the ECO stage's buffers and resizing on nets over the 0.3 pF limit are the first suspect. Clock-pin
-  slew is 391 ps on 21 pins (limit 150 ps), on leaves of `u_pbuf`'s controller clock.
-- **Utilization.** 54.1% against 53% within one point: the cell area grew from the first pass's 569,613 um2, which
-  sized the outline, to 617,226 um2, with 964 hold buffers (margin 0.15 ns, scan paths now timed in shift) and the
-  repairs against the 0.3 pF limit.
-- **Router shorts to the grid.** Two Metal3 shorts to VDD and VSS beside TopMetal1-to-Metal1 via stacks of the grid,
-  as in runs A and B.
-- **Metal5 coverage.** M5Fil.h fails in 6 of the 800 um windows in the middle of the core, where Metal5 now carries no
-  macro straps; the fill does not yet add Metal5 there.
-- **Release.** Release 1.0 needs a clean `make signoff` of the release commit; this commit's own run has not been
-  made. The scan shift simulation with the layout's clock phases adds about 50 minutes and 18 GB to it.
-- **Shift power activity.** The shift power run toggles its scan flip-flops 0.905 times as often as the shift
-  simulation (run D), because its window starts while the chains still shift out captured data: its rate falls
-  from 0.165 in the first quarter of each chain to 0.141 in the last, where the simulation's stays at 0.17
+- **Clock-pin slew.** 183 ps on 7 pins, one leaf of `u_unpack`'s write clock whose buf_16 stands 620 um from its
+  seven sinks in the spine's gap. The tree stage cuts only leaves whose sinks spread over 150 um. A trial that
+  applies the 100 um reach to every leaf left no register clock pin over 0.18 ns at the slow corner, but is not in
+  the release (`runs/10-run-e.rst`, Trial 3).
+- **SRAM read-data slew.** `u_bank_b0` drives `A_DOUT[36]` to a capture flip-flop 730 um away across the middle
+  columns (1.113 ns against 1 ns), and three more bits are just over. The ECO stage leaves SRAM outputs out of its
+  slew check. Buffering them at the pin in a trial left 9 pins over and cost setup, so the next step is to place
+  the capture flip-flops beside their macro.
+- **Clock insertion and skew.** The core clock reaches its registers between 3.01 and 3.86 ns at the slow
+  corner (limit 3.5 ns), and the test clock's skew is 1.03 ns (limit 0.6 ns). The far groups of a cut leaf sit one
+  buffer and a long leaf wire later than the near group, and the pad and trunk alone take 1.86 ns. Buffering every
+  group of such a leaf gave 3.66 ns and 0.69 ns on a trial's route-stage extraction (`runs/10-run-e.rst`).
+- **Global-route overflow** is 2 edges after the tree, which the detailed router resolved (0 markers).
+- **Shift power activity.** The shift power run toggles its scan flip-flops 0.895 times as often as the shift
+  simulation (run E), because its window starts while the chains still shift out captured data. Its rate falls
+  from 0.162 in the first quarter of each chain to 0.140 in the last, where the simulation's stays at 0.17
   (`doc/spec.rst`, Shift activity). The power figure is therefore about 1 mW low.
 - **A source pause inside a precinct** of more than two lines darkens line 2k-1 of precinct k, and more lines for
   longer pauses (`doc/spec.rst`, Bank schedule).
-- **Mutant survivors.** Survivors 26, 28, 105 and 106 cannot be seen at the ports; `make formal` proves or checks each
+- **Mutant survivors.** Survivors 26, 28, 105 and 106 cannot be seen at the ports. `make formal` proves or checks each
   and is seen to fail on each mutant (`doc/spec.rst`, Verification). Sign-off's mutant check still counts them.
-- **Conformance:** the codestream is our subset of JPEG XS with compact headers; no conformance stream was run.
-- **Capture on the netlist** was not simulated; capture is covered by sign-off's static timing only.
+- **Conformance.** The codestream is our subset of JPEG XS with compact headers, and no conformance stream was run.
+- **Capture on the netlist** was not simulated. Capture is covered by sign-off's static timing only.
 
 ## Hand-off views
 
-Each is built by `make` into `build/` (never committed). The figures above name run D, whose build made these.
+Each is built by `make` into `build/` (never committed). Run E's `make signoff` built them in its build folder.
 
 | View | Made by | File |
 |---|---|---|
@@ -139,6 +132,6 @@ machine's `signoff` command; only its verdict SIGNOFF PASS counts as signed off.
     make antenna-strict  # the kit's antenna deck without the diode credit for gates reached through a higher metal, on the final GDS
     make cases         # regenerate tests/cases from the model
 
-`make signoff THREADS=8` took 8,789 s and 12.6 GB at its peak in run D. The scan shift simulation with the layout's clock phases,
-which `make signoff` runs since `2d57249`, takes about 50 minutes and 18 GB more. `build/` holds every result and may
+`make signoff THREADS=8` took 9,316 s and 18.1 GB at its peak in run E, including the scan shift simulation with the layout's clock
+phases (about 50 minutes and 18 GB). `build/` holds every result and may
 be a link to a cache folder. A stage is redone when the content of its inputs changes.
