@@ -120,6 +120,17 @@ build (output in ``signoff_final`` of the build folder) ended::
 
 Both open checks are in ``signoff/pending``. The record passed 20 of 20 items.
 
+Run F
+-----
+
+A clean ``make signoff THREADS=8`` of ``6a114bd``, which carries the pending rows and the record above with run E's
+flow, RTL and constraints (build folder ``/var/cache/rotorua-vdec/release6_build``), rebuilt the same layout: the ECO
+report, cell area (602,533 um2), wire length (5,988,791 um), setup (+0.056799 ns) and hold (+0.035276 ns) equal run
+E's. It ended::
+
+    SIGNOFF OPEN rotorua_vdec (not signed off): 28 passed; open: clocks, electrical; not applicable: frozen,
+    rebuilt, levels, faults
+
 Project's scripts
 -----------------
 

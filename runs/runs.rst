@@ -160,3 +160,12 @@ setup slack is per clock, with ideal clocks unless the row says otherwise. Each 
      - 169 at placement, 2 in the route stage
      - 0 router violations; DRC and LVS clean; 0 antenna nets
      - 602,533 (53.8% utilization)
+   * - :doc:`10-run-e` run F
+     - 6a114bd (release 1.0, run E's flow with its pending rows and record)
+     - GDS with seal ring and fill; sign-off in all modes (one ``make signoff`` from a clean checkout)
+     - func setup +0.057 (slow, extracted), equal to run E
+     - 0
+     - +0.035 (fast, func and capture), +0.056 (shift)
+     - 169 at placement, 2 in the route stage
+     - 0 router violations; DRC and LVS clean; 0 antenna nets; SIGNOFF OPEN (clocks, electrical)
+     - 602,533 (53.8% utilization)

@@ -17,10 +17,10 @@ figures. Commit `5ddfe73` sets `signoff/pending` to the two open checks and `8f8
 build. `signoff run signoff/rotorua_vdec.toml` at `8f8c1be` on run E's build then ended
 **SIGNOFF OPEN (28 passed; open: clocks, electrical)**, with both listed in `signoff/pending` and under Open items.
 
-Later commits change the pending rows and the record named above, documents, run records and the shift-activity
-script, which `make signoff` does not run. The flow, RTL and constraints are those of `04ae6dd`, so a clean
-`make signoff` of this commit would rebuild run E's layout and judge it as the run at `8f8c1be` did. That run has
-not been made.
+A clean `make signoff THREADS=8` of `6a114bd` (run F, build folder `/var/cache/rotorua-vdec/release6_build`), whose
+flow, RTL and constraints are those of `04ae6dd`, rebuilt the same layout (cell area, wire length, setup and hold
+slack equal to run E's) and ended **SIGNOFF OPEN (28 passed; open: clocks, electrical)**. Release 1.0 is therefore
+commit `6a114bd` with run E's layout. Later commits change only documents and run records.
 
 ## Targets
 
