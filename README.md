@@ -20,7 +20,8 @@ build. `signoff run signoff/rotorua_vdec.toml` at `8f8c1be` on run E's build the
 A clean `make signoff THREADS=8` of `6a114bd` (run F, build folder `/var/cache/rotorua-vdec/release6_build`), whose
 flow, RTL and constraints are those of `04ae6dd`, rebuilt the same layout (cell area, wire length, setup and hold
 slack equal to run E's) and ended **SIGNOFF OPEN (28 passed; open: clocks, electrical)**. Release 1.0 is therefore
-commit `6a114bd` with run E's layout. Later commits change only documents and run records.
+commit `6a114bd` with run E's layout. Later commits change only documents, run records and the reasons written in the
+pending rows.
 
 ## Targets
 
