@@ -749,8 +749,9 @@ Power
 -----
 
 Sign-off computes power at the typical corner (typ_1p20V_25C) from the activity of a gate-level run of the bench,
-and the static IR drop from that power. Run E (commit 04ae6dd, build folder
-``/var/cache/rotorua-vdec/release5_build``) gave:
+and the static IR drop from that power. The func row is from run E (commit 04ae6dd, build folder
+``/var/cache/rotorua-vdec/release5_build``). The shift row is from the shift window below, on run F's rebuild of run
+E's layout (build folder ``/var/cache/rotorua-vdec/h_shift_build``).
 
 .. list-table::
    :header-rows: 1
@@ -766,46 +767,63 @@ and the static IR drop from that power. Run E (commit 04ae6dd, build folder
      - 93.1 mW
      - 5.21 mV (0.43%, VSS)
    * - shift
-     - ``test=shift +shift_edges=1800 +shift_only``, last burst
+     - ``test=shift +shift_edges=3600 +shift_window=1800 +shift_only``, last 1,800 edges of the last burst
      - 60.0 us, 1,800 test-clock edges
-     - 17.9 mW
-     - 1.71 mV (0.14%, VSS)
+     - 19.1 mW
+     - 1.73 mV (0.14%, VSS)
 
-The drop maps of both modes and the drop beside each SRAM are in the run record IR drop per mode.
+Run E counted the whole last burst of 1,800 edges and gave 17.9 mW and 1.71 mV in shift mode. The drop maps of both
+modes and the drop beside each SRAM are in the run record IR drop per mode.
 
 Shift activity
 ~~~~~~~~~~~~~~
 
 The shift figure is only as good as the power run's activity, which must move data through the chains the way the
-tester does. ``scripts/shift_activity.py`` (``make shift-activity``) compares the activity of sign-off's shift power
-run with the shift simulation of the final netlist (integration notes, Exit checks; ``scripts/scan_shift.sh``, whose
-activity covers the last 768 test-clock edges of a shift of random data with the slow corner's clock phases). For
-every one of the 4,121 scan flip-flops it counts the transitions of Q and the pulses on CLK per test-clock edge.
-Run E (commit 04ae6dd; power run and shift simulation in its ``make signoff``, build folder
-``/var/cache/rotorua-vdec/release5_build``) gave:
+tester does. The power run shifts four bursts of 3,600 test-clock edges, each followed by a capture edge, and counts
+the last 1,800 edges of the last burst. The capture edge before that burst loads functional data into every chain,
+and the flip-flop at position p of a chain shifts that data out for its first p shifts before random data from the
+scan input reaches it. The 1,800 edges before the window give every chain 600 shifts, more than the 518 flip-flops
+of the longest, so the window sees only random data moving through the chains. The shift simulation's window also
+opens once its chains are full of random data. With ``+shift_window`` the bench checks this on the netlist: each
+scan output must repeat its scan input, at a delay of the chain's length, from the window's first shift on. The check
+finds the chain report's 511 to 518 flip-flops. It fails for run E's window and for a window of 2,048 of the 3,600
+edges, which leaves chain 3 (518 flip-flops) 517 shifts before it.
+
+``scripts/shift_activity.py`` (``make shift-activity``) compares the activity of sign-off's shift power run with the
+shift simulation of the final netlist (integration notes, Exit checks; ``scripts/scan_shift.sh``, whose activity
+covers the last 768 test-clock edges of a shift of random data with the slow corner's clock phases). For every one
+of the 4,121 scan flip-flops it counts the transitions of Q and the pulses on CLK per test-clock edge. Run E's power
+run and shift simulation are from its ``make signoff`` (build folder ``/var/cache/rotorua-vdec/release5_build``), and
+the new window's power run is the one in the Power table.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Shift power run
+     - Run E, whole last burst
+     - Last 1,800 of 3,600 edges
      - Shift simulation
    * - Q toggles per scan flip-flop and test-clock edge
      - 0.1510
+     - 0.1698
      - 0.1688
+   * - Ratio to the simulation
+     - 0.895
+     - 1.006
+     -
    * - Share of test-clock edges that clock a scan flip-flop of group A, B, C
      - 0.3335, 0.3334, 0.3333
      - 0.3333, 0.3333, 0.3333
+     - 0.3333, 0.3333, 0.3333
    * - Q toggles in the first, second, third and last quarter of each chain
      - 0.1622, 0.1543, 0.1481, 0.1395
+     - 0.1688, 0.1709, 0.1702, 0.1695
      - 0.1708, 0.1676, 0.1674, 0.1693
 
 Random data toggles a flip-flop on half of its shifts, and each flip-flop shifts on one edge in three, so about
-0.167 toggles an edge are expected. Both runs clock every group on one edge in three. The power run toggles its scan
-flip-flops at 0.895 times the simulation's rate, and its rate falls along the chain while the simulation's does
-not. The power run's window starts at the first edge of its last burst, when the chains hold the data captured
-before it: a flip-flop at a fraction f along its chain shifts that data out for about f times the 1,554 edges of a
-full shift, out of the window's 1,800, while one near the scan input sees random data almost from the start. The
-simulation's window starts after the chains are full of random data. Scaled to the simulation's rate, the
-flip-flop and logic power of run B's shift run (3.77 and 5.33 mW) would grow by about 1 mW, which leaves the shift
-power far below the functional figure.
+0.167 toggles an edge are expected. Every run clocks each group on one edge in three. Run E's window opened at the
+first edge of the burst, so a flip-flop at a fraction f along its chain shifted captured data for about f times the
+1,554 edges of a full shift out of the window's 1,800. Captured data changes from one flip-flop to the next less
+often than random data, so run E's rate fell along the chain and its power was 1.2 mW low. Most of the difference is
+in the pads (7.30 against 8.09 mW), whose scan outputs now carry random data for the whole window, and in the
+flip-flops and logic (3.72 and 2.81 against 3.96 and 3.03 mW).

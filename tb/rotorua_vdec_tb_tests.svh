@@ -812,8 +812,11 @@
   int                    shift_changes;
   logic [SHIFT_PINS-1:0] shift_seen;
   int                    shift_edges;     // SHIFT_EDGES unless +shift_edges gives more
-  real                   shift_from_ns;   // the last burst's shift edges, for the power of shift mode
+  int                    shift_window;    // last edges of the last burst that power counts, all unless +shift_window
+  real                   shift_from_ns;   // the power window of shift mode
   real                   shift_to_ns;
+  logic [7:0]            shift_in [];     // scan inputs at each edge of the last burst
+  logic [7:0]            shift_out [];    // scan outputs strobed after each edge of the last burst
 
   function automatic logic [SHIFT_PINS-1:0] shift_strobe();
     return {vid_data, in_hold, spi_miso, irq};
@@ -834,11 +837,19 @@
 
     scan_en = 1'b1;
     shift_from_ns = $realtime;
+    if (burst == SHIFT_BURSTS - 1) begin
+      shift_in = new[shift_edges + 1];
+      shift_out = new[shift_edges + 1];
+    end
     #(0.2 * TEST_PERIOD);
     shift_seen = shift_strobe();
     for (int edge_index = 1; edge_index <= shift_edges; edge_index++) begin
+      if (burst == SHIFT_BURSTS - 1)
+        shift_in[edge_index] = in_data;
       @(posedge core_clk);
       #(0.4 * TEST_PERIOD);
+      if (edge_index == shift_edges - shift_window)
+        shift_from_ns = $realtime;
       if (edge_index == shift_edges) begin
         scan_en = 1'b0;
         shift_to_ns = $realtime;
@@ -847,6 +858,8 @@
       #(0.2 * TEST_PERIOD);
       if (edge_index < shift_edges) begin
         value = shift_strobe();
+        if (burst == SHIFT_BURSTS - 1)
+          shift_out[edge_index] = vid_data[7:0];
         if (vid_clk !== 1'b0)
           bench_fail($sformatf("vid_clk is %b in test mode, not held low", vid_clk));
         phase = edge_index % 3;
@@ -872,13 +885,60 @@
     #(0.4 * TEST_PERIOD);
   endtask
 
-  // +shift_edges lengthens the bursts, and +shift_only ends the run after them. With bursts longer than three times the
-  // longest chain, the last burst shifts random data through every scan flip-flop of the netlist.
+  // CHAINS IN THE POWER WINDOW
+  // Chain c shifts with group c / 3 (on edges 1 + c / 3, 4 + c / 3 and so on), and its scan output vid_data[c] repeats
+  // the bit that in_data[c] gave it as many shifts earlier as the chain has flip-flops. That delay must be found within
+  // the chain's shifts before the window, or the window would still count the captured data being shifted out. The
+  // RTL has no chains, so a run with +shift_window needs the netlist.
+  task automatic check_shift_chains();
+    string lengths;
+
+    lengths = "";
+    for (int chain = 0; chain < 8; chain++) begin
+      int edges [$];
+      int lead_in;
+      int measured;
+
+      lead_in = 0;
+      for (int edge_index = chain / 3 + 1; edge_index < shift_edges; edge_index += 3) begin
+        edges.push_back(edge_index);
+        if (edge_index <= shift_edges - shift_window)
+          lead_in++;
+      end
+      if (edges.size() - lead_in < 64)
+        bench_fail($sformatf("chain %0d shifts %0d times in the power window, too few to measure it", chain,
+                             edges.size() - lead_in));
+
+      measured = 0;
+      for (int length = 1; length <= lead_in && measured == 0; length++) begin
+        bit match;
+        match = 1'b1;
+        for (int shift = lead_in; shift < edges.size() && match; shift++)
+          match = shift_out[edges[shift]][chain] === shift_in[edges[shift - length + 1]][chain];
+        if (match)
+          measured = length;
+      end
+      if (measured == 0)
+        bench_fail($sformatf("vid_data[%0d] does not repeat in_data[%0d] within the %0d shifts before the %s", chain,
+                             chain, lead_in, "power window, so the window counts captured data being shifted out"));
+      lengths = {lengths, $sformatf(" %0d", measured)};
+    end
+    $display("shift: power window over the last %0d of %0d edges, chains of%s flip-flops full of burst data",
+             shift_window, shift_edges, lengths);
+  endtask
+
+  // +shift_edges lengthens the bursts, +shift_window narrows the power window to the last edges of the last burst, and
+  // +shift_only ends the run after the bursts. When the edges before the window are more than three times the longest
+  // chain, every scan flip-flop of the netlist shifts random data in the window, as on the tester.
   task automatic test_shift();
     int short_frame;
 
     if (!$value$plusargs("shift_edges=%d", shift_edges))
       shift_edges = SHIFT_EDGES;
+    if (!$value$plusargs("shift_window=%d", shift_window))
+      shift_window = shift_edges;
+    if (shift_window < 1 || shift_window > shift_edges)
+      bench_fail($sformatf("+shift_window=%0d is not within the burst of %0d edges", shift_window, shift_edges));
     load_case("short");
     find_frame(2, 4, 1'b0, short_frame);
     power_on(1000.0);
@@ -901,6 +961,8 @@
              SHIFT_BURSTS, shift_edges);
     if (shift_changes < 2)
       bench_fail("fewer than two output changes in shift mode, so the stagger was not seen");
+    if ($test$plusargs("shift_window"))
+      check_shift_chains();
     if ($test$plusargs("shift_only")) begin
       figures.push_back($sformatf("shift_from_ns %0.3f", shift_from_ns));
       figures.push_back($sformatf("shift_to_ns %0.3f", shift_to_ns));
