@@ -17,6 +17,30 @@ check_shift_clocks shift_fast
 # With one nominal SPEF for every scene, the route stage read +0.19 ns at the slow corner where sign-off found -0.49.
 set rc_scales {slow 1.12 fast 0.88}
 
+# The repairs time the nets that they change on the placement estimate, whose platform RC is nominal in every scene,
+# so its capacitance is scaled by the same factors. Unscaled, a changed net carried 14% too much wire capacitance at
+# the fast corner, which slows its driver and hides hold misses. In run F a hold buffer on u_lift.line_upper_q[3]
+# left u_line3's A_DIN[60] at +0.084 ns in the repair's view and +0.037 ns once routed.
+set tech [ord::get_db_tech]
+foreach scene [get_scenes] {
+  set scale [dict get $rc_scales [lindex [split $scene _] 1]]
+  set corner [sta::find_scene $scene]
+  foreach layer [$tech getLayers] {
+    if {[$layer getRoutingLevel] > 0} {
+      est::set_layer_rc_cmd $layer $corner [est::layer_resistance $layer $corner] \
+        [expr {$scale * [est::layer_capacitance $layer $corner]}]
+    }
+  }
+  set resistance [est::wire_signal_resistance $corner]
+  set capacitance [expr {$scale * [est::wire_signal_capacitance $corner]}]
+  est::set_h_wire_signal_rc_cmd $corner $resistance $capacitance
+  est::set_v_wire_signal_rc_cmd $corner $resistance $capacitance
+  set resistance [est::wire_clk_resistance $corner]
+  set capacitance [expr {$scale * [est::wire_clk_capacitance $corner]}]
+  est::set_h_wire_clk_rc_cmd $corner $resistance $capacitance
+  est::set_v_wire_clk_rc_cmd $corner $resistance $capacitance
+}
+
 proc scaled_spef {source target scale} {
   set in [open $source]
   set out [open $target w]
