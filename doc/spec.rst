@@ -472,7 +472,10 @@ behind a unit clock gate.
 Hold is repaired in the route stage to a margin of 0.15 ns at the fast corner in every mode, on the global-route
 estimate. In run B a margin of 0.1 ns left +0.008 ns after the flow's extraction and +0.017 ns in sign-off, so the
 estimate read hold about 0.09 ns better than the extraction. The 0.15 ns covers that spread with 0.06 ns to spare.
-The ECO stage repairs hold again on the extracted routed database, to 0.05 ns.
+The ECO stage repairs hold again on the extracted routed database, to 0.06 ns, so that sign-off reads at least
+0.05 ns at the fast corner after the antenna rounds that follow the last extraction. Its repairs estimate the nets
+they change with the corner's capacitance scale, as the extraction does. Unscaled, the estimate carried 14% too much
+wire capacitance at the fast corner, and run F read +0.050 ns in the repair and +0.035 ns at sign-off.
 
 Each domain has its own reset pin: ``rst_core_n``, ``rst_in_n`` and ``rst_vid_n``. A reset is asserted asynchronously
 and released through a ``rst_sync`` in its domain. Each side of a crossing FIFO is reset by both of its domains'

@@ -416,7 +416,9 @@ for {set round 1} {$round <= $rounds && [timing_misses]} {incr round} {
   }
   # Buffer removal is left out: it merges nets on the routed block.
   repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffer_removal
-  repair_timing -hold -hold_margin 0.05 -skip_buffer_removal
+  # The antenna rounds after the last extraction take about 2 ps of hold (run F), so the margin sits 10 ps above the
+  # 0.05 ns that sign-off must read.
+  repair_timing -hold -hold_margin 0.06 -skip_buffer_removal
 
   rename design_is_routed {}
   rename design_is_routed_checked design_is_routed
