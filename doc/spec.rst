@@ -513,6 +513,31 @@ No port accepts a transfer while the logic behind it is in reset: ``in_hold`` is
 In test mode ``clk_mux`` cells put ``test_clk`` on the ingress and video domains, and each domain's reset comes straight
 from its pin.
 
+Clock tree
+~~~~~~~~~~
+
+The core clock pad stands at the north end of the spine, the gap between the two middle macro columns. Its output
+goes to a buf_16 in the nearest core row and from there down the spine to a stop buffer in each band gap. Each stop
+drives one tap in the middle of each logic band. A relay buffer beside the north stop carries the trunk on to the
+middle band, because the repair cannot buffer a held net and stops on any net longer than its wire limit of 1,471 um.
+The middle taps are therefore one buf_16 later than the north ones, which the balancing below makes up. The trunk, relay and stop nets are routed with a wide rule (0.6 um
+on Metal2 to Metal5, double spacing), which gives them about a third of the resistance of a minimum wire.
+
+Below each tap the tree builder grows a tree to the clock gates and ungated registers, and below each gate a tree to
+its registers, with at most seven registers on a leaf and a buffer every 250 um. Each clock gate is placed at the
+centre of its registers. A gate whose registers lie more than 400 um apart (half perimeter) is copied for each group
+of them, and every copy takes the gate's enables, so that no tree below a gate has to cross the die. A leaf whose
+sinks lie more than 100 um from its buffer gets a buffer at the centre of each group of sinks.
+
+The builder balances each tree on its own. The tree stage then evens out the latency below each tap and between the
+taps with delay cells, at the slow corner on the placement estimate. The test inputs of the two clock muxes hang on
+the north stop and are balanced in the capture mode, where the test clock passes them, against the middle of the
+core registers.
+
+We chose this tree over two others on the same placement. Release 1.0 ran the trunk from stop to stop on minimum
+wires, with one tree below each gate, and missed the insertion limit at the slow corner. A tree grown by the builder
+from the pad, with its own balancing across the gates, reached 4.2 ns at the tree stage.
+
 Staggered scan
 --------------
 

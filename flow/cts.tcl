@@ -222,37 +222,38 @@ proc add_net {name} {
 }
 
 # CORE CLOCK TRUNK
-# The core clock pad sits at the north end of the spine. The trunk runs down the spine and feeds one tap in each
-# logic band at each band stop; each sink of the pad net moves to the nearest tap. The test inputs of the clock muxes hang on the
-# trunk itself at the stop above the middle band, so that the test clock reaches the ingress and video trees early:
-# hung at the middle band, the video mux's test input arrived at 1.24 ns and its registers up to 3.16 ns against the
-# core tree's 2.89 ns (capture mode, slow corner, placement parasitics), 0.64 ns of skew. Early muxes get delays.
+# A buffer in the core row nearest the pad takes the clock onto the trunk, which runs down the spine to a stop
+# buffer in each band; each stop feeds a tap in the middle of each logic band, and each sink of the pad net moves to
+# the nearest tap. In run E the pad net crossed 1,309 um to the first trunk buffer, with 0.70 ns of slew at the
+# pad's output, and the trunk buffers drove 1,450 to 1,680 um each on Metal3 to Metal5. A relay buffer beside each
+# stop carries the trunk on to the next band, so that no trunk net is longer than the repair's wire limit
+# (1,471 um): the repair cannot buffer a held net and stops on one.
+# The test inputs of the clock muxes hang on the first stop, so that the test clock reaches the ingress and video
+# trees early enough to be delayed onto the core tree's latency.
 set trunk_master sg13g2_buf_16
-set trunk_pitch [ord::microns_to_dbu 1200]          ;# the spine has rows only in the middle columns' gaps
 set root_net [pad_output_net core_clk]
 
-set stops {}
-set top [expr {[$core yMax] - $row_height}]
-set previous $top
-foreach centre $band_centres name $band_names {
-  set gap [expr {$previous - $centre}]
-  set pieces [expr {int(ceil(double($gap) / $trunk_pitch))}]
-  for {set piece 1} {$piece < $pieces} {incr piece} {
-    lappend stops [list [expr {$previous - $gap * $piece / $pieces}] {}]
+set pad_pin ""
+foreach iterm [$root_net getITerms] {
+  if {[$iterm isOutputSignal]} {
+    set pad_pin $iterm
   }
-  set taps [lmap side $side_names {string cat $name _ $side}]
-  if {$name eq "middle"} {
-    if {[llength $stops]} {
-      lset stops end 1 [concat [lindex $stops end 1] test]
-    } else {
-      lappend taps test
+}
+lassign [location $pad_pin] entry_x entry_y
+set entry_x [expr {min(max($entry_x, [$core xMin] + 20 * $site), [$core xMax] - 40 * $site) / $site * $site}]
+set entry_y [expr {min(max($entry_y, [$core yMin]), [$core yMax] - $row_height)}]
+set clearance [ord::microns_to_dbu 10]
+for {set pass 0} {$pass < 4} {incr pass} {
+  foreach box $banks {
+    if {$entry_x > [$box xMin] - $clearance && $entry_x < [$box xMax] + $clearance
+        && $entry_y > [$box yMin] - $row_height && $entry_y < [$box yMax] + $row_height} {
+      if {$entry_x - [$box xMin] < [$box xMax] - $entry_x} {
+        set entry_x [expr {([$box xMin] - 2 * $clearance) / $site * $site}]
+      } else {
+        set entry_x [expr {([$box xMax] + $clearance) / $site * $site}]
+      }
     }
   }
-  lappend stops [list $centre $taps]
-  set previous $centre
-}
-if {$top - [lindex $band_centres 0] > $row_height && [lindex $rows end 1] < $top} {
-  set stops [linsert $stops 0 [list $top {}]]
 }
 
 set tap_names {}
@@ -283,51 +284,55 @@ foreach iterm [loads $root_net] {
   lappend tap_sinks($nearest) $iterm
 }
 
-# A stop with taps below which the trunk goes on gets a stop buffer of its own for them, so that each trunk net
-# between stops carries the next trunk buffer alone. In run D the trunk net of the north stop also fed both north
-# taps and the clock muxes: 4,362 um of wire and 0.65 pF, with 0.87 ns of slew at the next trunk buffer 1,000 um
-# south, which put every register below the middle and south stops 0.4 to 0.7 ns later on the extraction than on
-# the tree stage's estimate (core clock skew 1.018 ns, insertion 4.029 ns, slow corner).
-set input $root_net
-set index 0
-set trunk_cells {}
-foreach stop $stops {
-  lassign $stop y taps
-  set output [add_net clknet_trunk_$index]
-  lappend trunk_cells [add_buffer clkbuf_trunk_$index $trunk_master $spine_x $y $input $output]
-  set trunk_output $output
-  if {[llength $taps] && $index < [llength $stops] - 1} {
-    set output [add_net clknet_stop_$index]
-    lappend trunk_cells [add_buffer clkbuf_stop_$index $trunk_master [expr {$spine_x - 10 * $site}] $y \
-      $trunk_output $output]
+set trunk_net [add_net clknet_trunk]
+set trunk_cells [list [add_buffer clkbuf_trunk $trunk_master $entry_x $entry_y $root_net $trunk_net]]
+puts [format "core clock trunk buffer at (%.1f, %.1f) um" [microns $entry_x] [microns $entry_y]]
+set trunk_nets [list $trunk_net]
+foreach centre $band_centres name $band_names {
+  set stop [add_net clknet_stop_$name]
+  lappend trunk_nets $stop
+  lappend trunk_cells [add_buffer clkbuf_stop_$name $trunk_master $spine_x $centre $trunk_net $stop]
+  if {$name eq [lindex $band_names 0]} {
+    foreach iterm $tap_sinks(test) {
+      $iterm disconnect
+      $iterm connect $stop
+    }
+  }
+  if {$name ne [lindex $band_names end]} {
+    set relay [add_net clknet_relay_$name]
+    lappend trunk_nets $relay
+    lappend trunk_cells [add_buffer clkbuf_relay_$name $trunk_master [expr {$spine_x - 10 * $site}] $centre \
+      $trunk_net $relay]
+    set trunk_net $relay
   }
   set offset 10
-  foreach name $taps {
-    if {$name eq "test"} {
-      foreach iterm $tap_sinks(test) {
-        $iterm disconnect
-        $iterm connect $output
-      }
-      continue
-    }
-    set tap [add_net clknet_tap_$name]
-    set tap_x [lindex $tap_place($name) 0]
+  foreach side $side_names {
+    set tap [add_net clknet_tap_${name}_$side]
+    lassign $tap_place(${name}_$side) tap_x tap_y
     if {$tap_x == $spine_x} {
       set tap_x [expr {$spine_x + $offset * $site}]
+      incr offset 10
     }
-    set tap_cell [add_buffer clkbuf_tap_$name $trunk_master $tap_x $y $output $tap]
+    set tap_cell [add_buffer clkbuf_tap_${name}_$side $trunk_master $tap_x $centre $stop $tap]
     lappend trunk_cells $tap_cell
-    foreach iterm $tap_sinks($name) {
+    foreach iterm $tap_sinks(${name}_$side) {
       $iterm disconnect
       $iterm connect $tap
     }
-    set tap_input($name) [$tap_cell findITerm A]
-    set tap_net($name) $tap
-    incr offset 10
-    puts [format "core clock tap %s at y %.1f um: %d sinks" $name [microns $y] [llength $tap_sinks($name)]]
+    set tap_input(${name}_$side) [$tap_cell findITerm A]
+    set tap_net(${name}_$side) $tap
+    puts [format "core clock tap %s_%s at y %.1f um: %d sinks" $name $side [microns $centre] \
+      [llength $tap_sinks(${name}_$side)]]
   }
-  set input $trunk_output
-  incr index
+}
+
+# The trunk, relay and stop nets run 800 to 1,100 um. They get three times the width and twice the spacing on Metal2 to
+# Metal5, which cuts their resistance to a third; the top metals keep their own width.
+create_ndr -name clock_trunk \
+  -width {Metal2:Metal5 0.6} \
+  -spacing {Metal2:Metal5 0.42}
+foreach net $trunk_nets {
+  assign_ndr -ndr clock_trunk -net [$net getName]
 }
 
 # MACRO LEAVES
@@ -355,6 +360,98 @@ foreach inst [$block getInsts] {
     }
   }
 }
+
+# CLOCK GATES
+# Each clock gate stands at the centre of its loads, and a gate whose loads lie more than 400 um apart (half
+# perimeter) gets a copy for each group of them, cut at the widest gaps. The copies share the gate's inputs. In run E
+# the tree stage built one tree below each gate, so u_pbuf's control gate took five levels to reach its registers
+# across the die, and the write gate of u_unpack ended 1.0 ns below its own clock pin. The gate goes onto the load
+# nearest the centre, where the rows are.
+proc spread_of {items} {
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+proc spread_groups {items limit} {
+  if {[llength $items] < 2 || [spread_of $items] <= $limit} {
+    return [list $items]
+  }
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $items]
+  set cut 1
+  set widest -1
+  for {set i 1} {$i < [llength $sorted]} {incr i} {
+    set gap [expr {[lindex $sorted $i $axis] - [lindex $sorted [expr {$i - 1}] $axis]}]
+    if {$gap > $widest} {
+      set widest $gap
+      set cut $i
+    }
+  }
+  return [concat [spread_groups [lrange $sorted 0 [expr {$cut - 1}]] $limit] \
+    [spread_groups [lrange $sorted $cut end] $limit]]
+}
+
+proc centre_of {items} {
+  set count [llength $items]
+  return [list [expr {[tcl::mathop::+ {*}[lmap item $items {lindex $item 1}]] / $count}] \
+    [expr {[tcl::mathop::+ {*}[lmap item $items {lindex $item 2}]] / $count}]]
+}
+
+set gate_spread [ord::microns_to_dbu 400]
+set gate_copies 0
+set gate_family [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+    continue
+  }
+  set net [output_net $inst]
+  if {$net eq "NULL" || ![llength [loads $net]]} {
+    continue
+  }
+  set items [lmap iterm [loads $net] {list $iterm {*}[location $iterm]}]
+  set groups [spread_groups $items $gate_spread]
+  dict set gate_family [$net getName] [list $net]
+  set index 0
+  foreach group $groups {
+    set gate $inst
+    if {$index > 0} {
+      set gate [odb::dbInst_create $block [$inst getMaster] [$inst getName]_copy$index]
+      foreach pin {GATE SCE CLK} {
+        [$gate findITerm $pin] connect [[$inst findITerm $pin] getNet]
+      }
+      set copy [add_net [$net getName]_copy$index]
+      [$gate findITerm GCLK] connect $copy
+      foreach item $group {
+        [lindex $item 0] disconnect
+        [lindex $item 0] connect $copy
+      }
+      dict lappend gate_family [$net getName] $copy
+      incr gate_copies
+    }
+    lassign [centre_of $group] x y
+    set nearest ""
+    foreach item $group {
+      set reach [expr {abs([lindex $item 1] - $x) + abs([lindex $item 2] - $y)}]
+      if {$nearest eq "" || $reach < $distance} {
+        set nearest $item
+        set distance $reach
+      }
+    }
+    $gate setLocation [expr {[lindex $nearest 1] / $site * $site}] [snap_y [lindex $nearest 2]]
+    $gate setPlacementStatus PLACED
+    incr index
+  }
+  if {[llength $groups] > 1} {
+    puts [format "clock gate %s: loads over %.0f um, %d copies" [$inst getName] [microns [spread_of $items]] \
+      [expr {[llength $groups] - 1}]]
+  }
+}
+puts "clock gates: $gate_copies copies added"
 
 # CLOCK NETS
 # Every net behind a clock gate or a clock mux gets a tree of its own, the core clock's below its taps.
@@ -405,7 +502,8 @@ foreach entry $macro_clock {
   lassign $entry iterm net
   lassign [location $iterm] x y
   set best ""
-  foreach sink [tree_sinks $net] {
+  set family [expr {[dict exists $gate_family [$net getName]] ? [dict get $gate_family [$net getName]] : [list $net]}]
+  foreach sink [concat {*}[lmap member $family {tree_sinks $member}]] {
     set leaf [$sink getNet]
     if {[llength [loads $leaf]] >= 8} {
       continue
@@ -491,48 +589,15 @@ puts "fanout splits in the tree: $split buffers"
 # up to 1,036 um apart: run D's tree stage had 50 leaves over 200 um, and the far registers of such a leaf saw up to
 # 391 ps of clock slew at the typical corner (limit 150 ps). The sinks of a leaf that drives only register and macro
 # clock pins are cut at the widest gap along the longer side until each group spreads over at most 150 um (half
-# perimeter). A group whose centre lies over 100 um from the leaf buffer gets a buffer of its own at that centre,
-# driven from the leaf net, so that every register sees a near buffer's edge. Nets above the leaves keep their
-# loads: a first version hung the new buffers on the leaf buffer's input net and gave that net 0.81 ns of slew on
-# the placement estimate.
+# perimeter). Where any group's centre lies over 100 um from the leaf buffer, every group of the leaf gets a buffer
+# of its own at its centre, driven from the leaf net, so that every register sees a near buffer's edge and all sinks
+# of the leaf sit equally deep. Compact leaves are held to the same reach: run E's worst clock pin (183 ps) sat on a
+# leaf whose sinks lay within 30 um of each other, 620 um from its buffer. Nets above the leaves keep their loads: a
+# first version hung the new buffers on the leaf buffer's input net and gave that net 0.81 ns of slew on the
+# placement estimate.
 set spread_limit [ord::microns_to_dbu 150]
 set spread_reach [ord::microns_to_dbu 100]
 set spread_master sg13g2_buf_8
-
-proc spread_of {items} {
-  set xs [lmap item $items {lindex $item 1}]
-  set ys [lmap item $items {lindex $item 2}]
-  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
-    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-}
-
-proc spread_groups {items limit} {
-  if {[llength $items] < 2 || [spread_of $items] <= $limit} {
-    return [list $items]
-  }
-  set xs [lmap item $items {lindex $item 1}]
-  set ys [lmap item $items {lindex $item 2}]
-  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
-    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
-  set sorted [lsort -integer -index $axis $items]
-  set cut 1
-  set widest -1
-  for {set i 1} {$i < [llength $sorted]} {incr i} {
-    set gap [expr {[lindex $sorted $i $axis] - [lindex $sorted [expr {$i - 1}] $axis]}]
-    if {$gap > $widest} {
-      set widest $gap
-      set cut $i
-    }
-  }
-  return [concat [spread_groups [lrange $sorted 0 [expr {$cut - 1}]] $limit] \
-    [spread_groups [lrange $sorted $cut end] $limit]]
-}
-
-proc centre_of {items} {
-  set count [llength $items]
-  return [list [expr {[tcl::mathop::+ {*}[lmap item $items {lindex $item 1}]] / $count}] \
-    [expr {[tcl::mathop::+ {*}[lmap item $items {lindex $item 2}]] / $count}]]
-}
 
 # A leaf sink: a register's or macro's clock pin, a lockup latch's enable, or a dummy load of the builder.
 proc is_leaf_sink {iterm} {
@@ -561,19 +626,23 @@ foreach port {core_clk in_clk vid_refclk} {
     }
     set items [lmap iterm $sinks {list $iterm {*}[location $iterm]}]
     set spread [spread_of $items]
-    if {$spread <= $spread_limit} {
-      continue
-    }
     set groups [spread_groups $items $spread_limit]
     set box [$driver getBBox]
     set driver_x [expr {([$box xMin] + [$box xMax]) / 2}]
     set driver_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set far 0
+    foreach group $groups {
+      lassign [centre_of $group] x y
+      if {abs($x - $driver_x) + abs($y - $driver_y) > $spread_reach} {
+        set far 1
+      }
+    }
+    if {!$far} {
+      continue
+    }
     set added 0
     foreach group $groups {
       lassign [centre_of $group] x y
-      if {abs($x - $driver_x) + abs($y - $driver_y) <= $spread_reach} {
-        continue
-      }
       set pins [lmap item $group {sta::find_pin [pin_name [lindex $item 0]]}]
       insert_buffer -buffer_cell $spread_master -load_pins $pins -location [list [microns $x] [microns $y]] \
         -buffer_name clkbuf_spread -net_name clknet_spread
@@ -731,6 +800,32 @@ foreach scene {func_slow capture_slow shift_fast} {
 sta::set_cmd_scene [sta::find_scene func_slow]
 estimate_parasitics -placement
 check_shift_clocks shift_fast
+
+# TEST CLOCK
+# The clock muxes' test inputs are balanced again in the capture mode, where the test clock passes them: the pass
+# above reaches them only through their functional input's latency. In run E the video registers, behind the video
+# mux, took the test clock 1.03 ns before the latest core register at the slow corner on sign-off's extraction.
+set core_pins {}
+foreach name $tap_names {
+  lappend core_pins {*}[register_pins $tap_input($name)]
+}
+for {set pass 1} {$pass <= 3} {incr pass} {
+  sta::worst_slack_cmd max
+  set test_target [middle_arrival $core_pins capture_slow]
+  set added 0
+  foreach iterm $tap_sinks(test) {
+    set latency [middle_arrival [register_pins $iterm] capture_slow]
+    if {$latency ne "" && $test_target - $latency > $latency_tolerance} {
+      add_delay $iterm [expr {$test_target - $latency}]
+      incr added
+      puts [format "test clock: delay %.3f ns before %s" [expr {$test_target - $latency}] [pin_name $iterm]]
+    }
+  }
+  estimate_parasitics -placement
+  if {$added == 0} {
+    break
+  }
+}
 
 # REPAIR
 repair_clock_nets
