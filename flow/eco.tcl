@@ -71,8 +71,9 @@ proc drc_markers {file_name} {
 }
 
 # Pins over their slew or capacitance limit in one scene, each with its instance pin (NULL for a port). The output
-# pads' board side and the SRAM outputs are left out, since their Liberty limits lie below any load and sign-off
-# holds them to the SDC's instead (its macro pins).
+# pads' board side is left out, since its Liberty limits lie below any load and sign-off holds it to the SDC's
+# instead. The SRAM outputs are left out of the capacitance check for the same reason, but their 1 ns slew limit
+# holds, as in sign-off.
 proc electrical_misses {scene check} {
   global pnr_dir
   set file_name $pnr_dir/6_eco_checks.rpt
@@ -101,7 +102,7 @@ proc electrical_misses {scene check} {
         set master [$inst getMaster]
         set net [$iterm getNet]
         if {([$master isPad] && $net ne "NULL" && [$net getBTerms] ne "")
-            || ([$master isBlock] && [$iterm isOutputSignal])} {
+            || ([$master isBlock] && [$iterm isOutputSignal] && $check eq "max_capacitance")} {
           continue
         }
       }
@@ -364,6 +365,63 @@ proc repair_extracted_loads {} {
     $driver_buffers buffers behind drivers"
 }
 
+# SRAM READ DATA
+# The read-data nets are held, so a pin over its slew limit has its loads moved level with it, just beyond the
+# floorplan's 20 um halo and 30 um pin escape as in the place stage, and the round's repairs then buffer the nets
+# behind them. The loads' clock leaves are held too, so a long move also lengthens a clock wire, which the next
+# extraction and round see.
+set read_data_clearance [ord::microns_to_dbu 52.0]
+
+proc read_data_misses {} {
+  set misses [dict create]
+  foreach scene {func_slow func_fast} {
+    dict for {pin iterm} [electrical_misses $scene max_slew] {
+      if {$iterm ne "NULL" && [[[$iterm getInst] getMaster] isBlock] && [$iterm isOutputSignal]} {
+        dict set misses $pin $iterm
+      }
+    }
+  }
+  return $misses
+}
+
+# Names of the moved cells, which the caller legalizes with the new ones.
+proc repair_read_data {} {
+  global read_data_clearance
+  set misses [read_data_misses]
+  set moved {}
+  set step [ord::microns_to_dbu 20.0]
+  dict for {pin iterm} $misses {
+    set macro [$iterm getInst]
+    set box [$macro getBBox]
+    lassign [$iterm getAvgXY] -> pin_x pin_y
+    foreach load [[$iterm getNet] getITerms] {
+      set inst [$load getInst]
+      if {![$load isInputSignal] || ![[$inst getMaster] isCore] || [$inst isDoNotTouch]} {
+        continue
+      }
+      set width [[$inst getMaster] getWidth]
+      set height [[$inst getMaster] getHeight]
+      switch [placed_side $macro] {
+        W { set location [list [expr {[$box xMin] - $read_data_clearance - $width}] [expr {$pin_y - $height / 2}]] }
+        E { set location [list [expr {[$box xMax] + $read_data_clearance}] [expr {$pin_y - $height / 2}]] }
+        S { set location [list [expr {$pin_x - $width / 2}] [expr {[$box yMin] - $read_data_clearance - $height}]] }
+        N { set location [list [expr {$pin_x - $width / 2}] [expr {[$box yMax] + $read_data_clearance}]] }
+        default { continue }
+      }
+      lassign $location x y
+      lassign [$load getAvgXY] -> load_x load_y
+      set now [expr {abs($load_x - $pin_x) + abs($load_y - $pin_y)}]
+      set beside [expr {abs($x + $width / 2 - $pin_x) + abs($y + $height / 2 - $pin_y)}]
+      if {$now > $beside + $step} {
+        $inst setLocation $x $y
+        lappend moved [$inst getName]
+      }
+    }
+  }
+  puts $::report "read data: [dict size $misses] SRAM pins over their slew limit, [llength $moved] loads moved beside them"
+  return $moved
+}
+
 file delete -force $pnr_dir/6_eco_droute.log
 set masters_initial [cell_masters]
 set timing_rounds {
@@ -377,6 +435,9 @@ for {set round 1} {$round <= $rounds && [timing_misses]} {incr round} {
     return 0
   }
   est::set_parasitics_src placement
+  foreach name [repair_read_data] {
+    dict unset masters_before $name
+  }
   repair_extracted_loads
 
   # The scan enable and test-mode nets are constant in every mode, and repair_design passes over constant nets, so
@@ -503,6 +564,10 @@ write_db $pnr_dir/6_eco.odb
 check_antennas -report_file $pnr_dir/6_eco_antenna.rpt
 read_parasitics 6_eco
 report_state "after the ECO, extracted" [drc_markers $last_markers]
+dict for {pin iterm} [read_data_misses] {
+  set slew [get_property [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max]
+  puts $report [format "read data over its slew limit: %s %.3f ns at the slow corner" $pin $slew]
+}
 
 set added [dict create]
 foreach inst [$block getInsts] {

@@ -101,6 +101,86 @@ foreach inst $video_insts {
   incr index
 }
 
+# SRAM CAPTURE REGISTERS
+# The read-data nets are held above, so their slew follows their length alone. The timing-driven placer drew the
+# capture registers toward their loads, up to 1,118 um from the pins, and four pins of run E ended over the SRAMs'
+# 1 ns slew limit at the slow corner. Each register, with any gates between it and its pin, is moved level with the pin
+# just beyond the floorplan's 20 um halo and 30 um pin escape, and legalized in place like the video cells above.
+proc is_register {inst} {
+  foreach mterm [[$inst getMaster] getMTerms] {
+    if {[$mterm getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Cells from a net to the registers that it reaches through at most three gates.
+proc capture_cells {net depth} {
+  set cells {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![[$inst getMaster] isCore]} {
+      continue
+    }
+    lappend cells $inst
+    if {[is_register $inst] || $depth >= 3} {
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend cells {*}[capture_cells [$output getNet] [expr {$depth + 1}]]
+      }
+    }
+  }
+  return $cells
+}
+
+set capture_clearance [ord::microns_to_dbu 52.0]
+set capture_registers 0
+set uncaptured {}
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} {
+    continue
+  }
+  set side [placed_side $macro]
+  set box [$macro getBBox]
+  foreach iterm [$macro getITerms] {
+    if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set cells [capture_cells [$iterm getNet] 0]
+    set registers 0
+    foreach cell $cells {
+      incr registers [is_register $cell]
+    }
+    if {$registers == 0} {
+      lappend uncaptured [$macro getName]/[[$iterm getMTerm] getName]
+      continue
+    }
+    incr capture_registers $registers
+    set pin [$iterm getBBox]
+    set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    foreach cell $cells {
+      set width [[$cell getMaster] getWidth]
+      set height [[$cell getMaster] getHeight]
+      switch $side {
+        W { set location [list [expr {[$box xMin] - $capture_clearance - $width}] [expr {$pin_y - $height / 2}]] }
+        E { set location [list [expr {[$box xMax] + $capture_clearance}] [expr {$pin_y - $height / 2}]] }
+        S { set location [list [expr {$pin_x - $width / 2}] [expr {[$box yMin] - $capture_clearance - $height}]] }
+        N { set location [list [expr {$pin_x - $width / 2}] [expr {[$box yMax] + $capture_clearance}]] }
+        default { error "[$macro getName] has no single pin side" }
+      }
+      $cell setLocation {*}$location
+    }
+  }
+}
+if {[llength $uncaptured] > 0} {
+  error "[llength $uncaptured] SRAM read-data pins reach no register, such as [lrange $uncaptured 0 2]"
+}
+puts "SRAM capture registers: $capture_registers moved beside their read-data pins"
+
 # REPAIR
 estimate_parasitics -placement
 repair_design
@@ -143,6 +223,42 @@ puts $report [format "macro area         %10.0f um2" $macro_area]
 puts $report [format "utilization        %10.1f %%" [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
 
 estimate_parasitics -placement
+
+# SRAM read-data reach and slew
+set farthest 0
+set farthest_pin ""
+set worst_slew 0.0
+set worst_slew_pin ""
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$macro getITerms] {
+    if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set pin_name [$macro getName]/[[$iterm getMTerm] getName]
+    lassign [$iterm getAvgXY] -> pin_x pin_y
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load isInputSignal]} {
+        lassign [$load getAvgXY] -> load_x load_y
+        set distance [expr {abs($load_x - $pin_x) + abs($load_y - $pin_y)}]
+        if {$distance > $farthest} {
+          set farthest $distance
+          set farthest_pin $pin_name
+        }
+      }
+    }
+    set slew [get_property [sta::find_pin $pin_name] slew_max]
+    if {$slew > $worst_slew} {
+      set worst_slew $slew
+      set worst_slew_pin $pin_name
+    }
+  }
+}
+puts $report [format "SRAM read-data     %10.1f um farthest load (%s)" [microns $farthest] $farthest_pin]
+puts $report [format "SRAM read-data     %10.3f ns worst slew (%s, limit 1 ns)" $worst_slew $worst_slew_pin]
+
 if {$timed} {
   puts $report [format "worst setup slack  %10.3f ns (slow corner, 5%% derate)" [expr {[sta::worst_slack_cmd max] * 1e9}]]
   puts $report [format "setup TNS          %10.3f ns" [expr {[sta::total_negative_slack_cmd max] * 1e9}]]
