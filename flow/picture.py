@@ -6,6 +6,7 @@ import odb
 
 odb_file, png_file = sys.argv[1], sys.argv[2]
 height_px = int(sys.argv[3]) if len(sys.argv) > 3 else 1200
+clock_overlay = len(sys.argv) > 4 and sys.argv[4] == "clock"
 
 db = odb.dbDatabase.create()
 db = odb.read_db(db, odb_file)
@@ -31,6 +32,9 @@ UNITS = [("u_in_fifo", (0, 150, 140)), ("u_parser", (30, 110, 200)), ("u_bpc", (
          ("u_unpack", (200, 60, 140)), ("u_pbuf", (40, 160, 60)), ("u_lift", (230, 120, 0)),
          ("u_out", (200, 30, 30)), ("u_spi", (120, 90, 40))]
 RAILS = {"VDD": (220, 60, 60), "VSS": (60, 90, 220)}
+CLOCK_BUFFER = (0, 0, 0)
+CLOCK_GATE = (255, 0, 255)
+TRUNK = (255, 0, 0)
 
 
 def fill(box, colour, alpha=1.0):
@@ -128,6 +132,26 @@ for net in block.getNets():
             layer = wire.getTechLayer().getName()
             if layer in ("TopMetal1", "TopMetal2"):
                 fill(wire, RAILS[net.getName()], 0.3)
+
+# CLOCK TREE
+# Clock buffers, delay cells and gates are drawn as squares of a few pixels, the trunk's larger, over the rest.
+def mark(inst, colour, size):
+    box = inst.getBBox()
+    x = (box.xMin() + box.xMax()) // 2
+    y = (box.yMin() + box.yMax()) // 2
+    half = int(size / scale / 2)
+    fill(odb.Rect(x - half, y - half, x + half, y + half), colour)
+
+
+if clock_overlay:
+    for inst in block.getInsts():
+        name = inst.getName()
+        if inst.getMaster().getName().startswith("sg13g2_slgcp"):
+            mark(inst, CLOCK_GATE, 4)
+        elif name.startswith(("clkbuf_trunk", "clkbuf_relay", "clkbuf_stop", "clkbuf_tap")):
+            mark(inst, TRUNK, 9)
+        elif name.startswith("clkbuf"):
+            mark(inst, CLOCK_BUFFER, 3)
 
 # PNG
 raw = b"".join(b"\x00" + bytes(row) for row in pixels)
