@@ -48,5 +48,6 @@ exec [env_or PYTHON_EXE python3] [file dirname [info script]]/seal_fill.py \
   --allow-empty $empty_cells \
   --macro {*}$macro_masters \
   --die [microns [$die dx]] [microns [$die dy]] \
+  --threads [ord::thread_count] \
   --work $pnr_dir/gds \
   --out $pnr_dir/final.gds >@ stdout 2>@ stderr

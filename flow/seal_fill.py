@@ -2,6 +2,7 @@
 """Stream the routed design to GDS and add the seal ring and the fill in its top cell."""
 
 import argparse
+import collections
 import os
 import pathlib
 import re
@@ -57,10 +58,11 @@ FINE_PITCH = 1.42
 FINE_SHIFTS = (0.0, 0.475, 0.945)
 GRID = 0.005
 TILE = 250.0
+STARTED = time.time()
 
 
 def log(message):
-    print(f"[seal_fill] {message}", flush=True)
+    print(f"[seal_fill {time.time() - STARTED:5.0f} s] {message}", flush=True)
 
 
 def stream(args, out):
@@ -115,11 +117,11 @@ def kit_script(args, script, rd, inputs=()):
     subprocess.run(command, env=env, check=True)
 
 
-def chip_tiles(layout, box):
-    """A tiling processor on 4 threads whose tile edges fall into the gaps of the metal fill grid."""
+def chip_tiles(layout, box, threads):
+    """A tiling processor whose tile edges fall into the gaps of the metal fill grid."""
     processor = db.TilingProcessor()
     processor.dbu = layout.dbu
-    processor.threads = 4
+    processor.threads = threads
     processor.tile_size(TILE, TILE)
     gap = (METAL_FILL_PITCH - max(METAL_FILL_SIZE.values())) / 2.0
     processor.tile_origin(box.left * layout.dbu - gap, box.bottom * layout.dbu - gap)
@@ -135,52 +137,78 @@ def on_grid(box, dbu):
     return db.Box(left, bottom, box.right, box.top)
 
 
-def metal_fill(layout, top, inside, macros):
+def metal_fill(layout, top, inside, macros, threads):
     """Metal1 to Metal5 fill in the free area, 0.42 um from drawn metal."""
     dbu = layout.dbu
 
     def um(value):
         return int(round(value / dbu))
 
-    def lattice(size, pitch, shift=0):
-        squares = db.Region()
-        for y in range(box.bottom + shift, box.top, pitch):
-            for x in range(box.left + shift, box.right, pitch):
-                squares.insert(db.Box(x, y, x + size, y + size))
-        return squares
-
+    # LATTICES
+    # Each lattice is one array instance in a layout of its own, so a tile reads only its own squares and the
+    # squares never pass through Python.
     box = on_grid(inside.bbox(), dbu)
-    for name, number in METALS.items():
-        grid = lattice(um(METAL_FILL_SIZE[name]), um(METAL_FILL_PITCH))
-        shifts = FINE_SHIFTS if name in FINE_METALS else ()
-        fine = [lattice(um(FINE_SIZE), um(FINE_PITCH), um(shift)) for shift in shifts]
+    squares = db.Layout()
+    squares.dbu = dbu
+    square_layer = squares.layer(1, 0)
+    lattices = {}
 
+    def lattice(size, pitch, shift=0):
+        if (size, pitch, shift) not in lattices:
+            square = squares.create_cell(f"square_{len(lattices)}")
+            square.shapes(square_layer).insert(db.Box(0, 0, size, size))
+            array = squares.create_cell(f"lattice_{len(lattices)}")
+            columns = -(-(box.width() - shift) // pitch)
+            rows = -(-(box.height() - shift) // pitch)
+            array.insert(db.CellInstArray(square.cell_index(), db.Trans(box.left + shift, box.bottom + shift),
+                                          db.Vector(pitch, 0), db.Vector(0, pitch), columns, rows))
+            lattices[size, pitch, shift] = array.cell_index()
+        return lattices[size, pitch, shift]
+
+    # SRAM INTERIOR
+    # Metal1 to Metal4 fill keeps off the macros, so their shapes deeper than twice the spacing inside the outline
+    # cannot reach it. They are left unread, because they are over 90 % of the shapes on Metal1 to Metal3.
+    reach = db.Region(top.bbox()) - macros.sized(-um(2 * METAL_FILL_SPACE))
+
+    for name, number in METALS.items():
+        shifts = FINE_SHIFTS if name in FINE_METALS else ()
         fill = db.Region()
-        processor = chip_tiles(layout, box)
+        processor = chip_tiles(layout, box, threads)
         processor.tile_border(2 * METAL_FILL_SPACE, 2 * METAL_FILL_SPACE)
         # The processor keeps no reference to its inputs, so each is held here for its run.
         area = inside - macros if name in MACRO_METALS else inside
         processor.input("inside", area)
-        processor.input("grid", grid)
-        for index, squares in enumerate(fine):
-            processor.input(f"fine{index}", squares)
+        processor.input("grid", squares, lattice(um(METAL_FILL_SIZE[name]), um(METAL_FILL_PITCH)), square_layer)
+        for index, shift in enumerate(shifts):
+            processor.input(f"fine{index}", squares, lattice(um(FINE_SIZE), um(FINE_PITCH), um(shift)), square_layer)
         for purpose, datatype in (("drawn", 0), ("pin", 2)):
-            processor.input(purpose, layout, top.cell_index(), layout.layer(number, datatype))
+            if name in MACRO_METALS:
+                shapes = db.RecursiveShapeIterator(layout, top, layout.layer(number, datatype), reach, False)
+            else:
+                shapes = top.begin_shapes_rec(layout.layer(number, datatype))
+            processor.input(purpose, shapes)
         processor.var("space", um(METAL_FILL_SPACE))
         processor.var("width", um(METAL_FILL_WIDTH))
+        processor.var("square", um(METAL_FILL_SIZE[name]) ** 2)
+        processor.var("fine", um(FINE_SIZE) ** 2)
         processor.output("fill", fill)
+        # A square is kept where it comes out of the clip with its whole area. Region.inside gives the same squares
+        # but copies the free area, a polygon with thousands of holes, for every square it tests (most of an hour).
         script = """
             var free = (inside & _tile) - (drawn + pin).sized(space);
-            var pieces = grid.inside(free);
+            var pieces = (grid & free).with_area(square, nil, false);
             var bad = pieces.width_check(width).polygons + pieces.space_check(space).polygons;
             pieces = pieces.not_interacting(bad);
         """
         # The fine lattices do not line up with the tiles, so each tile keeps them half a spacing inside its edge.
-        for index in range(len(fine)):
+        if shifts:
+            script += "var rest = (free & _tile.sized(-space / 2)) - pieces.sized(space);"
+        for index in range(len(shifts)):
             script += f"""
-            var rest = (inside & _tile.sized(-space / 2)) - (drawn + pin + pieces).sized(space);
-            var extra = fine{index}.inside(rest);
-            pieces = pieces + extra.not_interacting(extra.space_check(space).polygons);
+            var extra = (fine{index} & rest).with_area(fine, nil, false);
+            extra = extra.not_interacting(extra.space_check(space).polygons);
+            pieces = pieces + extra;
+            rest = rest - extra.sized(space);
             """
         processor.queue(script + "_output(fill, pieces);")
         processor.execute(f"{name} fill")
@@ -203,14 +231,15 @@ def feol_fill(layout, top, inside, placed):
     area = inside.sized(-um(SEAL_CLEARANCE)) - cells.sized(um(CELL_CLEARANCE))
     area.merge()
 
-    # Each unit is the square with its bar's overhang, so a square is kept only with its whole bar.
+    # Each unit is the square with its bar's overhang, so a square is kept only with its whole bar, which is where
+    # the unit comes out of the clip with its whole area.
     box = on_grid(area.bbox(), dbu)
     size, pitch, cap = um(ACTIV_SIZE), um(ACTIV_PITCH), um(GATPOLY_END_CAP)
     units = db.Region()
     for y in range(box.bottom, box.top, pitch):
         for x in range(box.left, box.right, pitch):
             units.insert(db.Box(x - cap, y, x + size + cap, y + size))
-    units = units.inside(area)
+    units = (units & area).with_area((size + 2 * cap) * size, None, False)
     activ = units.sized(-cap, 0, 2)
     gatpoly = units.sized(0, -(size - um(GATPOLY_WIDTH)) // 2, 2)
 
@@ -227,23 +256,72 @@ class Total(db.TileOutputReceiver):
         self.value += area
 
 
-def densities(layout, top):
+def densities(layout, top, masters, threads):
     """Global densities over the chip area that the kit's density deck takes (prBoundary, else the die)."""
     chip = db.Region(top.begin_shapes_rec(layout.layer(189, 0)))
     if chip.is_empty():
         chip = db.Region(top.begin_shapes_rec(layout.layer(39, 4)))
     chip.merge()
+
+    # SRAMS
+    # The SRAMs hold most of the shapes, nearly all of them in arrays. Each master is measured once in deep mode and
+    # the rest of the chip in tiles. Where the rest lies over an SRAM, its overlap with the SRAM's shapes is taken
+    # off. This needs the SRAMs apart and inside the chip area.
+    instances = [instance for instance in top.each_inst() if instance.cell.name in masters]
+    outlines = db.Region([instance.bbox() for instance in instances])
+    if outlines.merged().area() != sum(instance.bbox().area() for instance in instances) or \
+            not (outlines - chip).is_empty():
+        sys.exit("SRAMs overlap or reach outside the chip area")
+    counts = collections.Counter(instance.cell.name for instance in instances)
+    indexes = [layout.cell(master).cell_index() for master in counts]
+    store = db.DeepShapeStore()
+
+    # An iterator on several layers with cells left out repeats the top cell's shapes for each instance it skips,
+    # so each iterator takes one layer.
+    def shapes(layer, region, in_srams=False):
+        iterator = db.RecursiveShapeIterator(layout, top, layer, region, False)
+        if in_srams:
+            iterator.unselect_cells([top.cell_index()])
+            iterator.select_cells(indexes)
+        else:
+            iterator.unselect_cells(indexes)
+        return iterator
+
+    # All layers go through one run, so the threads stay busy to its end.
+    processor = chip_tiles(layout, chip.bbox(), threads)
+    processor.input("chip", chip)
+    processor.input("srams", outlines)
+    totals = {}
+    overs = {}
     for name, layers in DENSITY_LAYERS.items():
-        processor = chip_tiles(layout, chip.bbox())
-        processor.input("chip", chip)
+        layers = [layout.layer(number, datatype) for number, datatype in layers]
+        totals[name] = Total()
+        for master, count in counts.items():
+            content = db.Region()
+            for layer in layers:
+                content += db.Region(layout.cell(master).begin_shapes_rec(layer), store)
+            totals[name].value += count * content.area()
+
         names = []
-        for number, datatype in layers:
-            names.append(f"layer{number}_{datatype}")
-            processor.input(names[-1], layout, top.cell_index(), layout.layer(number, datatype))
-        total = Total()
-        processor.output("total", total)
-        processor.queue(f"_output(total, (({' + '.join(names)}) & chip & _tile).area)")
-        processor.execute(f"{name} density")
+        for layer in layers:
+            names.append(f"layer{layer}")
+            processor.input(names[-1], shapes(layer, chip))
+        processor.output(name, totals[name])
+        script = f"var rest = ({' + '.join(names)}) & (chip & _tile); _output({name}, rest.area);"
+        if totals[name].value > 0:
+            overs[name] = (layers, db.Region())
+            processor.output(f"{name}_over", overs[name][1])
+            script += f"_output({name}_over, rest & srams);"
+        processor.queue(script)
+    processor.execute("densities")
+
+    for name, (layers, over) in overs.items():
+        if not over.is_empty():
+            sram_shapes = db.Region()
+            for layer in layers:
+                sram_shapes += db.Region(shapes(layer, over, True))
+            totals[name].value -= (sram_shapes & over).area()
+    for name, total in totals.items():
         log(f"density {name:10s} {100.0 * total.value / chip.area():5.1f} %")
 
 
@@ -259,6 +337,7 @@ def main():
     parser.add_argument("--macro", nargs="+", required=True)
     parser.add_argument("--die", nargs=2, type=float, required=True, metavar=("WIDTH", "HEIGHT"))
     parser.add_argument("--klayout", default="klayout")
+    parser.add_argument("--threads", type=int, required=True)
     parser.add_argument("--work", required=True)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -266,7 +345,6 @@ def main():
     work = pathlib.Path(args.work)
     work.mkdir(parents=True, exist_ok=True)
     scripts = pathlib.Path(os.environ["PDK_ROOT"]) / "ihp-sg13g2/libs.tech/klayout/tech/scripts"
-    started = time.time()
 
     streamed = work / "1_stream.gds"
     stream(args, str(streamed))
@@ -303,13 +381,13 @@ def main():
             macros.insert(instance.bbox())
     if macros.count() == 0:
         sys.exit("no macro found: Metal1 to Metal4 fill must keep off the SRAMs")
-    metal_fill(layout, top, inside, macros)
+    metal_fill(layout, top, inside, macros, args.threads)
     feol_fill(layout, top, inside, placed)
     layout.write(args.out)
-    log(f"wrote {args.out} after {time.time() - started:.0f} s")
+    log(f"wrote {args.out}")
 
-    densities(layout, top)
-    log(f"done in {time.time() - started:.0f} s")
+    densities(layout, top, args.macro, args.threads)
+    log(f"done on {args.threads} threads")
 
 
 if __name__ == "__main__":
