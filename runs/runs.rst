@@ -169,3 +169,30 @@ setup slack is per clock, with ideal clocks unless the row says otherwise. Each 
      - 169 at placement, 2 in the route stage
      - 0 router violations; DRC and LVS clean; 0 antenna nets; SIGNOFF OPEN (clocks, electrical)
      - 602,533 (53.8% utilization)
+   * - :doc:`11-release-1-1` tree A
+     - 5fbca9d's tree stage without its capture-mode balancing, on run F's placement (scratch clone)
+     - route stage; no sign-off run
+     - func setup +0.058 (slow, route stage's extraction)
+     - not recorded
+     - -0.004 (route stage's extraction, before the ECO)
+     - 0 in the route stage
+     - 0 router markers
+     - 598,988 at the route stage (53.7%)
+   * - :doc:`11-release-1-1` tree A2
+     - tree A with tap latencies corrected for the wide trunk, and capture-mode balancing (scratch clone)
+     - route stage; no sign-off run
+     - func setup -0.209 (slow, route stage's extraction)
+     - not recorded
+     - -0.011 (route stage's extraction, before the ECO)
+     - 0 in the route stage
+     - 0 router markers
+     - 602,704 at the route stage (53.8%)
+   * - :doc:`11-release-1-1` tree B
+     - the builder's tree from the pad with its balancing across gates (scratch clone)
+     - tree stage; not routed (core clock 3.95 to 4.23 ns on the placement estimate)
+     - func setup +0.447 (slow, tree stage's estimate)
+     - not recorded
+     - +0.081 (tree stage's estimate)
+     - not run
+     - not run
+     - 582,773 at the tree stage
