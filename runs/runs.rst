@@ -196,3 +196,12 @@ setup slack is per clock, with ideal clocks unless the row says otherwise. Each 
      - not run
      - not run
      - 582,773 at the tree stage
+   * - :doc:`11-release-1-1` read-data placement
+     - ee1a79e's placement and ECO check with run F's tree stage (scratch clone)
+     - ECO stage (``6_eco.odb``); no sign-off run
+     - func setup +0.337 (slow, extracted with the corners' RC scaled)
+     - not recorded
+     - +0.036 (func and capture, fast), +0.105 (shift)
+     - 1 at placement
+     - 0 router markers, 0 antenna nets; 0 SRAM read-data pins over 1 ns (worst 0.088 ns)
+     - not recorded
