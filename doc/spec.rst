@@ -523,8 +523,9 @@ The core clock pad stands at the north end of the spine, the gap between the two
 goes to a buf_16 in the nearest core row and from there down the spine to a stop buffer in each band gap. Each stop
 drives one tap in the middle of each logic band. A relay buffer beside the north stop carries the trunk on to the
 middle band, because the repair cannot buffer a held net and stops on any net longer than its wire limit of 1,471 um.
-The middle taps are therefore one buf_16 later than the north ones, which the balancing below makes up. The trunk, relay and stop nets are routed with a wide rule (0.6 um
-on Metal2 to Metal5, double spacing), which gives them about a third of the resistance of a minimum wire.
+The middle taps are therefore one buf_16 later than the north ones, which the balancing below makes up. The trunk
+nets are routed on the ordinary layers without a wider rule. With one (0.6 um on Metal2 to Metal5, double spacing),
+the ECO stage's incremental detailed route could not read their wires and stopped (DRT-0206).
 
 Below each tap the tree builder grows a tree to the clock gates and ungated registers, and below each gate a tree to
 its registers, with at most seven registers on a leaf and a buffer every 250 um. Each clock gate is placed at the

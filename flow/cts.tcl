@@ -227,7 +227,8 @@ proc add_net {name} {
 # the nearest tap. In run E the pad net crossed 1,309 um to the first trunk buffer, with 0.70 ns of slew at the
 # pad's output, and the trunk buffers drove 1,450 to 1,680 um each on Metal3 to Metal5. A relay buffer beside each
 # stop carries the trunk on to the next band, so that no trunk net is longer than the repair's wire limit
-# (1,471 um): the repair cannot buffer a held net and stops on one.
+# (1,471 um): the repair cannot buffer a held net and stops on one. The trunk nets get no wider rule: routed with
+# one, they stopped the ECO stage's incremental detailed route (DRT-0206, their pins not visited) in run G.
 # The test inputs of the clock muxes hang on the first stop, so that the test clock reaches the ingress and video
 # trees early enough to be delayed onto the core tree's latency.
 set trunk_master sg13g2_buf_16
@@ -324,15 +325,6 @@ foreach centre $band_centres name $band_names {
     puts [format "core clock tap %s_%s at y %.1f um: %d sinks" $name $side [microns $centre] \
       [llength $tap_sinks(${name}_$side)]]
   }
-}
-
-# The trunk, relay and stop nets run 800 to 1,100 um. They get three times the width and twice the spacing on Metal2 to
-# Metal5, which cuts their resistance to a third; the top metals keep their own width.
-create_ndr -name clock_trunk \
-  -width {Metal2:Metal5 0.6} \
-  -spacing {Metal2:Metal5 0.42}
-foreach net $trunk_nets {
-  assign_ndr -ndr clock_trunk -net [$net getName]
 }
 
 # MACRO LEAVES

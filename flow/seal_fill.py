@@ -115,6 +115,7 @@ def kit_script(args, script, rd, inputs=()):
     command += list(inputs)
     log(" ".join(command))
     subprocess.run(command, env=env, check=True)
+    log(f"{script.name} done")
 
 
 def chip_tiles(layout, box, threads):
@@ -193,10 +194,11 @@ def metal_fill(layout, top, inside, macros, threads):
         processor.var("fine", um(FINE_SIZE) ** 2)
         processor.output("fill", fill)
         # A square is kept where it comes out of the clip with its whole area. Region.inside gives the same squares
-        # but copies the free area, a polygon with thousands of holes, for every square it tests (most of an hour).
+        # but copies the free area, a polygon with thousands of holes, for every square it tests, and that took most
+        # of the fill's time.
         script = """
             var free = (inside & _tile) - (drawn + pin).sized(space);
-            var pieces = (grid & free).with_area(square, nil, false);
+            var pieces = (grid & free).with_area(square, square + 1, false);
             var bad = pieces.width_check(width).polygons + pieces.space_check(space).polygons;
             pieces = pieces.not_interacting(bad);
         """
@@ -205,7 +207,7 @@ def metal_fill(layout, top, inside, macros, threads):
             script += "var rest = (free & _tile.sized(-space / 2)) - pieces.sized(space);"
         for index in range(len(shifts)):
             script += f"""
-            var extra = (fine{index} & rest).with_area(fine, nil, false);
+            var extra = (fine{index} & rest).with_area(fine, fine + 1, false);
             extra = extra.not_interacting(extra.space_check(space).polygons);
             pieces = pieces + extra;
             rest = rest - extra.sized(space);
@@ -239,7 +241,8 @@ def feol_fill(layout, top, inside, placed):
     for y in range(box.bottom, box.top, pitch):
         for x in range(box.left, box.right, pitch):
             units.insert(db.Box(x - cap, y, x + size + cap, y + size))
-    units = (units & area).with_area((size + 2 * cap) * size, None, False)
+    whole = (size + 2 * cap) * size
+    units = (units & area).with_area(whole, whole + 1, False)
     activ = units.sized(-cap, 0, 2)
     gatpoly = units.sized(0, -(size - um(GATPOLY_WIDTH)) // 2, 2)
 
