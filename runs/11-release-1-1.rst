@@ -134,3 +134,37 @@ Shift activity
 The shift power window now opens after 600 shifts of a 3,600-edge burst, so every chain holds only random data while
 power is counted. On run F's layout the scan flip-flops toggled 1.006 times as often as in the shift simulation
 (0.895 before), shift power rose from 17.9 to 19.1 mW and the shift IR drop stayed at 0.14%.
+
+Run G (stopped)
+---------------
+
+Run G was ``make signoff THREADS=8`` from a fresh clone of ``4861f65`` (build folder
+``/var/cache/rotorua-vdec/release7_build``), with tree A, the capture-mode balancing of the mux test inputs, the
+capture registers beside the SRAMs, the hold estimate's scaling and the tiled fill. Its trunk nets still had the
+wide rule. The route stage met every figure it reports:
+
+.. code-block:: text
+
+   global route     overflow      0  setup WNS  -0.350 ns  hold WNS  -0.037 ns
+   timing repaired  overflow      0  setup WNS   0.136 ns  hold WNS   0.150 ns
+   detailed route DRC markers 0
+   setup WNS extracted          0.665 ns
+   hold WNS extracted          -0.117 ns
+
+On the route stage's extraction the core clock reached its registers at 2.618 to 3.108 ns at the slow corner (skew
+0.490 ns) and 1.244 to 1.437 ns at the fast one, and the test clock at 2.618 to 3.200 ns (0.582 ns): the capture-mode
+balancing now put the video registers 0.09 ns after the latest core register, where tree A had them 0.22 ns before
+the earliest.
+
+The ECO stage then stopped in its first incremental detailed route:
+
+.. code-block:: text
+
+   Error: clknet_relay_north 1 pin not visited #guides = 21
+   Error: clknet_trunk 3 pin not visited #guides = 47
+   Error: clknet_delay20454 1 pin not visited #guides = 4
+   [ERROR DRT-0206] checkConnectivity error.
+
+The three nets are the ones that carried the wide rule (the delay net took it from the stop net that the tree stage
+split). None of them had been stripped for rerouting: the router could not read their routed wires. The wide rule
+was dropped from the tree stage (``a4d8e2f``), and the release run started again from a fresh clone.
