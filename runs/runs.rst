@@ -205,3 +205,12 @@ setup slack is per clock, with ideal clocks unless the row says otherwise. Each 
      - 1 at placement
      - 0 router markers, 0 antenna nets; 0 SRAM read-data pins over 1 ns (worst 0.088 ns)
      - not recorded
+   * - :doc:`11-release-1-1` run G
+     - 4861f65
+     - ECO stage, stopped in its first detailed route (DRT-0206 on the three wide-rule trunk nets)
+     - func setup +0.665 (slow, route stage's extraction)
+     - not recorded
+     - -0.117 (route stage's extraction, before the ECO)
+     - 0 in the route stage
+     - 0 router markers in the route stage
+     - 606,137 at the route stage (53.9%)
