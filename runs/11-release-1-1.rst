@@ -168,3 +168,74 @@ The ECO stage then stopped in its first incremental detailed route:
 The three nets are the ones that carried the wide rule (the delay net took it from the stop net that the tree stage
 split). None of them had been stripped for rerouting: the router could not read their routed wires. The wide rule
 was dropped from the tree stage (``a4d8e2f``), and the release run started again from a fresh clone.
+
+Run H
+-----
+
+Run H was ``make signoff THREADS=8`` from a fresh clone of ``a4d8e2f`` (build folder
+``/var/cache/rotorua-vdec/release8_build``): run G's flow without the trunk's wide rule.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Run F wall time (s)
+     - Run H wall time (s)
+   * - place
+     - 164
+     - 129
+   * - tree
+     - 192
+     - 194
+   * - route
+     - 915
+     - 633
+   * - antenna
+     - 159
+     - 138
+   * - ECO
+     - 847
+     - 701
+   * - finish (fill)
+     - 1,721
+     - 75
+
+The route stage ended with 0 global-route overflow, 0 router markers, setup +0.734 ns and hold -0.021 ns on its own
+extraction. The ECO stage's report:
+
+.. code-block:: text
+
+                                   setup     hold     hold     hold  slew pins   cap pins  antenna   router
+                                    func     func  capture    shift  slow/fast  slow/fast     nets  markers
+   routed, extracted               0.175   -0.015   -0.015    0.029       44/1        1/0        4        0
+   timing round 1, routed          0.177    0.062    0.062    0.062        0/0        0/0        9        0
+   antenna round 3, routed         0.177    0.062    0.062    0.062        0/0        0/0        0        0
+   after the ECO, extracted        0.177    0.062    0.062    0.062        0/0        0/0        0        0
+
+Its ``signoff run`` passed every check but the record:
+
+.. code-block:: text
+
+   PASS  electrical   28 of 28 items passed
+   PASS  clocks       18 of 18 items passed
+   PASS  slack        63 of 63 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          25 of 25 items passed
+   FAIL  record       19 of 20 items passed
+           fail wire_length_um: 5.6979e+06, recorded as 5.9888e+06 (within 1.2e+05)
+   SIGNOFF FAIL rotorua_vdec (not signed off): 29 passed; failed: record; not applicable: frozen, rebuilt, levels, faults
+
+``scripts/clock_tree_report.tcl`` on sign-off's extraction gave CLOCK TREE PASS:
+
+.. code-block:: text
+
+   mode func    slow clock core_clk   sinks  3714 latency  2.926 ..  3.268 ns skew  0.342 ns
+   mode func    fast clock core_clk   sinks  3714 latency  1.258 ..  1.502 ns skew  0.244 ns
+   mode shift   slow clock test_clk   sinks  4199 latency  2.926 ..  3.283 ns skew  0.357 ns
+   mode capture fast clock test_clk   sinks  4199 latency  1.258 ..  1.502 ns skew  0.244 ns
+   mode func    slow clock in_clk     sinks   362 latency  1.659 ..  1.731 ns skew  0.072 ns
+   mode func    slow clock vid_refclk sinks   123 latency  2.518 ..  2.648 ns skew  0.130 ns
+
+``scripts/antenna_strict.sh`` on its GDS found 118 markers, worst ratio 196.3, none over 220. The shift power run
+gave 19.3 mW and 0.10% (1.20 mV) of IR drop. ``4fb66de`` renews the record from this build with
+``signoff run --only design,bench,size,placement,slack,exceptions,routing,goals,constrained,sdc,power --record``.
