@@ -778,9 +778,8 @@ Power
 -----
 
 Sign-off computes power at the typical corner (typ_1p20V_25C) from the activity of a gate-level run of the bench,
-and the static IR drop from that power. The func row is from run E (commit 04ae6dd, build folder
-``/var/cache/rotorua-vdec/release5_build``). The shift row is from the shift window below, on run F's rebuild of run
-E's layout (build folder ``/var/cache/rotorua-vdec/h_shift_build``).
+and the static IR drop from that power. Both rows are from release 1.1 (run I, commit 4fb66de, build folder
+``/var/cache/rotorua-vdec/release9_build``).
 
 .. list-table::
    :header-rows: 1
@@ -793,16 +792,17 @@ E's layout (build folder ``/var/cache/rotorua-vdec/h_shift_build``).
    * - func
      - ``test=workload``
      - 2,205.7 us
-     - 93.1 mW
-     - 5.21 mV (0.43%, VSS)
+     - 93.4 mW
+     - 4.83 mV (0.40%, VDD)
    * - shift
      - ``test=shift +shift_edges=3600 +shift_window=1800 +shift_only``, last 1,800 edges of the last burst
      - 60.0 us, 1,800 test-clock edges
-     - 19.1 mW
-     - 1.73 mV (0.14%, VSS)
+     - 19.3 mW
+     - 1.20 mV (0.10%, VDD and VSS)
 
-Run E counted the whole last burst of 1,800 edges and gave 17.9 mW and 1.71 mV in shift mode. The drop maps of both
-modes and the drop beside each SRAM are in the run record IR drop per mode.
+Release 1.0 (run E) gave 93.1 mW and 5.21 mV in func mode. Its shift window counted the whole last burst of 1,800
+edges and gave 17.9 mW and 1.71 mV, and the same layout gave 19.1 mW and 1.73 mV with the window above. The drop
+maps of both modes and the drop beside each SRAM are in the run record IR drop per mode.
 
 Shift activity
 ~~~~~~~~~~~~~~
