@@ -239,3 +239,18 @@ Its ``signoff run`` passed every check but the record:
 ``scripts/antenna_strict.sh`` on its GDS found 118 markers, worst ratio 196.3, none over 220. The shift power run
 gave 19.3 mW and 0.10% (1.20 mV) of IR drop. ``4fb66de`` renews the record from this build with
 ``signoff run --only design,bench,size,placement,slack,exceptions,routing,goals,constrained,sdc,power --record``.
+
+Run I (release 1.1)
+-------------------
+
+Run I was ``make signoff THREADS=8`` from a fresh clone of ``4fb66de`` with an empty ``build/`` (build folder
+``/var/cache/rotorua-vdec/release9_build``). Its flow, RTL, constraints and sign-off configuration are run H's, and
+only the record differs. It rebuilt run H's layout: the tree and route reports and ``final.def`` are identical, and
+every figure of sign-off's report is equal but the bench's run time. Its sign-off:
+
+.. code-block:: text
+
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS rotorua_vdec: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   PASS  power        5 of 5 items passed, 164 s
+   PASS  ir           2 of 2 items passed, 275 s

@@ -214,3 +214,21 @@ setup slack is per clock, with ideal clocks unless the row says otherwise. Each 
      - 0 in the route stage
      - 0 router markers in the route stage
      - 606,137 at the route stage (53.9%)
+   * - :doc:`11-release-1-1` run H
+     - a4d8e2f
+     - GDS with seal ring and fill; ECO stage; sign-off in all modes (one ``make signoff`` from a clean checkout)
+     - func setup +0.177 (slow, extracted); test modes above +8
+     - 0
+     - +0.062 (fast, every mode)
+     - 1 at placement, 0 in the route stage
+     - 0 router violations; DRC and LVS clean; 0 antenna nets; SIGNOFF FAIL on the record alone (wire length)
+     - 609,444 (53.9% utilization)
+   * - :doc:`11-release-1-1` run I
+     - 4fb66de (release 1.1, run H's flow with the record renewed)
+     - GDS with seal ring and fill; ECO stage; sign-off in all modes (one ``make signoff`` from a clean checkout)
+     - func setup +0.177 (slow, extracted); test modes above +8
+     - 0
+     - +0.062 (fast, every mode)
+     - 1 at placement, 0 in the route stage
+     - 0 router violations; DRC and LVS clean; 0 antenna nets; SIGNOFF PASS (30 passed)
+     - 609,444 (53.9% utilization)
