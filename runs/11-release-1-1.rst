@@ -254,3 +254,11 @@ every figure of sign-off's report is equal but the bench's run time. Its sign-of
    SIGNOFF PASS rotorua_vdec: 30 passed; not applicable: frozen, rebuilt, levels, faults
    PASS  power        5 of 5 items passed, 164 s
    PASS  ir           2 of 2 items passed, 275 s
+
+The project's scripts in run I's ``make signoff`` (exit 0 after 7,223 s, 18.9 GB at its peak): IR MAPS PASS, SCAN
+SHIFT PASS at the slow and fast corners (chains of 511 to 518 flip-flops, 0 of 257 pattern bits wrong in each, and
+the flush pattern), CLOCK TREE PASS (the figures of run H above), HOLD BUFFERS PASS (438 cells, 1.17% of the
+standard-cell area) and UTILIZATION PASS (53.9%). Run afterwards on its build: SCAN GROUPS PASS (37.2%, 37.7%, 25.1%
+of 4,121 scan flip-flops behind 142 clock gates), ``scripts/antenna_strict.sh`` on its GDS (118 markers, worst ratio
+196.3, none over 220), SHIFT ACTIVITY PASS (ratio 1.006, 0.169 to 0.171 toggles an edge in each quarter of the
+chains), and the pad order and scan tables regenerated (62 lockup latches, 1,554 cycles for a full load).
