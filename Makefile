@@ -96,6 +96,7 @@ signoff: $(PNR_DIR)/final.gds views
 	ODB=$(PNR_DIR)/final.odb SPEF_DIR=$(SIGNOFF_DIR)/parasitics $(PNR_OPENROAD) scripts/clock_tree_report.tcl || status=1; \
 	ODB=$(PNR_DIR)/final.odb $(PNR_OPENROAD) scripts/hold_buffers.tcl || status=1; \
 	ODB=$(PNR_DIR)/final.odb $(PNR_OPENROAD) scripts/utilization.tcl || status=1; \
+	ODB=$(PNR_DIR)/final.odb $(PNR_OPENROAD) scripts/area_classes.tcl || status=1; \
 	exit $$status
 
 # STRICT ANTENNA RUN

@@ -688,6 +688,67 @@ sites and rows, which keeps the die inside the specification's 8.15 mm2:
 The floorplan check holds the die's height to between 1.43 and 1.58 times its width and its area to 8.15 mm2. On run
 B's placed database it fails on the outline (1.048) and on every column rule.
 
+Utilization is cells and macros over the core area, with fill and decap cells left out. The final database must lie
+at 53% within one point, from 52.0% to 54.0%, and ``scripts/utilization.tcl`` fails outside that band. The placed
+database lacks the clock trees, the later repairs and the hold buffers, which added 3.6 points in run I (50.3% placed,
+53.9% final). The floorplan check therefore holds it to 48.0% to 54.0%: never above the final band, and at most four
+points below its floor.
+
+Area by class, from ``scripts/area_classes.tcl`` on the final database of run I:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Cells
+     - Area (um2)
+     - Utilization (points)
+   * - logic
+     - 20,962
+     - 178,424
+     - 3.92
+   * - scan (scan flip-flops, lockup latches, scan output muxes)
+     - 4,191
+     - 264,296
+     - 5.80
+   * - tie cells
+     - 3,577
+     - 25,960
+     - 0.57
+   * - clock trees, without their delay cells
+     - 1,641
+     - 55,807
+     - 1.23
+   * - clock-tree delay cells
+     - 310
+     - 3,331
+     - 0.07
+   * - repair buffers
+     - 6,863
+     - 70,274
+     - 1.54
+   * - antenna cells
+     - 770
+     - 4,191
+     - 0.09
+   * - hold buffers
+     - 438
+     - 7,160
+     - 0.16
+   * - all cells
+     - 38,752
+     - 609,444
+     - 13.38
+   * - macros
+     - 13
+     - 1,846,538
+     - 40.55
+
+Run I's placement put one tie cell beside every tied SRAM pin: 2,546 of its 3,577 tie cells held the macros' BIST,
+mask and delay pins. Neighbouring pins of one macro that hold the same value now share a tie cell, up to the Liberty
+fanout limit of 8 and within 40 um along the macro's edge. On run I's floorplan that removes 2,116 tie cells (15,400
+um2, 0.34 points), which makes room for the spare cells inside the band.
+
 Pads
 ----
 

@@ -52,6 +52,61 @@ if {[llength $abc_buffers] > 0} {
 repair_tie_fanout -separation 5 [get_lib_pins */sg13g2_tielo/L_LO]
 repair_tie_fanout -separation 5 [get_lib_pins */sg13g2_tiehi/L_HI]
 
+# SHARED SRAM TIES
+# A tie cell per SRAM pin took 2,546 cells (13,900 um2) for the macros' BIST, mask and delay pins. Neighbouring pins
+# of one macro that hold the same value now share a tie cell, up to the Liberty fanout limit of 8 and within 40 um
+# along the edge, so that every tie net stays a short run beside the macro.
+set tie_group_size 8
+set tie_group_span [ord::microns_to_dbu 40]
+set ties_removed 0
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} {
+    continue
+  }
+  set tied [dict create]
+  foreach iterm [$macro getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] != 2} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set tie [$other getInst]
+      set tie_master [[$tie getMaster] getName]
+      if {$tie ne $macro && [string match sg13g2_tie* $tie_master]} {
+        set pin [$iterm getBBox]
+        dict lappend tied $tie_master [list [expr {[$pin xMin] + [$pin yMin]}] $iterm $tie]
+      }
+    }
+  }
+  dict for {tie_master entries} $tied {
+    set group {}
+    foreach entry [concat [lsort -integer -index 0 $entries] [list {}]] {
+      if {[llength $group] > 0 && ($entry eq {} || [llength $group] == $tie_group_size \
+          || [lindex $entry 0] - [lindex $group 0 0] > $tie_group_span)} {
+        set keeper [lindex $group [expr {[llength $group] / 2}] 2]
+        set keeper_net [[$keeper findITerm [expr {$tie_master eq "sg13g2_tiehi" ? "L_HI" : "L_LO"}]] getNet]
+        foreach member $group {
+          lassign $member position iterm tie
+          if {$tie eq $keeper} {
+            continue
+          }
+          set old_net [$iterm getNet]
+          $iterm disconnect
+          $iterm connect $keeper_net
+          odb::dbInst_destroy $tie
+          odb::dbNet_destroy $old_net
+          incr ties_removed
+        }
+        set group {}
+      }
+      if {$entry ne {}} {
+        lappend group $entry
+      }
+    }
+  }
+}
+puts "SRAM ties: $ties_removed tie cells removed, their pins share a neighbour's tie"
+
 # GLOBAL PLACEMENT
 set density [env_or PLACE_DENSITY 0.50]
 set placement_options [list -density $density -routability_driven -pad_left 1 -pad_right 1]

@@ -1,8 +1,7 @@
 source [file join [file dirname [info script]] .. flow common.tcl]
 
 set database [env_or CHECK_ODB $pnr_dir/3_place.odb]
-set utilization_target 53.0
-set utilization_tolerance [env_or UTILIZATION_TOLERANCE 3.0]
+set utilization_range {48.0 54.0}     ;# placed: the final band less the tree's, repairs' and hold buffers' growth
 set halo 20.0
 set flush_tolerance 1.0
 set band_minimum 250.0                  ;# logic in front of every pin edge
@@ -66,9 +65,10 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-set message [format "utilization %.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2), target %.0f +- %.1f%%" \
-  $utilization $cell_area $macro_area $core_area $utilization_target $utilization_tolerance]
-if {abs($utilization - $utilization_target) > $utilization_tolerance} {
+lassign $utilization_range utilization_low utilization_high
+set message [format "utilization %.2f%% (cells %.0f um2, macros %.0f um2, core %.0f um2), placed band %.1f to %.1f%%" \
+  $utilization $cell_area $macro_area $core_area $utilization_low $utilization_high]
+if {$utilization < $utilization_low || $utilization > $utilization_high} {
   fail $message
 } else {
   pass $message

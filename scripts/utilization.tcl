@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] .. flow common.tcl]
 
 set database [env_or ODB $pnr_dir/3_place.odb]
 set target_pct 53.0
-set tolerance_pct [env_or UTILIZATION_TOLERANCE 3.0]
+set tolerance_pct 1.0
 
 if {![file exists $database]} {
   puts "FAIL: no database $database"
@@ -41,14 +41,14 @@ set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 puts [format "core area   %12.0f um2" $core_area]
 puts [format "cell area   %12.0f um2" $cell_area]
 puts [format "macro area  %12.0f um2" $macro_area]
-puts [format "utilization %11.1f %%   specification %.0f%% +- %.1f" $utilization $target_pct $tolerance_pct]
+puts [format "utilization %11.2f %%   specification %.0f%% +- %.1f" $utilization $target_pct $tolerance_pct]
 if {$unplaced > 0} {
   puts "FAIL: $unplaced cells or macros are not placed"
   puts "UTILIZATION FAIL"
   exit 1
 }
 if {abs($utilization - $target_pct) > $tolerance_pct} {
-  puts [format "FAIL: utilization is %+.1f points from the specification's %.0f%%" [expr {$utilization - $target_pct}] $target_pct]
+  puts [format "FAIL: utilization is %+.2f points from the specification's %.0f%%" [expr {$utilization - $target_pct}] $target_pct]
   puts "UTILIZATION FAIL"
   exit 1
 }
