@@ -90,7 +90,7 @@ signoff: $(PNR_DIR)/final.gds views
 	status=0; \
 	signoff run signoff/rotorua_vdec.toml || status=1; \
 	signoff run signoff/rotorua_vdec_shift.toml --only power,ir || status=1; \
-	$(PYTHON) scripts/ir_maps.py || status=1; \
+	RUN="$(RUN)" $(PYTHON) scripts/ir_maps.py || status=1; \
 	SHIFT_DB=$(PNR_DIR)/final.odb CHAIN_REPORT=$(PNR_DIR)/scan_chains.rpt SHIFT_DIR=$(BUILD)/scan \
 	  bash scripts/scan_shift.sh || status=1; \
 	ODB=$(PNR_DIR)/final.odb SPEF_DIR=$(SIGNOFF_DIR)/parasitics $(PNR_OPENROAD) scripts/clock_tree_report.tcl || status=1; \
@@ -108,7 +108,7 @@ antenna-strict: $(PNR_DIR)/final.gds
 # They read a finished run as it stands and never start the flow: RUN_DIR is its build folder and RUN names it in the
 # documents. Their own output goes to this build folder, doc/ and runs/ir/.
 RUN_DIR ?= $(BUILD)
-RUN ?= $(RUN_DIR)
+RUN ?= the build at commit $(shell git rev-parse --short HEAD 2>/dev/null)
 .PHONY: pad-order scan-shift scan-protocol shift-activity ir-maps check-scan-bad
 
 pad-order:

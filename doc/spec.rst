@@ -839,8 +839,7 @@ Power
 -----
 
 Sign-off computes power at the typical corner (typ_1p20V_25C) from the activity of a gate-level run of the bench,
-and the static IR drop from that power. Both rows are from release 1.1 (run I, commit 4fb66de, build folder
-``/var/cache/rotorua-vdec/release9_build``).
+and the static IR drop from that power. Both rows are from release 1.1 (run I, commit 4fb66de).
 
 .. list-table::
    :header-rows: 1
@@ -883,7 +882,7 @@ edges, which leaves chain 3 (518 flip-flops) 517 shifts before it.
 shift simulation of the final netlist (integration notes, Exit checks; ``scripts/scan_shift.sh``, whose activity
 covers the last 768 test-clock edges of a shift of random data with the slow corner's clock phases). For every one
 of the 4,121 scan flip-flops it counts the transitions of Q and the pulses on CLK per test-clock edge. Run E's power
-run and shift simulation are from its ``make signoff`` (build folder ``/var/cache/rotorua-vdec/release5_build``), and
+run and shift simulation are from its ``make signoff``, and
 the new window's power run is the one in the Power table.
 
 .. list-table::

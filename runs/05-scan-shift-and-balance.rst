@@ -1,8 +1,8 @@
 Shift clocks and chain balance
 ==============================
 
-Two findings on run B's scan were worked in the build folder ``/var/cache/rotorua-vdec/h_scan_build``. Run B's own
-results (``/var/cache/rotorua-vdec/release2_build``) were read only. No stage after the clock tree was run on the
+Two findings on run B's scan were worked in a scratch build of their own. Run B's own
+results were read only. No stage after the clock tree was run on the
 changed scan, and no whole sign-off run was made.
 
 Shift clocks

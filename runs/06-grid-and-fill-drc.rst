@@ -20,7 +20,7 @@ What was run
   The new fill was also checked with the main deck's ``metalnfiller`` table and with ``M2Fil.a1``, ``M2Fil.b``,
   ``M3Fil.a1`` and ``M3Fil.b`` from the maximal deck.
 
-Everything is in ``/var/cache/rotorua-vdec/h_drc_build``, in ``before/`` and ``after/``.
+Both sets of results were made in a scratch build, in folders ``before/`` and ``after/``.
 
 Causes and fixes
 ----------------

@@ -8,7 +8,7 @@ estimate that the route stage repaired on. The ECO stage (``flow/eco.tcl``) now 
 and sits in the chain between the antenna stage and the finish stage: ``5_antenna.odb``, ``6_eco.odb``, then
 ``final.odb``.
 
-Every figure below was measured on a copy of run B's ``5_antenna.odb`` in ``/var/cache/rotorua-vdec/h_eco_build/pnr``
+Every figure below was measured on a copy of run B's ``5_antenna.odb`` in a scratch build
 (``make -o build/pnr/5_antenna.odb eco``, four threads). No whole sign-off run was made of the result.
 
 The stage

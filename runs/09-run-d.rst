@@ -1,8 +1,8 @@
 Run D: the 3:2 floorplan to sign-off
 ====================================
 
-Run D is one ``make signoff THREADS=8`` from a fresh clone of ``ce12700`` with an empty ``build/``
-(``/var/cache/rotorua-vdec/release4_build``). It is the first whole run on the 3:2 outline: the SRAMs stand on end in
+Run D is one ``make signoff THREADS=8`` from a fresh clone of ``ce12700`` with an empty ``build/``.
+It is the first whole run on the 3:2 outline: the SRAMs stand on end in
 four columns (run record "Floorplan study on the 3:2 outline"), the ECO stage sits between the antenna and finish
 stages, and the grid and fill carry the DRC fixes of the run record "Grid and fill DRC". A clean run of ``83ba100``
 had been started before it and was stopped in its route stage, once the trial below showed off-track SRAM pins.

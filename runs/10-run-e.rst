@@ -1,8 +1,8 @@
 Run E: release 1.0
 ==================
 
-Run E is one ``make signoff THREADS=8`` from a fresh clone of ``04ae6dd`` with an empty ``build/``
-(``/var/cache/rotorua-vdec/release5_build``). It takes run D's causes at the grid, the clock tree and the ECO stage.
+Run E is one ``make signoff THREADS=8`` from a fresh clone of ``04ae6dd`` with an empty ``build/``.
+It takes run D's causes at the grid, the clock tree and the ECO stage.
 Two trials on scratch clones came first: the same flow files from placement to the ECO stage on run D's netlist
 (trial 1, which the run reproduced figure for figure), and a third form of the clock leaves (trial 2, below).
 
@@ -124,7 +124,7 @@ Run F
 -----
 
 A clean ``make signoff THREADS=8`` of ``6a114bd``, which carries the pending rows and the record above with run E's
-flow, RTL and constraints (build folder ``/var/cache/rotorua-vdec/release6_build``), rebuilt the same layout: the ECO
+flow, RTL and constraints, rebuilt the same layout: the ECO
 report, cell area (602,533 um2), wire length (5,988,791 um), setup (+0.056799 ns) and hold (+0.035276 ns) equal run
 E's. It ended::
 

@@ -5,7 +5,7 @@ Release 1.0 (run E, ``6a114bd``) missed three clock figures of the specification
 insertion 3.861 ns (limit 3.5 ns), skew 0.853 ns for the core clock and 1.033 ns for the test clock (limit 0.6 ns),
 and clock-pin slew of 183 ps on 7 pins at the typical corner (limit 150 ps). Four SRAM read-data pins were over
 their 1 ns slew limit. This record holds the tries made on run F's placement (run F rebuilt run E exactly), the
-changes that followed, and run G, the clean ``make signoff`` of release 1.1.
+changes that followed, runs G and H, and run I, the clean ``make signoff`` of release 1.1.
 
 Clock tree
 ----------
@@ -138,8 +138,7 @@ power is counted. On run F's layout the scan flip-flops toggled 1.006 times as o
 Run G (stopped)
 ---------------
 
-Run G was ``make signoff THREADS=8`` from a fresh clone of ``4861f65`` (build folder
-``/var/cache/rotorua-vdec/release7_build``), with tree A, the capture-mode balancing of the mux test inputs, the
+Run G was ``make signoff THREADS=8`` from a fresh clone of ``4861f65``, with tree A, the capture-mode balancing of the mux test inputs, the
 capture registers beside the SRAMs, the hold estimate's scaling and the tiled fill. Its trunk nets still had the
 wide rule. The route stage met every figure it reports:
 
@@ -172,8 +171,7 @@ was dropped from the tree stage (``a4d8e2f``), and the release run started again
 Run H
 -----
 
-Run H was ``make signoff THREADS=8`` from a fresh clone of ``a4d8e2f`` (build folder
-``/var/cache/rotorua-vdec/release8_build``): run G's flow without the trunk's wide rule.
+Run H was ``make signoff THREADS=8`` from a fresh clone of ``a4d8e2f``: run G's flow without the trunk's wide rule.
 
 .. list-table::
    :header-rows: 1
@@ -243,8 +241,7 @@ gave 19.3 mW and 0.10% (1.20 mV) of IR drop. ``4fb66de`` renews the record from 
 Run I (release 1.1)
 -------------------
 
-Run I was ``make signoff THREADS=8`` from a fresh clone of ``4fb66de`` with an empty ``build/`` (build folder
-``/var/cache/rotorua-vdec/release9_build``). Its flow, RTL, constraints and sign-off configuration are run H's, and
+Run I was ``make signoff THREADS=8`` from a fresh clone of ``4fb66de`` with an empty ``build/``. Its flow, RTL, constraints and sign-off configuration are run H's, and
 only the record differs. It rebuilt run H's layout: the tree and route reports and ``final.def`` are identical, and
 every figure of sign-off's report is equal but the bench's run time. Its sign-off:
 

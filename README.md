@@ -18,7 +18,7 @@ utilization. The make target ended with exit 0 after 7,223 s. Scan groups, the s
 activity comparison (1.006), the pad order and the scan tables were run on its build afterwards and pass. The design
 is one flat level, so **release 1.1 is signed off**; `signoff/pending` is empty.
 
-Run H, the same flow at `a4d8e2f` (build folder `/var/cache/rotorua-vdec/release8_build`), made this layout first. Its
+Run H, the same flow at `a4d8e2f`, made this layout first. Its
 `make signoff` passed every check but the record (SIGNOFF FAIL, 29 passed; failed: record), because its wire length
 was 4.9% under release 1.0's recorded figure. Commit `4fb66de` renews the record from run H's build; the commits
 between `a4d8e2f` and it change only run records and pictures, and those after it only documents. Run G, the first try at this release, stopped in the ECO stage on the trunk's wide routing rule, which
