@@ -3,6 +3,7 @@ source [file join [file dirname [info script]] .. flow common.tcl]
 set database [env_or ODB $pnr_dir/final.odb]
 set latency_limit 3.5
 set skew_limit 0.6
+set duty_limit [env_or CLOCK_DUTY_LIMIT 10.0]  ;# points of the period either side of 50%
 set modes {func shift capture}
 set corners {slow fast}
 
@@ -106,6 +107,84 @@ foreach clock [all_clocks] {
   }
   if {$skew > $skew_limit} {
     puts [format "FAIL: %s %s %s skew %.3f ns is above %.1f ns" $mode $corner $name $skew $skew_limit]
+    set failed 1
+  }
+}
+
+# DUTY CYCLE PER CLOCK
+# Every clock of the constraints is high for half its period at its pad. The high time at a pin is the falling
+# arrival less the rising one, from late and from early arrivals alike. The pins are the register, latch and macro
+# clock pins and the clock gates' inputs; a generated clock on an output port is measured at that port's pad.
+proc high_time {pin period} {
+  set times {}
+  foreach {rise fall} {arrival_max_rise arrival_max_fall arrival_min_rise arrival_min_fall} {
+    set rise_time [get_property $pin $rise]
+    set fall_time [get_property $pin $fall]
+    if {![string is double -strict $rise_time] || ![string is double -strict $fall_time]
+        || abs($rise_time) > 1e6 || abs($fall_time) > 1e6} {
+      return {}
+    }
+    set high [expr {fmod($fall_time - $rise_time, $period)}]
+    lappend times [expr {$high < 0 ? $high + $period : $high}]
+  }
+  return $times
+}
+
+set gate_clocks [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == sg13g2_slgcp_1" *] \
+  -filter "lib_pin_name == CLK"]
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  set period [get_property $clock period]
+  if {[get_property $clock is_generated]} {
+    set pins {}
+    foreach source [get_property $clock sources] {
+      if {[get_property $source direction] eq "output"} {
+        lappend pins {*}[get_pins -quiet -of_objects [get_nets -quiet [get_name $source]] -filter "direction == output"]
+      }
+    }
+  } else {
+    set pins [all_registers -clock $clock -clock_pins]
+    foreach pin $gate_clocks {
+      if {$name in [lmap found [get_property $pin clocks] {get_name $found}]} {
+        lappend pins $pin
+      }
+    }
+  }
+  set shortest {}
+  set longest {}
+  set unclocked 0
+  foreach pin $pins {
+    set times [high_time $pin $period]
+    if {![llength $times]} {
+      incr unclocked
+      continue
+    }
+    set low [tcl::mathfunc::min {*}$times]
+    set high [tcl::mathfunc::max {*}$times]
+    if {$shortest eq "" || $low < [lindex $shortest 0]} {
+      set shortest [list $low [get_full_name $pin]]
+    }
+    if {$longest eq "" || $high > [lindex $longest 0]} {
+      set longest [list $high [get_full_name $pin]]
+    }
+  }
+  if {$longest eq ""} {
+    puts "FAIL: $mode $corner $name has no clock pin with both edges"
+    set failed 1
+    continue
+  }
+  set least [expr {100.0 * [lindex $shortest 0] / $period}]
+  set most [expr {100.0 * [lindex $longest 0] / $period}]
+  puts [format "mode %-7s %-4s clock %-10s pins  %5d high %6.3f .. %6.3f ns duty %5.1f .. %5.1f %% of %.3f ns\
+    (longest %s, shortest %s)" $mode $corner $name [expr {[llength $pins] - $unclocked}] [lindex $shortest 0] \
+    [lindex $longest 0] $least $most $period [lindex $longest 1] [lindex $shortest 1]]
+  if {$unclocked > 0} {
+    puts "FAIL: $mode $corner $name has $unclocked clock pins without both edges"
+    set failed 1
+  }
+  if {$least < 50.0 - $duty_limit || $most > 50.0 + $duty_limit} {
+    puts [format "FAIL: %s %s %s duty cycle %.1f .. %.1f %% is outside 50 +- %.1f %%" $mode $corner $name $least $most \
+      $duty_limit]
     set failed 1
   }
 }
