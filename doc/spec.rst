@@ -469,6 +469,10 @@ The functional clocks are mutually asynchronous. Setup uncertainty is 3% of each
 Insertion delay is at most 3.5 ns from each pad, and skew at most 0.6 ns per domain in every mode. Every register sits
 behind a unit clock gate.
 
+Both limits hold for the rising edge at every flip-flop, latch, macro and clock gate, because the rising edge is the
+one that decides timing at each of them: flip-flops and macros capture on it, the negative lockup latches close on it,
+and the clock gates' enable checks stand against it. The falling edge is held by the duty-cycle budget below instead.
+
 Hold is repaired in the route stage to a margin of 0.15 ns at the fast corner in every mode, on the global-route
 estimate. In run B a margin of 0.1 ns left +0.008 ns after the flow's extraction and +0.017 ns in sign-off, so the
 estimate read hold about 0.09 ns better than the extraction. The 0.15 ns covers that spread with 0.06 ns to spare.
@@ -515,6 +519,70 @@ No port accepts a transfer while the logic behind it is in reset: ``in_hold`` is
 
 In test mode ``clk_mux`` cells put ``test_clk`` on the ingress and video domains, and each domain's reset comes straight
 from its pin.
+
+Duty cycle
+~~~~~~~~~~
+
+The falling edge reaches the sinks later than the rising one. The input pad (``sg13g2_IOPadIn``) switches its output
+low 0.55 ns later than high at the slow corner even with a fast input edge and the smallest load in its Liberty tables,
+and the gap grows by about half of any extra falling-edge time at its input. The tree adds at most 0.1 ns. Each
+clock is therefore high for longer at its sinks than at its pin, and ``vid_clk``, which rises on the falling edge of
+``vid_refclk``, is high for less.
+
+These are the users of the falling edge and what they need:
+
+- Lockup latches open on the falling edge and pass the shifted bit to the next chain segment, which takes it on the
+  next rising edge. In shift the worst such path in run I needs about 3.4 ns of low phase (10% of the test period),
+  and the hold side needs only a positive high phase. In the functional mode only their data inputs are timed, against
+  the rising edge.
+- Clock gates (``sg13g2_slgcp_1``) have their enable setup and hold against the rising edge of CLK, so the enable
+  window runs from one rising edge to the next and does not depend on the duty cycle. A gate passes CLK's high phase
+  as its pulse, so the duty cycle reaches the registers unchanged.
+- Minimum pulse widths of the registers, latches, gates and macros are at most 0.4 ns (the SRAM clock's high phase),
+  5% of the core period.
+- ``vid_data`` is launched on the rising edge of ``vid_refclk`` and taken by the board on the rising edge of
+  ``vid_clk``, which follows the falling edge of ``vid_refclk``. A longer high phase of ``vid_refclk`` adds to the
+  setup margin at the board and takes the same from the hold margin. In run I, with ``vid_refclk`` high for half its
+  period at the pin, ``vid_data`` keeps 1.50 ns of setup slack (fast corner) and 3.16 ns of hold slack (slow corner),
+  so ``vid_refclk`` may be high for 38.9 to 73.5% of its period at the pin.
+
+The core's users are met anywhere between 35 and 65% high time at the sinks, and we budget that window for every
+clock. The board takes 5 points of it (45 to 55% at the pins, see Integration notes, Board clocks), which also keeps
+``vid_data`` inside its margins, and the chip takes 10 points. The chip's share is measured from a clock that is high
+for exactly half its period at the pin and driven as the SDC's board driver, and it holds at every sink and at the
+``vid_clk`` pad, in every mode and at both corners. It is made up of the input pad, up to 8 points, the tree, up to
+1 point, and 1 point to spare. ``scripts/clock_tree_report.tcl`` holds the chip to it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - High time at the sinks
+     - Chip's share, from 50% at the pin
+     - Input pad's share, slow corner
+   * - ``core_clk``
+     - 35 to 65%
+     - 40 to 60%
+     - +0.66 ns (+7.6 points)
+   * - ``in_clk``
+     - 35 to 65%
+     - 40 to 60%
+     - +0.67 ns (+6.7 points)
+   * - ``vid_refclk``
+     - 35 to 65%
+     - 40 to 60%
+     - +0.68 ns (+5.0 points)
+   * - ``vid_clk`` at its pad
+     - 35 to 65%
+     - 40 to 60%
+     - -0.68 ns (-5.0 points), through ``vid_refclk``
+   * - ``test_clk``
+     - 35 to 65%
+     - 40 to 60%
+     - +0.66 ns (+2.0 points)
+
+The pad's figures are run I's, with the SDC's ``sg13g2_buf_4`` driving the pin. Run I's duty cycles are in the run
+record Duty cycle of the clocks.
 
 Clock tree
 ~~~~~~~~~~
