@@ -26,6 +26,8 @@ set_case_analysis 0 [get_ports scan_en]
 set_disable_timing -from A1 -to X [get_cells {u_core.u_in_clk_mux.u_cell u_core.u_vid_clk_mux.u_cell}]
 
 # BOARD
+# On the clock pins the buf_4 gives 0.53 ns rising and 0.41 ns falling edges at the pads at the slow corner. The clock
+# pads' falling delay grows with the falling edge and sets the duty cycle inside, so the board must drive no slower.
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 8.0 [all_outputs]
 

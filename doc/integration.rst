@@ -70,6 +70,65 @@ hold there at both corners, with 8 pF on every pin, so ``vid_clk`` and ``vid_dat
 lengths. ``vid_clk`` is held low while ``test_mode`` is high. ``spi_sclk`` runs at up to one eighth of the core clock
 and ``irq`` is a level.
 
+``vid_clk`` is high for less than half its period, because the ``vid_refclk`` input pad delays the falling edge more
+than the rising one. With ``vid_refclk`` high for exactly half its period at the pin, run I gives ``vid_clk`` a high
+time of 5.92 ns (43.9%) at the slow corner and 6.11 ns (45.3%) at the fast corner. Every point of ``vid_refclk`` high
+time above 50% takes one point from ``vid_clk``, so with ``vid_refclk`` inside 45 to 55% the receiver sees ``vid_clk``
+high for 38.9 to 50.3% of the period. The receiver's minimum clock high and low times must allow that.
+
+Board clocks
+~~~~~~~~~~~~
+
+``core_clk``, ``in_clk`` and ``vid_refclk`` each enter through an input pad whose output falls later than it rises. At
+the slow corner the gap is 0.55 ns with a sharp input edge and grows by about half of any extra time that the falling
+edge takes at the pin. The chip's timing assumes a ``sg13g2_buf_4`` driving each pin, which gives edges of 0.53 ns
+rising and 0.41 ns falling (10 to 90%) at the pad at the slow corner. The board must drive each of the three clocks:
+
+- high for 45 to 55% of the period at the pin;
+- with rising and falling edges of at most 0.5 ns (10 to 90%) at the pin.
+
+Many crystal oscillators have slower edges than this, so the clocks should come through a clock buffer placed
+near the chip. The falling edge sets the high time at the registers, as run I shows at the slow corner for a clock
+that is high for exactly half its period at the pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Falling edge at the pin (10 to 90%)
+     - ``core_clk`` high at the registers
+     - ``in_clk`` high at the registers
+     - ``vid_refclk`` high at the registers
+     - ``vid_clk`` high at its pin
+   * - 0.13 ns
+     - 58.3%
+     - 56.2%
+     - 54.2%
+     - 44.2%
+   * - 0.40 ns
+     - 59.2%
+     - 57.1%
+     - 54.9%
+     - 43.6%
+   * - 0.67 ns
+     - 60.6%
+     - 58.2%
+     - 55.7%
+     - 42.7%
+   * - 1.33 ns
+     - 64.7%
+     - 61.8%
+     - 58.4%
+     - 40.1%
+   * - 2.67 ns
+     - 72.7%
+     - 68.8%
+     - 63.6%
+     - 34.9%
+
+The specification budgets 35 to 65% high time at the registers (Clocks, resets and modes, Duty cycle). A clock high
+for 55% of the period with 0.5 ns edges stays inside it. The test clock's period of 33.333 ns leaves the tester far
+more room, and its 50% duty in the tester timing below stands.
+
 Reset order
 ~~~~~~~~~~~
 
