@@ -469,9 +469,9 @@ The functional clocks are mutually asynchronous. Setup uncertainty is 3% of each
 Insertion delay is at most 3.5 ns from each pad, and skew at most 0.6 ns per domain in every mode. Every register sits
 behind a unit clock gate.
 
-Both limits hold for the rising edge at every flip-flop, latch, macro and clock gate, because the rising edge is the
-one that decides timing at each of them: flip-flops and macros capture on it, the negative lockup latches close on it,
-and the clock gates' enable checks stand against it. The falling edge is held by the duty-cycle budget below instead.
+Both limits hold for the rising edge at every flip-flop, lockup latch and macro, because that edge decides their
+timing: flip-flops and macros capture on it, and the negative lockup latches close on it. The clock gates' enable
+checks stand against it too. The falling edge is held by the duty-cycle budget below instead.
 
 Hold is repaired in the route stage to a margin of 0.15 ns at the fast corner in every mode, on the global-route
 estimate. In run B a margin of 0.1 ns left +0.008 ns after the flow's extraction and +0.017 ns in sign-off, so the
