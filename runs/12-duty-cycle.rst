@@ -82,7 +82,9 @@ With ``CLOCK_DUTY_LIMIT=5`` (50 +- 5%) the same run fails, as it must:
 Paths on the falling edge
 -------------------------
 
-The timer uses each edge's own arrival. A lockup latch launches on the falling edge, and the launch carries the pad's
+The clock pins in run I belong to ``sg13g2_sdfrbpq_1``, ``sg13g2_sdfrbpq_2`` and ``sg13g2_dfrbpq_1`` flip-flops and
+SRAM macros, all on the rising edge, to the 62 ``sg13g2_dllrq_1`` lockup latches and to 142 clock gates. Beside the
+latches only the inverted forwarded clock uses the falling edge. The timer uses each edge's own arrival. A lockup latch launches on the falling edge, and the launch carries the pad's
 falling delay (shift, slow):
 
 .. code-block:: text
