@@ -32,18 +32,19 @@ No fix was needed, so ``flow/`` is unchanged.
 Test
 ----
 
-The change adds a 20 um Metal3 stub to net18634 (a buffer net in the north of the core), running from the end of
-its Metal3 segment at x 1,810.08 um, y 2,352.84 um to x 1,830.08 um on free tracks above 10 Activ fill squares. It
-is made with a wire encoder (``add_stub.tcl``) and was not checked for DRC or antenna rules. The finish stage's DEF
-differs from the original in this one line::
+The change adds a 20 um Metal3 stub to net18634 (a buffer net, ``place18635`` X to ``place18634`` A), from the
+end of its Metal3 segment at x 1,810.08 um, y 2,352.84 um to x 1,830.08 um, on free tracks. The stub runs between
+two rows of Activ fill, 0.46 um below one row and 0.94 um above the other, with 10 fill squares within 1 um of it, so
+a metal keep-out of 0.46 um or more in the fill would have taken squares out. It is made with a wire encoder (``add_stub.tcl``)
+and was not checked for DRC or antenna rules. The finish stage's DEF differs from the original in this one line::
 
     NEW Metal3 ( 1810080 2352840 ) ( 1830080 * ) ;
 
 Both databases went through the finish stage exactly as the make rule runs it, on two threads (166.6 s and
-166.0 s, against 91.5 s on eight threads in run I). The stage logs differ only in their paths and the Metal3 fill
-count (537,797 and 537,783 pieces). ``scripts/base_layer_xor.py`` compares flat, in 500 um tiles, every layer of
-either GDS outside the metal stack (Metal1 to TopMetal2, their vias, MIM, Passiv, dfpad, Polimide), so marker layers
-are compared as well. It fails on any difference and when it cannot read a file::
+166.0 s, against 91.5 s on eight threads in run I). Apart from times and paths, the stage logs differ only in the
+Metal3 fill count (537,797 and 537,783 pieces). ``scripts/base_layer_xor.py`` compares flat, in 500 um tiles,
+every layer of either GDS outside the metal stack (Metal1 to TopMetal2, their vias, MIM, Passiv, dfpad, Polimide), so
+marker layers are compared as well. It fails on any difference. The commands were::
 
     cp <run I>/pnr/6_eco.odb build/orig/pnr/6_eco.odb
     ECO_INPUT=build/orig/pnr/6_eco.odb ECO_OUTPUT=build/eco/pnr/6_eco.odb \
@@ -55,6 +56,7 @@ are compared as well. It fails on any difference and when it cannot read a file:
       --layers 30/0 30/22 10/0 10/22
     $PYTHON_EXE runs/base-fill/spoil_fill.py build/eco/pnr/final.gds build/bad/final.gds
     $PYTHON_EXE scripts/base_layer_xor.py build/eco/pnr/final.gds build/bad/final.gds
+    $PYTHON_EXE scripts/base_layer_xor.py <run I>/pnr/final.gds build/orig/pnr/final.gds
 
 Results
 -------
