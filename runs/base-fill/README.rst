@@ -36,7 +36,8 @@ The change adds a 20 um Metal3 stub to net18634 (a buffer net, ``place18635`` X 
 end of its Metal3 segment at x 1,810.08 um, y 2,352.84 um to x 1,830.08 um, on free tracks. The stub runs between
 two rows of Activ fill, 0.46 um below one row and 0.94 um above the other, with 10 fill squares within 1 um of it, so
 a metal keep-out of 0.46 um or more in the fill would have taken squares out. It is made with a wire encoder
-(``add_stub.tcl``) and was not checked for DRC or antenna rules. The finish stage's DEF differs from the original in this one line::
+(``add_stub.tcl``) and was not checked for DRC or antenna rules. The finish stage's DEF differs from the original
+in this one line::
 
     NEW Metal3 ( 1810080 2352840 ) ( 1830080 * ) ;
 
