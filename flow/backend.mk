@@ -10,7 +10,7 @@ endef
 BACKEND_SDC := constraints/func.sdc constraints/capture.sdc constraints/shift.sdc
 
 $(STAMPS)/cts.sum: FORCE
-	$(call content_stamp,flow/cts.tcl flow/scenes.tcl flow/common.tcl $(BACKEND_SDC))
+	$(call content_stamp,flow/cts.tcl flow/spare_plan.tcl flow/scenes.tcl flow/common.tcl $(BACKEND_SDC))
 
 $(STAMPS)/route.sum: FORCE
 	$(call content_stamp,flow/route.tcl flow/scenes.tcl flow/common.tcl $(BACKEND_SDC))

@@ -857,6 +857,58 @@ check_placement
 global_connect
 estimate_parasitics -placement
 
+# SPARE CELLS
+# The spare flip-flops cannot be held while the tree is built, so the stage stops unless the repairs have left every
+# spare as planned and each flip-flop on a leaf buffer of the core clock tree.
+source [file dirname [info script]]/spare_plan.tcl
+set spare_problems [spare_problems]
+set spare_flops [dict create]
+set spare_leaves {}
+dict for {island cells} [spare_cells] {
+  foreach cell $cells {
+    lassign $cell type master inst
+    if {$type ne "flop"} {
+      continue
+    }
+    dict incr spare_flops $master
+    set leaf [[$inst findITerm CLK] getNet]
+    set net $leaf
+    set depth 0
+    set leaf_buffer ""
+    while {$net ne "NULL" && $net ne $root_net} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "" || ![is_buffer $driver]} {
+        set net NULL
+        break
+      }
+      if {$leaf_buffer eq ""} {
+        set leaf_buffer $driver
+      }
+      set net [[$driver findITerm A] getNet]
+      incr depth
+    }
+    if {$net eq "NULL" || $leaf_buffer eq "" || $leaf_buffer in $trunk_cells} {
+      lappend spare_problems "[$inst getName] is not on a leaf of the core clock tree"
+      continue
+    }
+    lappend spare_leaves [$leaf getName]
+    puts [format "spare flip-flop %s (%s): leaf %s of %s, %d buffers below the core clock pad" [$inst getName] \
+      $master [$leaf getName] [$leaf_buffer getName] $depth]
+  }
+}
+if {[llength $spare_problems] > 0} {
+  error "spare cells: [llength $spare_problems] problems, such as [lrange $spare_problems 0 4]"
+}
+puts "spare cells: [llength [join [dict values [spare_cells]]]] present as planned in [dict size [spare_cells]] islands,\
+  gates and ties dont_touch"
+puts "spare flip-flops: [tcl::mathop::+ {*}[dict values $spare_flops]] present and unresized ($spare_flops), each on a\
+  leaf of the core clock tree ([llength [lsort -unique $spare_leaves]] leaves)"
+
 write_db $pnr_dir/4_cts.odb
 
 # REPORTS

@@ -181,6 +181,8 @@ if {[llength $uncaptured] > 0} {
 }
 puts "SRAM capture registers: $capture_registers moved beside their read-data pins"
 
+source [file dirname [info script]]/spares.tcl
+
 # REPAIR
 estimate_parasitics -placement
 repair_design

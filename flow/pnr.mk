@@ -19,7 +19,7 @@ $(STAMPS)/pdn.sum: FORCE
 	$(call content_stamp,flow/pdn.tcl)
 
 $(STAMPS)/place.sum: FORCE
-	$(call content_stamp,flow/place.tcl flow/picture.py $(PNR_SDC))
+	$(call content_stamp,flow/place.tcl flow/spares.tcl flow/spare_plan.tcl flow/picture.py $(PNR_SDC))
 
 $(STAMPS)/stitch.sum: FORCE
 	$(call content_stamp,flow/stitch.tcl flow/scan.tcl)

@@ -188,10 +188,12 @@ dict for {name group} $moved_gates {
 }
 
 # SCAN FLIP-FLOPS
-# Every register but the stagger ring, which runs on the ungated clock and stays out of the chains.
+# Every register but the stagger ring and the spare flip-flops, which run on the ungated clock and stay out of the
+# chains.
 set flops {}
 foreach inst [$block getInsts] {
-  if {[is_flop $inst] && ![string match "${stagger_prefix}*" [$inst getName]]} {
+  set name [$inst getName]
+  if {[is_flop $inst] && ![string match "${stagger_prefix}*" $name] && ![string match spare_* $name]} {
     lappend flops $inst
   }
 }
