@@ -904,8 +904,8 @@ dict for {island cells} [spare_cells] {
 if {[llength $spare_problems] > 0} {
   error "spare cells: [llength $spare_problems] problems, such as [lrange $spare_problems 0 4]"
 }
-puts "spare cells: [llength [join [dict values [spare_cells]]]] present as planned in [dict size [spare_cells]] islands,\
-  gates and ties dont_touch"
+set spare_count [llength [join [dict values [spare_cells]]]]
+puts "spare cells: $spare_count present as planned in [dict size [spare_cells]] islands, gates and ties dont_touch"
 puts "spare flip-flops: [tcl::mathop::+ {*}[dict values $spare_flops]] present and unresized ($spare_flops), each on a\
   leaf of the core clock tree ([llength [lsort -unique $spare_leaves]] leaves)"
 

@@ -581,6 +581,16 @@ eval $timing_rounds
 set rounds [env_or ECO_ANTENNA_ROUNDS 3]
 eval $antenna_rounds
 
+# SPARE CELLS
+# The rounds resize and buffer around the spares, and the flip-flops are not held, so every spare is checked against
+# the plan before the database is written.
+source [file dirname [info script]]/spare_plan.tcl
+set spare_problems [spare_problems]
+if {[llength $spare_problems] > 0} {
+  error "spare cells: [llength $spare_problems] problems, such as [lrange $spare_problems 0 4]"
+}
+puts $report "spare cells: [llength [join [dict values [spare_cells]]]] present as planned"
+
 # FILL
 # The input's fill stays where no round ran.
 check_placement

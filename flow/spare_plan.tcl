@@ -2,10 +2,11 @@
 # The rows are cut into columns at every row end, and each column's rows into runs without a gap: the two logic
 # bands, the spine and east-edge parts of both band gaps, and the strips in the west column's gaps. Each run is cut
 # into the fewest equal tiles no wider than 440 um and no taller than 280 um, and an island stands at the centre of
-# each tile. Reach is the Manhattan distance from a logic cell to the nearest spare of a type.
+# each tile. The tiles put every point of the rows within 348 um (Manhattan) of an island's centre, and the cells
+# of an island lie up to about 30 um from it once legalized, so a logic cell reaches every spare type within 380 um.
 set spare_tile_width 440.0
 set spare_tile_height 280.0
-set spare_reach 350.0
+set spare_reach_limit 380.0
 
 # Cells of an island and the level that holds each input. Every input sits at its non-controlling level, so that an
 # ECO which uses fewer inputs than a gate has leaves the rest tied.
@@ -184,4 +185,54 @@ proc spare_problems {} {
     }
   }
   return $problems
+}
+
+# REACH
+# Logic cells are the placed standard cells other than spares, fill, decap and antenna diodes, each as x, y and
+# instance in a flat list.
+proc spare_logic_cells {} {
+  set logic {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isCore] || [$master getType] in {CORE_SPACER CORE_ANTENNACELL} || ![$inst isPlaced]
+        || [string match spare_* [$inst getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    lappend logic [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $inst
+  }
+  return $logic
+}
+
+# Largest Manhattan distance from a logic cell to the nearest spare of a type, as {distance cell islands}; the
+# distance is empty where the block has no spare of the type.
+proc spare_reach {logic type} {
+  set points {}
+  dict for {island cells} [spare_cells] {
+    foreach cell $cells {
+      if {[lindex $cell 0] eq $type} {
+        set box [[lindex $cell 2] getBBox]
+        lappend points [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+    }
+  }
+  if {![llength $points]} {
+    return [list "" "" 0]
+  }
+  set worst -1
+  set worst_inst ""
+  foreach {x y inst} $logic {
+    set nearest inf
+    foreach {px py} $points {
+      set distance [expr {abs($x - $px) + abs($y - $py)}]
+      if {$distance < $nearest} {
+        set nearest $distance
+      }
+    }
+    if {$nearest > $worst} {
+      set worst $nearest
+      set worst_inst $inst
+    }
+  }
+  return [list $worst $worst_inst [expr {[llength $points] / 2}]]
 }
