@@ -11,7 +11,7 @@ export TMPDIR := /tmp
 
 .DELETE_ON_ERROR:
 
-.PHONY: all test cases model-test bench reset-x formal ci early check-scan signoff antenna-strict clean FORCE
+.PHONY: all test cases model-test bench reset-x formal ci early check-scan check-spares signoff antenna-strict clean FORCE
 
 # CONTENT STAMPS
 # A stage depends on the stamp of its inputs, which changes only when their content does, so a fresh checkout with new
@@ -61,6 +61,9 @@ early: $(PNR_DIR)/3_scan.odb
 check-scan: $(PNR_DIR)/3_scan.odb
 	ODB=$(PNR_DIR)/3_scan.odb $(PNR_OPENROAD) scripts/scan_groups.tcl
 
+check-spares: $(PNR_DIR)/3_scan.odb
+	ODB=$(PNR_DIR)/3_scan.odb $(PNR_OPENROAD) scripts/spare_reach.tcl
+
 # BAD INPUTS OF THE SCAN CHECKS
 # Each check must fail on an input that breaks its rule: a database whose clock gates all shift on the first edge,
 # and a chain report that puts chain 3 in group A.
@@ -77,8 +80,19 @@ check-scan-bad: $(PNR_DIR)/3_scan.odb
 	  then echo "scan_shift.sh passed a chain report with chain 3 in group A"; exit 1; fi
 	grep "chain 3 is in group A" $(BUILD)/tests/scan_shift.log
 
+# BAD INPUT OF THE SPARE CHECK
+# A database without the spare island in the middle of the east band.
+check-spares-bad: $(PNR_DIR)/3_scan.odb
+	@mkdir -p $(BUILD)/tests
+	ODB=$(PNR_DIR)/3_scan.odb OUT=$(BUILD)/tests/no_spare_20.odb ISLAND=spare_20 $(PNR_OPENROAD) \
+	  tests/spares/drop_island.tcl > $(BUILD)/tests/drop_island.log 2>&1 || { tail -20 $(BUILD)/tests/drop_island.log; exit 1; }
+	if ODB=$(BUILD)/tests/no_spare_20.odb $(PNR_OPENROAD) scripts/spare_reach.tcl > $(BUILD)/tests/spare_reach.log 2>&1; \
+	  then echo "spare_reach.tcl passed a database without island spare_20"; exit 1; fi
+	grep "^FAIL: spare_20 has no flop" $(BUILD)/tests/spare_reach.log
+	grep "^SPARE REACH FAIL" $(BUILD)/tests/spare_reach.log
+
 # CI
-test: model-test bench reset-x formal check-floorplan check-scan check-scan-bad early
+test: model-test bench reset-x formal check-floorplan check-scan check-scan-bad check-spares check-spares-bad early
 
 ci:
 	bash .ci/run
@@ -96,6 +110,7 @@ signoff: $(PNR_DIR)/final.gds views
 	ODB=$(PNR_DIR)/final.odb SPEF_DIR=$(SIGNOFF_DIR)/parasitics $(PNR_OPENROAD) scripts/clock_tree_report.tcl || status=1; \
 	ODB=$(PNR_DIR)/final.odb $(PNR_OPENROAD) scripts/hold_buffers.tcl || status=1; \
 	ODB=$(PNR_DIR)/final.odb $(PNR_OPENROAD) scripts/utilization.tcl || status=1; \
+	ODB=$(PNR_DIR)/final.odb $(PNR_OPENROAD) scripts/spare_reach.tcl || status=1; \
 	exit $$status
 
 # STRICT ANTENNA RUN
@@ -108,7 +123,7 @@ antenna-strict: $(PNR_DIR)/final.gds
 # documents. Their own output goes to this build folder, doc/ and runs/ir/.
 RUN_DIR ?= $(BUILD)
 RUN ?= $(RUN_DIR)
-.PHONY: pad-order scan-shift scan-protocol shift-activity ir-maps check-scan-bad
+.PHONY: pad-order scan-shift scan-protocol shift-activity ir-maps check-scan-bad check-spares-bad
 
 pad-order:
 	ODB=$(RUN_DIR)/pnr/final.odb RUN="$(RUN)" $(PNR_OPENROAD) scripts/pad_order.tcl
