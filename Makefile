@@ -123,10 +123,13 @@ antenna-strict: $(PNR_DIR)/final.gds
 # documents. Their own output goes to this build folder, doc/ and runs/ir/.
 RUN_DIR ?= $(BUILD)
 RUN ?= $(RUN_DIR)
-.PHONY: pad-order scan-shift scan-protocol shift-activity ir-maps check-scan-bad check-spares-bad
+.PHONY: pad-order spare-cells scan-shift scan-protocol shift-activity ir-maps check-scan-bad check-spares-bad
 
 pad-order:
 	ODB=$(RUN_DIR)/pnr/final.odb RUN="$(RUN)" $(PNR_OPENROAD) scripts/pad_order.tcl
+
+spare-cells:
+	ODB=$(RUN_DIR)/pnr/final.odb RUN="$(RUN)" $(PNR_OPENROAD) scripts/spare_cells.tcl
 
 scan-shift:
 	SHIFT_DB=$(RUN_DIR)/pnr/final.odb CHAIN_REPORT=$(RUN_DIR)/pnr/scan_chains.rpt SHIFT_DIR=$(BUILD)/scan \
