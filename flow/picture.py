@@ -6,7 +6,9 @@ import odb
 
 odb_file, png_file = sys.argv[1], sys.argv[2]
 height_px = int(sys.argv[3]) if len(sys.argv) > 3 else 1200
-clock_overlay = len(sys.argv) > 4 and sys.argv[4] == "clock"
+overlay = sys.argv[4] if len(sys.argv) > 4 else ""
+clock_overlay = overlay == "clock"
+spare_overlay = overlay == "spares"
 
 db = odb.dbDatabase.create()
 db = odb.read_db(db, odb_file)
@@ -35,6 +37,7 @@ RAILS = {"VDD": (220, 60, 60), "VSS": (60, 90, 220)}
 CLOCK_BUFFER = (0, 0, 0)
 CLOCK_GATE = (255, 0, 255)
 TRUNK = (255, 0, 0)
+SPARE = (0, 170, 0)
 
 
 def fill(box, colour, alpha=1.0):
@@ -152,6 +155,31 @@ if clock_overlay:
             mark(inst, TRUNK, 9)
         elif name.startswith("clkbuf"):
             mark(inst, CLOCK_BUFFER, 3)
+
+# SPARE ISLANDS
+# Each island is a square on the centre of its cells with a frame around it, drawn over the rest.
+def frame(x, y, size, colour):
+    half = int(size / scale / 2)
+    width = int(2 / scale)
+    for box in ((x - half, y - half, x + half, y - half + width), (x - half, y + half - width, x + half, y + half),
+                (x - half, y - half, x - half + width, y + half), (x + half - width, y - half, x + half, y + half)):
+        fill(odb.Rect(*box), colour)
+
+
+if spare_overlay:
+    islands = {}
+    for inst in block.getInsts():
+        name = inst.getName()
+        if name.startswith("spare_"):
+            islands.setdefault(name.split("_")[1], []).append(inst)
+    for cells in islands.values():
+        boxes = [cell.getBBox() for cell in cells]
+        x = sum((box.xMin() + box.xMax()) // 2 for box in boxes) // len(boxes)
+        y = sum((box.yMin() + box.yMax()) // 2 for box in boxes) // len(boxes)
+        half = int(4 / scale)
+        fill(odb.Rect(x - half, y - half, x + half, y + half), SPARE)
+        frame(x, y, 24, SPARE)
+    print(f"spare islands marked: {len(islands)}")
 
 # PNG
 raw = b"".join(b"\x00" + bytes(row) for row in pixels)
