@@ -53,7 +53,7 @@ repair_tie_fanout -separation 5 [get_lib_pins */sg13g2_tielo/L_LO]
 repair_tie_fanout -separation 5 [get_lib_pins */sg13g2_tiehi/L_HI]
 
 # SHARED SRAM TIES
-# A tie cell per SRAM pin took 2,546 cells (13,900 um2) for the macros' BIST, mask and delay pins. Neighbouring pins
+# A tie cell per SRAM pin took 2,546 cells (18,500 um2) for the macros' BIST, mask and delay pins. Neighbouring pins
 # of one macro that hold the same value now share a tie cell, up to the Liberty fanout limit of 8 and within 40 um
 # along the edge, so that every tie net stays a short run beside the macro.
 set tie_group_size 8
