@@ -538,6 +538,16 @@ taps with delay cells, at the slow corner on the placement estimate. The test in
 the north stop and are balanced in the capture mode, where the test clock passes them, against the middle of the
 core registers.
 
+That balance is set on the placement estimate at the slow corner and moves once the block is routed. On run I's
+extraction the ingress registers took the test clock 0.07 ns before the middle of the core registers and the video
+registers 0.13 ns after it, where the tree stage had both within 0.02 ns. The ECO stage therefore measures each mux's
+offset on its first extraction at both corners. Where the mean of the two offsets exceeds 0.05 ns, a delay cell in
+front of the mux's test input is added, removed or resized, and the block is routed and extracted again, in at most
+two rounds. A delay cell shifts both corners the same way and cannot close the gap between them (0.17 ns for the
+video mux in run I), so the mean is the figure that is held. The tolerance lies above half the mean delay of one
+buf_2 near the mux (about 0.075 ns), so that it can always be met with whole cells. The chain's first cell, on the
+trunk, is never changed.
+
 We chose this tree over two others on the same placement. Release 1.0 ran the trunk from stop to stop on minimum
 wires, with one tree below each gate, and missed the insertion limit at the slow corner. A tree grown by the builder
 from the pad, with its own balancing across the gates, reached 4.2 ns at the tree stage.

@@ -280,6 +280,195 @@ proc route_changes {masters_before pins_before label} {
   return $changed
 }
 
+# TEST CLOCK
+# The tree stage balances each clock mux's test input against the core registers in the capture mode on the placement
+# estimate. Once extracted, run I's ingress registers sat 0.07 ns before the core registers and its video registers
+# 0.12 ns after them at the slow corner. The offsets are measured here in a session of its own, since this one has
+# no capture scene at the slow corner. A delay cell moves both corners alike but cannot close the gap between them,
+# so the centre of the two offsets is held within the tolerance. It is wider than half the centre delay of a buf_2
+# beside the mux (0.075 ns in run I's chains), so whole cells can always reach it.
+set test_clock_tolerance [env_or TEST_CLOCK_TOLERANCE 0.05]
+set test_clock_script [file dirname [info script]]/test_clock.tcl
+set test_delays {sg13g2_buf_2 0.075 sg13g2_dlygate4sd1_1 0.15 sg13g2_dlygate4sd3_1 0.42}  ;# centre delay in ns
+
+# Offsets and chain delays of each mux on the named extraction, in ns at the slow and fast corners.
+proc test_clock_figures {name label} {
+  global pnr_dir report test_clock_script test_clock_tolerance
+  write_db $pnr_dir/6_eco_test_clock.odb
+  set log $pnr_dir/6_eco_test_clock_$name.log
+  exec env TEST_CLOCK_DB=$pnr_dir/6_eco_test_clock.odb TEST_CLOCK_SPEF_SLOW=$pnr_dir/${name}_slow.spef \
+    TEST_CLOCK_SPEF_FAST=$pnr_dir/${name}_fast.spef \
+    openroad -exit -no_init -threads [ord::thread_count] $test_clock_script > $log 2>@1
+  file delete $pnr_dir/6_eco_test_clock.odb
+  set file [open $log]
+  set text [read $file]
+  close $file
+  set figures [dict create]
+  foreach {-> corner mux offset} [regexp -all -inline -line \
+      {^test clock: (slow|fast) mux (\S+) registers \d+ input \S+ capture \S+ \S+ \S+ offset (\S+)$} $text] {
+    dict set figures $mux $corner $offset
+  }
+  foreach {-> corner mux inst master delay} [regexp -all -inline -line \
+      {^test clock: (slow|fast) chain (\S+) (\S+) (\S+) (\S+)$} $text] {
+    dict set figures $mux chain $inst $master
+    dict set figures $mux $inst $corner $delay
+  }
+  if {![dict size $figures]} {
+    error "test clock balance: no figures in $log"
+  }
+  dict for {mux values} $figures {
+    if {![dict exists $values slow] || ![dict exists $values fast]} {
+      error "test clock balance: no offset of $mux at both corners in $log"
+    }
+    set centre [expr {([dict get $values slow] + [dict get $values fast]) / 2}]
+    dict set figures $mux centre $centre
+    puts $report [format "test clock %s: %s slow %+.3f fast %+.3f centre %+.3f ns (tolerance %.3f)" $label $mux \
+      [dict get $values slow] [dict get $values fast] $centre $test_clock_tolerance]
+  }
+  flush $report
+  return $figures
+}
+
+# Edits of one mux's chain, each the one that brings the centre offset nearest zero: a delay cell added in front of
+# the test input, or a chain cell removed or given another delay master. The chain's first cell hangs on the trunk,
+# which is left as built. Returns the cells and nets to hold again.
+proc balance_test_input {mux values} {
+  global test_clock_tolerance test_delays
+  set block [ord::get_db_block]
+  set offset [dict get $values centre]
+  set chain {}
+  if {[dict exists $values chain]} {
+    set chain [lrange [dict keys [dict get $values chain]] 1 end]
+  }
+  set delay [dict create]
+  set master [dict create]
+  foreach inst $chain {
+    dict set delay $inst [expr {([dict get $values $inst slow] + [dict get $values $inst fast]) / 2}]
+    dict set master $inst [dict get $values chain $inst]
+  }
+  set input [[$block findInst [lindex [split $mux /] 0]] findITerm A1]
+  set changed {}
+  while {abs($offset) > $test_clock_tolerance} {
+    set best ""
+    set best_offset $offset
+    foreach inst [lreverse $chain] {
+      set candidates [list remove [expr {-[dict get $delay $inst]}]]
+      foreach {cell cell_delay} $test_delays {
+        if {$cell ne [dict get $master $inst]} {
+          lappend candidates $cell [expr {$cell_delay - [dict get $test_delays [dict get $master $inst]]}]
+        }
+      }
+      foreach {action change} $candidates {
+        if {abs($offset + $change) < abs($best_offset) - 0.001} {
+          set best [list $action $inst $change]
+          set best_offset [expr {$offset + $change}]
+        }
+      }
+    }
+    foreach {cell cell_delay} $test_delays {
+      if {abs($offset + $cell_delay) < abs($best_offset) - 0.001} {
+        set best [list add $cell $cell_delay]
+        set best_offset [expr {$offset + $cell_delay}]
+      }
+    }
+    if {$best eq ""} {
+      break
+    }
+    lassign $best action target change
+    if {$action eq "add"} {
+      set index 1
+      while {[$block findInst eco_test_delay_$index] ne "NULL"} {
+        incr index
+      }
+      set old_net [$input getNet]
+      $old_net setDoNotTouch 0
+      set net [odb::dbNet_create $block eco_test_net_$index]
+      $net setSigType CLOCK
+      set inst [odb::dbInst_create $block [[ord::get_db] findMaster $target] eco_test_delay_$index]
+      lassign [$input getAvgXY] -> x y
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      $input disconnect
+      [$inst findITerm A] connect $old_net
+      [$inst findITerm X] connect $net
+      $input connect $net
+      lappend chain [$inst getName]
+      dict set delay [$inst getName] $change
+      dict set master [$inst getName] $target
+      lappend changed $inst $net $old_net
+      set text "$target added"
+    } elseif {$action eq "remove"} {
+      set inst [$block findInst $target]
+      set in_net [[$inst findITerm A] getNet]
+      set out_net [[$inst findITerm X] getNet]
+      foreach object [list $inst $in_net $out_net] {
+        $object setDoNotTouch 0
+      }
+      foreach iterm [$out_net getITerms] {
+        if {[$iterm getInst] ne $inst} {
+          $iterm disconnect
+          $iterm connect $in_net
+        }
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $out_net
+      set chain [lsearch -all -inline -not -exact $chain $target]
+      lappend changed $in_net
+      set text "[dict get $master $target] $target removed"
+    } else {
+      set inst [$block findInst $target]
+      $inst setDoNotTouch 0
+      $inst swapMaster [[ord::get_db] findMaster $action]
+      dict set delay $target [expr {[dict get $delay $target] + $change}]
+      set text "[dict get $master $target] $target made $action"
+      dict set master $target $action
+      lappend changed $inst
+    }
+    puts $::report [format "test clock: %s, %+.3f ns, centre offset %+.3f ns expected" $text $change $best_offset]
+    incr ::test_clock_edits
+    set offset $best_offset
+  }
+  return $changed
+}
+
+proc test_clock_misses {figures} {
+  set misses {}
+  dict for {mux values} $figures {
+    if {abs([dict get $values centre]) > $::test_clock_tolerance} {
+      lappend misses $mux
+    }
+  }
+  return $misses
+}
+
+set test_clock [test_clock_figures 6_eco_before "routed, extracted"]
+set test_clock_rounds [env_or TEST_CLOCK_ROUNDS 2]
+for {set round 1} {$round <= $test_clock_rounds && [llength [test_clock_misses $test_clock]]} {incr round} {
+  set masters_before [cell_masters]
+  set pins_before [net_pins]
+  remove_fillers
+  global_route -start_incremental -allow_congestion
+  set test_clock_edits 0
+  foreach mux [test_clock_misses $test_clock] {
+    foreach object [balance_test_input $mux [dict get $test_clock $mux]] {
+      $object setDoNotTouch 1
+      if {[string match *dbNet* $object] && $object ni $held_nets} {
+        lappend held_nets $object
+      }
+    }
+  }
+  if {!$test_clock_edits} {
+    global_route -end_incremental -allow_congestion
+    filler_placement $fill_cells
+    global_connect
+    break
+  }
+  route_changes $masters_before $pins_before "test clock round $round"
+  read_parasitics 6_eco_test_clock_round$round
+  report_state "test clock round $round, routed" [drc_markers $last_markers]
+  set test_clock [test_clock_figures 6_eco_test_clock_round$round "round $round"]
+}
+
 # REPAIR ROUNDS
 # repair_timing on a routed block builds its buffer trees from the global routes that it loads from the guides, and
 # those miss pins here: it stopped with RSZ-0074, or crashed in the unbuffering move. The repairs therefore run as
@@ -590,6 +779,7 @@ write_db $pnr_dir/6_eco.odb
 check_antennas -report_file $pnr_dir/6_eco_antenna.rpt
 read_parasitics 6_eco
 report_state "after the ECO, extracted" [drc_markers $last_markers]
+test_clock_figures 6_eco "after the ECO"
 dict for {pin iterm} [read_data_misses] {
   set slew [get_property [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max]
   puts $report [format "read data over its slew limit: %s %.3f ns at the slow corner" $pin $slew]
