@@ -441,34 +441,6 @@ proc test_clock_misses {figures} {
   return $misses
 }
 
-set test_clock [test_clock_figures 6_eco_before "routed, extracted"]
-set test_clock_rounds [env_or TEST_CLOCK_ROUNDS 2]
-for {set round 1} {$round <= $test_clock_rounds && [llength [test_clock_misses $test_clock]]} {incr round} {
-  set masters_before [cell_masters]
-  set pins_before [net_pins]
-  remove_fillers
-  global_route -start_incremental -allow_congestion
-  set test_clock_edits 0
-  foreach mux [test_clock_misses $test_clock] {
-    foreach object [balance_test_input $mux [dict get $test_clock $mux]] {
-      $object setDoNotTouch 1
-      if {[string match *dbNet* $object] && $object ni $held_nets} {
-        lappend held_nets $object
-      }
-    }
-  }
-  if {!$test_clock_edits} {
-    global_route -end_incremental -allow_congestion
-    filler_placement $fill_cells
-    global_connect
-    break
-  }
-  route_changes $masters_before $pins_before "test clock round $round"
-  read_parasitics 6_eco_test_clock_round$round
-  report_state "test clock round $round, routed" [drc_markers $last_markers]
-  set test_clock [test_clock_figures 6_eco_test_clock_round$round "round $round"]
-}
-
 # REPAIR ROUNDS
 # repair_timing on a routed block builds its buffer trees from the global routes that it loads from the guides, and
 # those miss pins here: it stopped with RSZ-0074, or crashed in the unbuffering move. The repairs therefore run as
@@ -637,6 +609,35 @@ proc repair_read_data {} {
 
 file delete -force $pnr_dir/6_eco_droute.log
 set masters_initial [cell_masters]
+
+set test_clock [test_clock_figures 6_eco_before "routed, extracted"]
+set test_clock_rounds [env_or TEST_CLOCK_ROUNDS 2]
+for {set round 1} {$round <= $test_clock_rounds && [llength [test_clock_misses $test_clock]]} {incr round} {
+  set masters_before [cell_masters]
+  set pins_before [net_pins]
+  remove_fillers
+  global_route -start_incremental -allow_congestion
+  set test_clock_edits 0
+  foreach mux [test_clock_misses $test_clock] {
+    foreach object [balance_test_input $mux [dict get $test_clock $mux]] {
+      $object setDoNotTouch 1
+      if {[string match *dbNet* $object] && $object ni $held_nets} {
+        lappend held_nets $object
+      }
+    }
+  }
+  if {!$test_clock_edits} {
+    global_route -end_incremental -allow_congestion
+    filler_placement $fill_cells
+    global_connect
+    break
+  }
+  route_changes $masters_before $pins_before "test clock round $round"
+  read_parasitics 6_eco_test_clock_round$round
+  report_state "test clock round $round, routed" [drc_markers $last_markers]
+  set test_clock [test_clock_figures 6_eco_test_clock_round$round "round $round"]
+}
+
 set timing_rounds {
 for {set round 1} {$round <= $rounds && [timing_misses]} {incr round} {
   set masters_before [cell_masters]
