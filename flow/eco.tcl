@@ -405,9 +405,13 @@ proc balance_test_input {mux values} {
         $object setDoNotTouch 0
       }
       foreach iterm [$out_net getITerms] {
-        if {[$iterm getInst] ne $inst} {
+        set load [$iterm getInst]
+        if {$load ne $inst} {
+          set held [$load isDoNotTouch]
+          $load setDoNotTouch 0
           $iterm disconnect
           $iterm connect $in_net
+          $load setDoNotTouch $held
         }
       }
       odb::dbInst_destroy $inst
