@@ -4,6 +4,7 @@ set database [env_or ODB $pnr_dir/final.odb]
 set corner [env_or PHASE_CORNER slow]
 set spef_dir [env_or SPEF_DIR ""]
 set out [env_or PHASE_FILE build/scan/phases_$corner.tsv]
+set mode [env_or PHASE_MODE shift]
 
 proc stop {message} {
   puts "SCAN PHASES FAIL: $message"
@@ -33,11 +34,15 @@ read_db $database
 read_spef $spef
 set block [ord::get_db_block]
 
-# SHIFT TIMING
+# SHIFT OR CAPTURE TIMING
 # Nominal delays, without the derates of the mode. scan_en is released from its case analysis, which would otherwise
 # stop every gated clock in the timer. The tester's inputs are set far outside the period so that the earliest arrival
-# at a pin is the one launched inside the chip.
-read_sdc constraints/shift.sdc
+# at a pin is the one launched inside the chip. Capture keeps the clock gates' functional enables, so its GATE pins
+# are timed and get their own delays.
+if {$mode ni {shift capture}} {
+  stop "no mode $mode"
+}
+read_sdc constraints/$mode.sdc
 unset_timing_derate
 set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
@@ -67,13 +72,17 @@ proc arrival {pin_name kind} {
 }
 
 # STORAGE CELLS AND THEIR PINS
-# Clock pin and the inputs that move in shift mode.
+# Clock pin and the inputs that move in shift mode, and in capture mode the scan flip-flops' functional inputs too.
 set storage {
   sg13g2_sdfrbpq_1 {CLK SCD}
   sg13g2_sdfrbpq_2 {CLK SCD}
   sg13g2_dfrbpq_1  {CLK D}
   sg13g2_dllrq_1   {GATE_N D}
   sg13g2_slgcp_1   {CLK {SCE GATE}}
+}
+if {$mode eq "capture"} {
+  dict set storage sg13g2_sdfrbpq_1 {CLK {D SCD}}
+  dict set storage sg13g2_sdfrbpq_2 {CLK {D SCD}}
 }
 
 proc driver_of {net} {
@@ -189,6 +198,85 @@ foreach row $rows {
   puts $stream [format "%s\t%s\t%s\t%.4f" $kind [string map {\\ {}} $name] $pin $delay]
 }
 close $stream
+
+# GROUPS BEHIND THE SCAN FLIP-FLOPS
+# In capture mode, the scan groups of the flip-flops that launch into each scan flip-flop's D pin, by the chain
+# report's cell table. A launch from any other storage cell, a macro or a pad counts as "-".
+if {$mode eq "capture"} {
+  set chain_report [env_or CHAIN_REPORT $pnr_dir/scan_chains.rpt]
+  set cone_file [env_or PHASE_CONES [file rootname $out]_cones.tsv]
+  if {![file exists $chain_report]} {
+    stop "no $chain_report"
+  }
+  set chain_group [dict create]
+  set group_of [dict create]
+  set stream [open $chain_report]
+  while {[gets $stream line] >= 0} {
+    set fields [split $line "\t"]
+    if {[llength $fields] == 6 && [string is integer -strict [lindex $fields 0]]} {
+      dict set chain_group [lindex $fields 0] [lindex $fields 1]
+    } elseif {[llength $fields] == 5 && [lindex $fields 2] eq "flop"} {
+      dict set group_of [lindex $fields 3] [dict get $chain_group [lindex $fields 0]]
+    }
+  }
+  close $stream
+  if {[dict size $group_of] == 0} {
+    stop "$chain_report lists no scan flip-flop"
+  }
+
+  set cone_groups [dict create]
+  proc launch_groups {net} {
+    if {$net eq "NULL"} {
+      return "-"
+    }
+    set name [$net getName]
+    if {[dict exists $::cone_groups $name]} {
+      return [dict get $::cone_groups $name]
+    }
+    dict set ::cone_groups $name ""
+    set driver [driver_of $net]
+    set found {}
+    if {$driver eq "NULL"} {
+      set found "-"
+    } else {
+      set inst [$driver getInst]
+      set master [$inst getMaster]
+      set instance [string map {\\ {}} [$inst getName]]
+      if {[dict exists $::group_of $instance]} {
+        set found [dict get $::group_of $instance]
+      } elseif {[dict exists $::storage [$master getName]] || [$master isPad] || [$master isBlock]
+                || [regexp {^sg13g2_s?df} [$master getName]]} {
+        set found "-"
+      } else {
+        foreach iterm [$inst getITerms] {
+          if {[$iterm isInputSignal]} {
+            set found [concat $found [split [launch_groups [$iterm getNet]] ""]]
+          }
+        }
+      }
+    }
+    set value [join [lsort -unique $found] ""]
+    dict set ::cone_groups $name $value
+    return $value
+  }
+
+  set stream [open $cone_file w]
+  set cones 0
+  foreach inst [$block getInsts] {
+    if {![string match sg13g2_sdfrbpq_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set instance [string map {\\ {}} [$inst getName]]
+    if {![dict exists $group_of $instance]} {
+      stop "$instance is in no chain of $chain_report"
+    }
+    puts $stream [format "cone\t%s\t%s\t%s" $instance [dict get $group_of $instance] \
+      [launch_groups [[$inst findITerm D] getNet]]]
+    incr cones
+  }
+  close $stream
+  puts "phases $corner: launch groups of $cones scan flip-flops written to $cone_file"
+}
 
 puts [format "phases %s: %d clock pins and %d inputs from %s, written to %s" $corner [dict get $counts clock] \
   [dict get $counts input] [file tail $spef] $out]
