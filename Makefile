@@ -93,6 +93,9 @@ signoff: $(PNR_DIR)/final.gds views
 	$(PYTHON) scripts/ir_maps.py || status=1; \
 	SHIFT_DB=$(PNR_DIR)/final.odb CHAIN_REPORT=$(PNR_DIR)/scan_chains.rpt SHIFT_DIR=$(BUILD)/scan \
 	  bash scripts/scan_shift.sh || status=1; \
+	CAPTURE_DB=$(PNR_DIR)/final.odb CHAIN_REPORT=$(PNR_DIR)/scan_chains.rpt SHIFT_DIR=$(BUILD)/scan \
+	  CAPTURE_DIR=$(BUILD)/capture SPEF_DIR=$(SIGNOFF_DIR)/parasitics THREADS=$(THREADS) \
+	  bash scripts/scan_capture.sh || status=1; \
 	ODB=$(PNR_DIR)/final.odb SPEF_DIR=$(SIGNOFF_DIR)/parasitics $(PNR_OPENROAD) scripts/clock_tree_report.tcl || status=1; \
 	ODB=$(PNR_DIR)/final.odb $(PNR_OPENROAD) scripts/hold_buffers.tcl || status=1; \
 	ODB=$(PNR_DIR)/final.odb $(PNR_OPENROAD) scripts/utilization.tcl || status=1; \
@@ -108,7 +111,7 @@ antenna-strict: $(PNR_DIR)/final.gds
 # documents. Their own output goes to this build folder, doc/ and runs/ir/.
 RUN_DIR ?= $(BUILD)
 RUN ?= $(RUN_DIR)
-.PHONY: pad-order scan-shift scan-protocol shift-activity ir-maps check-scan-bad
+.PHONY: pad-order scan-shift scan-capture scan-capture-late scan-protocol shift-activity ir-maps check-scan-bad
 
 pad-order:
 	ODB=$(RUN_DIR)/pnr/final.odb RUN="$(RUN)" $(PNR_OPENROAD) scripts/pad_order.tcl
@@ -116,6 +119,23 @@ pad-order:
 scan-shift:
 	SHIFT_DB=$(RUN_DIR)/pnr/final.odb CHAIN_REPORT=$(RUN_DIR)/pnr/scan_chains.rpt SHIFT_DIR=$(BUILD)/scan \
 	  SPEF_DIR=$(RUN_DIR)/signoff/rotorua_vdec/parasitics THREADS=$(THREADS) bash scripts/scan_shift.sh
+
+scan-capture:
+	CAPTURE_DB=$(RUN_DIR)/pnr/final.odb CHAIN_REPORT=$(RUN_DIR)/pnr/scan_chains.rpt SHIFT_DIR=$(RUN_DIR)/scan \
+	  CAPTURE_DIR=$(BUILD)/capture SPEF_DIR=$(RUN_DIR)/signoff/rotorua_vdec/parasitics THREADS=$(THREADS) \
+	  bash scripts/scan_capture.sh
+
+# The capture simulation must fail when one group's scan flip-flops are clocked later than the hold margin allows.
+LATE_GROUP ?= B
+LATE_NS ?= 2.0
+scan-capture-late:
+	@mkdir -p $(BUILD)/tests
+	if CAPTURE_DB=$(RUN_DIR)/pnr/final.odb CHAIN_REPORT=$(RUN_DIR)/pnr/scan_chains.rpt SHIFT_DIR=$(RUN_DIR)/scan \
+	  CAPTURE_DIR=$(BUILD)/capture SPEF_DIR=$(RUN_DIR)/signoff/rotorua_vdec/parasitics THREADS=$(THREADS) \
+	  CAPTURE_LATE_GROUP=$(LATE_GROUP) CAPTURE_LATE_NS=$(LATE_NS) \
+	  bash scripts/scan_capture.sh > $(BUILD)/tests/scan_capture_late.log 2>&1; \
+	  then echo "scan_capture.sh passed with group $(LATE_GROUP) clocked $(LATE_NS) ns late"; exit 1; fi
+	grep "^FAIL: late captured" $(BUILD)/tests/scan_capture_late.log
 
 scan-protocol:
 	CHAIN_REPORT=$(RUN_DIR)/pnr/scan_chains.rpt SHIFT_DIR=$(BUILD)/scan RUN="$(RUN)" $(PYTHON) scripts/scan_protocol.py
