@@ -148,9 +148,13 @@ Exit checks
   once with the flush pattern. The phases are the test-clock arrival at every flip-flop, latch and clock gate, and
   the delay from each launch to every scan data and shift-enable input, taken from the extracted parasitics. A chain
   passes when it delivers its pattern after exactly its reported length and never moves on another group's edge.
+- ``scripts/scan_capture.sh`` loads random patterns through the chains of the same netlist, gives one capture edge
+  with the layout's phases at the slow and fast corners, shifts the chains out and compares every scan flip-flop's
+  captured bit with a run on ideal clocks (specification, Capture simulation).
 - ``scripts/scan_groups.tcl`` traces every scan flip-flop to its clock gate and the gate to its stagger bit, and
   fails if one edge clocks more than 40% of the scan flip-flops.
 - ``make check-scan-bad`` (part of ``make test``) shows that both fail on a bad input: a database whose clock gates
   all take the first stagger bit, and a chain report that puts chain 3 in group A.
 
-Capture was not simulated on the netlist. It is covered by static timing in the capture mode of sign-off.
+Setup in capture, the SRAM read paths and the paths from and to the pins are covered by static timing in the capture
+mode of sign-off, not by the capture simulation.

@@ -559,6 +559,35 @@ clock tree to another does so through a lockup latch (``sg13g2_dllrq_1``). Shift
 treats every gated clock as if it pulsed on every edge. The timer ignores the gate's SCE pin, so the shift constraints
 hold GATE at 1 in its place. The test protocol (chain lengths and order) is written by the scan stage of the flow.
 
+Capture simulation
+~~~~~~~~~~~~~~~~~~
+
+``scripts/scan_capture.sh`` (``make scan-capture``, part of ``make signoff``) simulates the capture edge on the final
+netlist with the layout's test-clock phases, in the bench setup of the shift simulation. Its phases are those of the
+shift simulation and, from the capture constraints with ``scan_en`` released, the delay from the earliest launch into
+every scan flip-flop's D pin and every clock gate's GATE pin, so that a hold race between groups shows up as a wrong
+bit. A pattern loads random bits into every chain in the staggered order, drops ``scan_en`` for one capture edge with
+``test_mode`` high, and shifts the chains out while the next pattern goes in. The phases are on for the last stagger
+round of each load, the capture edge and the first round of the unload. The other shifts run with zero delays,
+because a phased edge takes about a second of simulation and the shift simulation already times every shift.
+
+The expected bits come from the same bench and patterns with every delay at zero (ideal clocks). Every captured bit
+of the 4,121 scan flip-flops is compared, in 16 patterns at the slow and at the fast corner. The inputs are held
+fixed: ``in_data`` is 0 at the capture edge, the resets are high, ``spi_cs_n`` is high and every other input is low.
+The SRAMs are black boxes, so their read data is 0 in Verilator's two-state simulation, and the three flip-flops of
+``scan_stagger`` (the only ones outside the chains) are reset once and then clocked the same way in every run.
+
+A group boundary is a pair of groups with a path from a flip-flop of the first into the D pin of a flip-flop of the
+second. It is crossed in a pattern when a flip-flop on it captures another bit than the one it was loaded with, and a
+lockup latch is crossed when the flip-flop before it does, so that the latch hands a new bit to the unload. The script
+fails unless every boundary and every lockup latch is crossed at each corner, and on any wrong bit.
+``make scan-capture-late`` moves the clock pins of group B's scan flip-flops 2 ns later on the fast corner's phases,
+beyond the hold margin of the paths into group B, and the simulation must then fail.
+
+The simulation does not cover setup, since it models only the earliest arrivals, nor the SRAM read paths, the paths
+from the input pins and to the output pins, or a capture with other input values. The shifts outside the phased
+rounds are left to the shift simulation.
+
 Floorplan
 ---------
 
