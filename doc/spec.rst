@@ -565,8 +565,8 @@ Capture simulation
 ``scripts/scan_capture.sh`` (``make scan-capture``, part of ``make signoff``) simulates the capture edge on the final
 netlist with the layout's test-clock phases, in the bench setup of the shift simulation. Its phases are those of the
 shift simulation and, from the capture constraints with ``scan_en`` released, the delay from the earliest launch into
-every scan flip-flop's D pin and every clock gate's GATE pin, so that a hold race between groups shows up as a wrong
-bit. A pattern loads random bits into every chain in the staggered order, drops ``scan_en`` for one capture edge with
+each scan flip-flop's D pin and clock gate's GATE pin that a flip-flop or latch reaches, so that a hold race between
+groups shows up as a wrong bit. A pattern loads random bits into every chain in the staggered order, drops ``scan_en`` for one capture edge with
 ``test_mode`` high, and shifts the chains out while the next pattern goes in. The phases are on for the last stagger
 round of each load, the capture edge and the first round of the unload. The other shifts run with zero delays,
 because a phased edge takes about a second of simulation and the shift simulation already times every shift.
