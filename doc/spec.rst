@@ -566,10 +566,11 @@ Capture simulation
 netlist with the layout's test-clock phases, in the bench setup of the shift simulation. Its phases are those of the
 shift simulation and, from the capture constraints with ``scan_en`` released, the delay from the earliest launch into
 each scan flip-flop's D pin and clock gate's GATE pin that a flip-flop or latch reaches, so that a hold race between
-groups shows up as a wrong bit. A pattern loads random bits into every chain in the staggered order, drops ``scan_en`` for one capture edge with
-``test_mode`` high, and shifts the chains out while the next pattern goes in. The phases are on for the last stagger
-round of each load, the capture edge and the first round of the unload. The other shifts run with zero delays,
-because a phased edge takes about a second of simulation and the shift simulation already times every shift.
+groups shows up as a wrong bit. A pattern loads random bits into every chain in the staggered order, drops
+``scan_en`` for one capture edge with ``test_mode`` high, and shifts the chains out while the next pattern goes in.
+The phases are on for the last stagger round of each load, the capture edge and the first round of the unload. The
+other shifts run with zero delays, because a phased edge takes about a second of simulation and the shift simulation
+already times every shift.
 
 The expected bits come from the same bench and patterns with every delay at zero (ideal clocks). Every captured bit
 of the 4,121 scan flip-flops is compared, in 16 patterns at the slow and at the fast corner. The inputs are held
@@ -578,9 +579,11 @@ The SRAMs are black boxes, so their read data is 0 in Verilator's two-state simu
 ``scan_stagger`` (the only ones outside the chains) are reset once and then clocked the same way in every run.
 
 A group boundary is a pair of groups with a path from a flip-flop of the first into the D pin of a flip-flop of the
-second. It is crossed in a pattern when a flip-flop on it captures another bit than the one it was loaded with, and a
-lockup latch is crossed when the flip-flop before it does, so that the latch hands a new bit to the unload. The script
-fails unless every boundary and every lockup latch is crossed at each corner, and on any wrong bit.
+second. It is crossed in a pattern when a flip-flop on it captures another bit than the one it was loaded with. A
+lockup latch hands the bit of the flip-flop before it to the unload, and it is crossed when that bit changes at a
+capture or takes both values over the patterns. The second case is needed for latches behind a FIFO entry or a
+counter, whose enable a random state seldom sets. The script fails on any wrong bit, and unless every boundary and
+every lockup latch is crossed at each corner.
 ``make scan-capture-late`` moves the clock pins of group B's scan flip-flops 2 ns later on the fast corner's phases,
 beyond the hold margin of the paths into group B, and the simulation must then fail.
 
