@@ -75,10 +75,37 @@ between the groups that the check is there to find.
    SCAN CAPTURE FAIL: captured bits differ from the ideal run or the patterns miss a boundary
    SCAN CAPTURE FAIL
 
+Shorter delays of group B, with 8 patterns each, put the failure between 0.1 and 0.25 ns. The timer's worst hold
+slack in the same setup (capture constraints with ``scan_en`` released, no derates) is 0.128 ns at the fast corner,
+over every path and not only those into group B.
+
+.. list-table:: Group B late at the fast corner, run I
+   :header-rows: 1
+
+   * - Delay (ns)
+     - Patterns
+     - Mismatches
+     - Result
+   * - 0.1
+     - 8
+     - 0
+     - SCAN CAPTURE PASS
+   * - 0.25
+     - 8
+     - 167
+     - SCAN CAPTURE FAIL
+   * - 0.5
+     - 8
+     - 451
+     - SCAN CAPTURE FAIL
+   * - 2.0
+     - 16
+     - 1,047
+     - SCAN CAPTURE FAIL
+
 Not checked
 -----------
 
-- The smallest delay of group B that fails was not searched for. Only 2 ns was run.
 - The full ``make signoff`` with the capture line was not run.
 - The shifts outside the phased rounds ran with zero delays, and the expected bits come from the netlist on ideal
   clocks, not from the RTL.
