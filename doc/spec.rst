@@ -949,8 +949,7 @@ the core domain's released reset where the register needs one.
 
 The spare flip-flops are not in the scan chains. The scan stage leaves them out like the stagger ring, and in our
 test run its chain report was the same as run I's (4,121 scan flip-flops, every chain within 1% of the mean, no group
-above 40%). A
-register built on a spare is therefore neither loaded nor read by shift. The stuck-at faults of its own pins and of
+above 40%). A register built on a spare is therefore neither loaded nor read by shift. The stuck-at faults of its own pins and of
 the few gates between it and the scan flip-flops around it are tested only through functional paths. For one
 flip-flop and four gates that is about 30 faults, about 0.01% of the 227,000 or so faults on the 113,542 connected
 pins of the tree stage's database.
@@ -974,6 +973,11 @@ island ``spare_20``.
 A metal-only ECO must leave the base layers as they are. The finish stage's fill of the layers below Metal1 (Activ
 and GatPoly) must therefore depend only on those layers and the cells' outlines, never on the metal layers or the
 routing.
+The finish stage draws the Activ and GatPoly fill from the inside of the seal ring and the outlines of the placed
+cells alone, with 2.0 um and 1.5 um of clearance. The run record "Base-layer fill under a metal-only change" shows it on
+run I's database: a 20 um Metal3 segment added to one net changed the Metal3 wires and fill and none of the 18 layers
+below Metal1. A spare-cell ECO must therefore keep every cell in its place, filler cells included, and must not use
+the rounds of the ECO stage, which remove and place the fillers again and add diodes.
 
 Pads
 ----
