@@ -545,8 +545,8 @@ offset on its first extraction at both corners. Where the mean of the two offset
 front of the mux's test input is added, removed or resized, and the block is routed and extracted again, in at most
 two rounds. A delay cell shifts both corners the same way and cannot close the gap between them (0.17 ns for the
 video mux in run I), so the mean is the figure that is held. The tolerance lies above half the mean delay of one
-buf_2 near the mux (about 0.075 ns), so that it can always be met with whole cells. The chain's first cell, on the
-trunk, is never changed.
+buf_2 near the mux (about 0.075 ns), so that whole cells can meet it. The first cell of the chain, on the
+trunk, is left as built.
 
 We chose this tree over two others on the same placement. Release 1.0 ran the trunk from stop to stop on minimum
 wires, with one tree below each gate, and missed the insertion limit at the slow corner. A tree grown by the builder

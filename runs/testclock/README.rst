@@ -121,8 +121,8 @@ Test on run I's ECO input
 
 The ECO stage ran on a copy of run I's ``5_antenna.odb`` in our own build folder, at two threads.
 
-With the stage's own tolerance (commit ``1c3e262``; ``86db9ac`` only moves the round after the stage's log reset),
-the ingress mux was outside the band and one resize brought it in. The incremental route took the two changed nets
+With the stage's own tolerance (the flow of ``1c3e262`` with an earlier wording of the round's label; ``86db9ac``
+only moves the round after the stage's log reset), the ingress mux was outside the band and one resize brought it in. The incremental route took the two changed nets
 from 3 markers to none, without DRT-0206. From ``6_eco.rpt``:
 
 .. code-block:: text
@@ -167,8 +167,8 @@ The resize added 0.085 ns to the mean (0.123 ns slow, 0.047 ns fast) where the t
 The hold figure ends 5 ps lower than in run I, still above the 0.05 ns that sign-off must read. We did not trace which
 path it is, nor run the finish stage or sign-off on this database.
 
-With ``TEST_CLOCK_TOLERANCE=0`` (commit ``35e6a20``) the same input was pushed through every round. The first try
-stopped at ODB-0370: the removal reconnected a held delay cell's input. That was mended in ``35e6a20``, which then gave:
+With ``TEST_CLOCK_TOLERANCE=0`` the same input was pushed through every round. On ``86db9ac`` the removal stopped at
+ODB-0370, since it reconnected the input of a held delay cell. That was mended in ``35e6a20``, which then gave:
 
 .. code-block:: text
 
@@ -184,18 +184,19 @@ stopped at ODB-0370: the removal reconnected a held delay cell's input. That was
    test clock after the ECO: u_core.u_vid_clk_mux.u_cell/A1 slow +0.025 fast -0.091 centre -0.033 ns (tolerance 0.000)
 
 In the second round no edit brought either mux nearer zero, so the round put the fill back and stopped without a
-route. The rest of the stage ran as before (1,667 s), and its detailed routes ended with no markers. The removal moved the video mux by the mean that the chain's figures gave (-0.034 against -0.032 ns
-expected), and its fast offset went to -0.091 ns, as the table above predicts for any change of the video chain.
+route. The rest of the stage ran as before (1,667 s), and its detailed routes ended with no markers. The removal
+moved the video mux's mean by what the chain's figures gave (-0.072 against -0.071 ns expected). Its fast offset went
+to -0.091 ns, since the removal took 0.101 ns from the slow corner and 0.043 ns from the fast one.
 
 The path that adds a cell was not reached on run I's input. It was run once on its own
 (``build/tests/test_clock_add.tcl`` in our build folder, not in the repository): ``balance_test_input`` taken from
-``flow/eco.tcl`` and given a mean offset of -0.30 ns on the ingress mux of run I's ECO input. It added one dlygate4sd3_1 (``eco_test_delay_1``) between the chain's
-last cell and the test input on a net of its own. On the placement estimate the mux's offsets went from -0.007 / -0.155
+``flow/eco.tcl`` and given a mean offset of -0.30 ns on the ingress mux of run I's ECO input. It added one
+dlygate4sd3_1 (``eco_test_delay_1``) between the chain's last cell and the test input, on a net of its own. On the placement estimate the mux's offsets went from -0.007 / -0.155
 to +0.592 / +0.105 ns, a mean of +0.430 ns against the 0.42 ns expected. This database was not routed.
 
 The edits are chosen one at a time. Given -0.30 ns and a chain without removable cells, the stage took the
 dlygate4sd3_1 and stopped at +0.12 ns, where two dlygate4sd1_1 would have reached zero. On run I's chains a buf_2
-can always be removed after such an overshoot.
+can be removed after such an overshoot.
 
 A measurement that cannot run stops the stage: with a SPEF file missing, ``flow/test_clock.tcl`` exits with 1
 (``cannot read file``), and the stage's ``exec`` fails on it.
