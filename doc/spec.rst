@@ -539,8 +539,8 @@ the north stop and are balanced in the capture mode, where the test clock passes
 core registers.
 
 That balance is set on the placement estimate at the slow corner and moves once the block is routed. On run I's
-extraction the ingress registers took the test clock 0.07 ns before the middle of the core registers and the video
-registers 0.13 ns after it, where the tree stage had both within 0.02 ns. The ECO stage therefore measures each mux's
+extractions the ingress registers took the test clock 0.07 ns before the middle of the core registers and the video
+registers 0.12 to 0.13 ns after it, where the tree stage had both within 0.02 ns. The ECO stage therefore measures each mux's
 offset on its first extraction at both corners. Where the mean of the two offsets exceeds 0.05 ns, a delay cell in
 front of the mux's test input is added, removed or resized, and the block is routed and extracted again, in at most
 two rounds. A delay cell shifts both corners the same way and cannot close the gap between them (0.17 ns for the

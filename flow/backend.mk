@@ -16,7 +16,7 @@ $(STAMPS)/route.sum: FORCE
 	$(call content_stamp,flow/route.tcl flow/scenes.tcl flow/common.tcl $(BACKEND_SDC))
 
 $(STAMPS)/eco.sum: FORCE
-	$(call content_stamp,flow/eco.tcl flow/extract.tcl flow/scenes.tcl flow/common.tcl $(BACKEND_SDC))
+	$(call content_stamp,flow/eco.tcl flow/extract.tcl flow/test_clock.tcl flow/scenes.tcl flow/common.tcl $(BACKEND_SDC))
 
 $(STAMPS)/antenna.sum: FORCE
 	$(call content_stamp,flow/antenna.tcl flow/scenes.tcl flow/common.tcl)
