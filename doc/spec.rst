@@ -693,29 +693,29 @@ Spare cells
 
 The place stage adds islands of spare cells after global placement, so that a later functional ECO can change metal
 only. The islands stand on a rule computed from the rows. The rows are cut into columns at every row end, and each
-column into runs of rows without a gap. This gives the west band (318 um wide), the east band (416 um), the spine
-part and the east-edge part of each band gap, and three strips in the west column's gaps. Each run is cut into the
-fewest equal tiles no wider than 440 um and no taller than 280 um, and an island stands at the centre of each tile.
-That makes 27 islands: ten on the centre line of each band, 279 um apart, two in each band gap (one on the spine,
-one at the east edge) and one in each strip. No island stands over an SRAM or its halo, and none follows a unit. The
-place stage's log lists every island with its centre and its run of rows, and the generated Spare cells list gives
-each island's place on the final database.
+column into runs of rows without a gap. This gives the west band (318 um wide), the east band (416 um), the spine part
+and the east-edge part of each band gap, and three strips in the west column's gaps. Each run is cut into the fewest
+equal tiles no wider than 440 um and no taller than 280 um, and an island stands at the centre of each tile. That
+makes 27 islands: ten on the centre line of each band, 279 um apart, two in each band gap (one on the spine, one at
+the east edge) and one in each strip. No island stands over an SRAM or its halo, and none follows a unit. The place
+stage's log lists every island with its centre and its run of rows, and the generated Spare cells list gives each
+island's place on the final database.
 
 Reach is the largest Manhattan distance from any logic cell (a standard cell other than a spare, fill, decap or
 antenna diode) to the nearest spare of a given type. The tiles put every point of the rows within 348 um of an
-island's centre, at the corners of the east band's tiles (half the band's 416 um plus half a 279 um tile). An
-island's cells lie up to about 30 um from its centre once legalized, so the reach of every type is at most 380 um.
-On the tree stage's database of our test run it was 350 to 372 um.
+island's centre, at the corners of the east band's tiles (half the band's 416 um plus half a 279 um tile). An island's
+cells lie up to about 30 um from its centre once legalized, so the reach of every type is at most 380 um. On the final
+database of the spare-cell trial (commit ba9385e) it was 350 to 372 um.
 
 An ECO that puts a spare into a path adds at most two nets of that length. At the slow corner, with the flow's wire
 estimate (2.07 ohm and 0.173 fF per um, with the capacitance scaled by 1.12 as in the ECO stage), 380 um of wire is
 788 ohm and 74 fF, whose own delay is about 0.03 ns. A spare of drive 1 into that wire and one pin takes 0.63 ns
-(``mux2_1``), 0.84 ns (``nand2_1``) or 0.93 ns (``a21oi_1``, with 1.0 ns of slew against the 2.5 ns limit), and
-the gate that it taps carries the other wire, which costs a ``buf_1`` 0.33 ns. One spare therefore adds about
-1.3 ns. A new path from a register through one spare to a register takes about 0.57 ns (the spare flip-flop's
-clock to output into the same wire) + 0.33 + 0.93 + 0.03 and the setup time, about 2 ns of the 8.696 ns cycle. A
-spare inserted into an existing path fits where that path has 1.3 ns of slack. These delays are from OpenSTA on the
-slow Liberty with a lumped load, not from a layout.
+(``mux2_1``), 0.84 ns (``nand2_1``) or 0.93 ns (``a21oi_1``, with 1.0 ns of slew against the 2.5 ns limit), and the
+gate that it taps carries the other wire, which costs a ``buf_1`` 0.33 ns. One spare therefore adds about 1.3 ns. A
+new path from a register through one spare to a register takes about 0.57 ns (the spare flip-flop's clock to output
+into the same wire) + 0.33 + 0.93 + 0.03 and the setup time, about 2 ns of the 8.696 ns cycle. A spare inserted into
+an existing path fits where that path has 1.3 ns of slack. These delays are from OpenSTA on the slow Liberty with a
+lumped load, not from a layout.
 
 .. list-table::
    :header-rows: 1
@@ -760,49 +760,49 @@ slow Liberty with a lumped load, not from a layout.
 Each island holds one of each. The gates are those that the synthesised netlist uses most (``o21ai``, ``nand2``,
 ``a21oi``, ``nor2`` and inverters), with a buffer for delay, ``and2`` and ``or2`` for either polarity, ``xor2`` for a
 parity or compare and ``mux2`` for a select, so that most changes of one or two gates take their cells from one
-island. Drive 1 keeps the islands small. A spare cannot be resized in a metal-only ECO, which is why the reach is
-kept short.
+island. Drive 1 keeps the islands small. A spare cannot be resized in a metal-only ECO, which is why the reach is kept
+short.
 
-Every input is held by a tie cell of its island, never by a rail, at its non-controlling level, so that an ECO
-that uses fewer inputs than a gate has leaves the rest tied. The Liberty fanout limit of 8 gives each island one
-``tiehi`` (8 inputs) and two ``tielo`` (15 inputs). Outputs are left open. Cells are named ``spare_NN_TYPE``
+Every input is held by a tie cell of its island, never by a rail, at its non-controlling level, so that an ECO that
+uses fewer inputs than a gate has leaves the rest tied. The Liberty fanout limit of 8 gives each island one ``tiehi``
+(8 inputs) and two ``tielo`` (15 inputs). Outputs are left open. Cells are named ``spare_NN_TYPE``
 (``spare_07_nand2``, ``spare_07_flop``), ties ``spare_NN_tiehi0``, ``spare_NN_tielo0`` and ``spare_NN_tielo1``, and
 their nets add ``_net``.
 
-The flip-flop is a reset register of the core domain on the ungated core clock. The place stage connects its clock
-pin to the core clock pad's net, so the tree stage hangs it on the nearest tap, as it does the stagger ring, and the
-tree builder gives it a leaf. The balancing then puts delay cells in front of it to bring it to the latency of the
-gated registers. In our test run the tree held 57 more cells than run I's (1,054 um2), from 36 more delay cells and
+The flip-flop is a reset register of the core domain on the ungated core clock. The place stage connects its clock pin
+to the core clock pad's net, so the tree stage hangs it on the nearest tap, as it does the stagger ring, and the tree
+builder gives it a leaf. The balancing then puts delay cells in front of it to bring it to the latency of the gated
+registers. In the spare-cell trial the tree held 57 more cells than run I's (1,054 um2), from 36 more delay cells and
 25 more buffers where the taps' register leaves were cut. An ECO that uses the flip-flop connects D, and RESET_B to
 the core domain's released reset where the register needs one.
 
-The spare flip-flops are not in the scan chains. The scan stage leaves them out like the stagger ring, and in our
-test run its chain report was the same as run I's (4,121 scan flip-flops, every chain within 1% of the mean, no group
-above 40%). A
-register built on a spare is therefore neither loaded nor read by shift. The stuck-at faults of its own pins and of
-the few gates between it and the scan flip-flops around it are tested only through functional paths. For one
-flip-flop and four gates that is about 30 faults, about 0.01% of the 227,000 or so faults on the 113,542 connected
-pins of the tree stage's database.
+The spare flip-flops are not in the scan chains. The scan stage leaves them out like the stagger ring, and in the
+spare-cell trial its chain report was the same as run I's (4,121 scan flip-flops, every chain within 1% of the mean,
+no group above 40%). A register built on a spare is therefore neither loaded nor read by shift. The stuck-at faults of
+its own pins and of the few gates between it and the scan flip-flops around it are tested only through functional
+paths. For one flip-flop and four gates that is about 30 faults, about 0.01% of the 227,000 or so faults on the
+113,542 connected pins of the tree stage's database.
 
 The spare gates and ties are set dont_touch in the database once their supplies are joined, because global_connect
-passes over held cells. Repair, resizing, hold fixing and the ECO stage therefore leave them. The flip-flops cannot
-be held, since the tree builder stops on a held register (ODB-0370). They have no timing path (D is tied and Q is
-open), so no repair has a reason to change them. The tree stage and the ECO stage both stop unless every spare is
-present with its planned cell and tie, and the tree stage lists each flip-flop with its leaf and its depth below the
-core clock pad.
+passes over held cells. Repair, resizing, hold fixing and the ECO stage therefore leave them. The flip-flops cannot be
+held, since the tree builder stops on a held register (ODB-0370). They have no timing path (D is tied and Q is open),
+so no repair has a reason to change them. The tree stage and the ECO stage both stop unless every spare is present
+with its planned cell and tie, and the tree stage lists each flip-flop with its leaf and its depth below the core
+clock pad. In the spare-cell trial all 378 spares reached the final database with their cells, ties and hold, and five
+gates had moved by up to 4.3 um in later legalization.
 
 The spares take 378 cells and 4,507 um2, 0.74% of run I's 609,444 um2 of standard cells and 0.1% of the core, so
 utilization rises by 0.1 point. The tree's extra cells come on top.
 
 The Spare cells list is generated from a finished run by ``scripts/spare_cells.tcl`` (``make spare-cells``) and gives
-each island's place, cells and flip-flop clock. ``scripts/spare_reach.tcl`` runs in ``make signoff`` and
-``make check-spares``. It fails when an island of the rule is missing, incomplete or more than 50 um from its
-centre, or when a type's reach exceeds 380 um, and ``make check-spares-bad`` shows it failing on a database without
-island ``spare_20``.
+each island's place, cells and flip-flop clock. ``scripts/spare_reach.tcl`` runs in ``make signoff`` and ``make
+check-spares``. It fails when an island of the rule is missing, incomplete or more than 50 um from its centre, or when
+a type's reach exceeds 380 um, and ``make check-spares-bad`` shows it failing on a database without island
+``spare_20``. The picture of the islands in the runs folder (spares) is from the final database of the spare-cell
+trial.
 
-A metal-only ECO must leave the base layers as they are. The finish stage's fill of the layers below Metal1 (Activ
-and GatPoly) must therefore depend only on those layers and the cells' outlines, never on the metal layers or the
-routing.
+A metal-only ECO must leave the base layers as they are. The finish stage's fill of the layers below Metal1 (Activ and
+GatPoly) must therefore depend only on those layers and the cells' outlines, never on the metal layers or the routing.
 
 Pads
 ----
