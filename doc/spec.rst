@@ -789,7 +789,7 @@ held, since the tree builder stops on a held register (ODB-0370). They have no t
 so no repair has a reason to change them. The tree stage and the ECO stage both stop unless every spare is present
 with its planned cell and tie, and the tree stage lists each flip-flop with its leaf and its depth below the core
 clock pad. In the spare-cell trial all 378 spares reached the final database with their cells, ties and hold, and five
-gates had moved by up to 4.3 um in later legalization.
+gates had moved by up to 4.3 um in the route stage's legalization.
 
 The spares take 378 cells and 4,507 um2, 0.74% of run I's 609,444 um2 of standard cells and 0.1% of the core, so
 utilization rises by 0.1 point. The tree's extra cells come on top.
