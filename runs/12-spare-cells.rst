@@ -90,6 +90,8 @@ without island ``spare_20`` (``make check-spares-bad``) it failed on the missing
 
 The picture of the islands (runs folder, spares) and the generated Spare cells list are from this final database.
 
-Not checked: sign-off, the views, the GDS's DRC and LVS, the strict antenna run and the scan shift bench with the
-spare flip-flops in the netlist. The tree stage's extra cells (57 cells, 1,054 um2) and the route stage's estimates
-are the open cost of clocking the spare flip-flops.
+Sign-off's early checks (``make early``, 4 passed) and its structure and size checks on the final database (``signoff
+run signoff/rotorua_vdec.toml --only structure`` and ``--only size``) passed. Not run: the rest of sign-off, the
+views, the GDS's DRC and LVS, the strict antenna run and the scan shift bench with the spare flip-flops in the
+netlist. The tree stage's extra cells (57 cells, 1,054 um2) and the route stage's estimates are the open cost of
+clocking the spare flip-flops.
