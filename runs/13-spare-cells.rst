@@ -88,7 +88,8 @@ without island ``spare_20`` (``make check-spares-bad``) it failed on the missing
     FAIL: spare nor2 reaches 510.2 um, over the 380 um of the plan
     SPARE REACH FAIL
 
-The picture of the islands (runs folder, spares) and the generated Spare cells list are from this final database.
+The picture of the islands (runs folder, spares) and the generated Spare cells list were first made from this final
+database, and are now made from release 1.2's (run K).
 
 Sign-off's early checks (``make early``, 4 passed) and its structure and size checks on the final database (``signoff
 run signoff/rotorua_vdec.toml --only structure`` and ``--only size``) passed. Not run: the rest of sign-off, the

@@ -232,3 +232,21 @@ setup slack is per clock, with ideal clocks unless the row says otherwise. Each 
      - 1 at placement, 0 in the route stage
      - 0 router violations; DRC and LVS clean; 0 antenna nets; SIGNOFF PASS (30 passed)
      - 609,444 (53.9% utilization)
+   * - :doc:`13-spare-cells`
+     - ba9385e (spare islands without the shared SRAM ties; scratch clone, six threads)
+     - final database (``final.odb``); no views and no sign-off run
+     - func setup +0.204 (slow, extracted with the corners' RC scaled)
+     - not recorded
+     - +0.068 (fast, every mode)
+     - 0 in the route stage
+     - 0 router markers, 0 antenna nets
+     - 632,591 (54.4% utilization)
+   * - :doc:`14-release-1-2` run J
+     - d2fc68a
+     - GDS with seal ring and fill; ECO stage; sign-off in all modes; stopped at the shift simulation
+     - func setup +0.132 (slow, extracted); test modes above +8
+     - 0
+     - +0.051 (func and capture, fast), +0.082 (shift)
+     - 0 at placement, 0 in the route stage
+     - 0 router violations; DRC and LVS clean; 0 antenna nets; SIGNOFF PASS (30 passed, the record compared with figures renewed from its own build)
+     - 602,934 (53.79% utilization)
