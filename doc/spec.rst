@@ -804,55 +804,71 @@ database lacks the clock trees, the later repairs and the hold buffers, which ad
 53.9% final). The floorplan check therefore holds it to 48.0% to 54.0%: never above the final band, and at most four
 points below its floor.
 
-Area by class, from ``scripts/area_classes.tcl`` on the final database of run I:
+Area by class, from ``scripts/area_classes.tcl`` on the final databases of releases 1.1 (run I) and 1.2 (run K):
 
 .. list-table::
    :header-rows: 1
 
    * - Class
-     - Cells
-     - Area (um2)
-     - Utilization (points)
+     - Run I cells
+     - Run I area (um2)
+     - Run K cells
+     - Run K area (um2)
    * - logic
      - 20,962
      - 178,424
-     - 3.92
-   * - scan (scan flip-flops, lockup latches, scan output muxes)
+     - 20,965
+     - 178,528
+   * - scan
      - 4,191
      - 264,296
-     - 5.80
+     - 4,191
+     - 264,304
    * - tie cells
      - 3,577
      - 25,960
-     - 0.57
-   * - clock trees, without their delay cells
+     - 1,461
+     - 10,603
+   * - clock trees
      - 1,641
      - 55,807
-     - 1.23
+     - 1,628
+     - 56,056
    * - clock-tree delay cells
      - 310
      - 3,331
-     - 0.07
+     - 387
+     - 4,233
    * - repair buffers
      - 6,863
      - 70,274
-     - 1.54
+     - 6,920
+     - 73,666
    * - antenna cells
      - 770
      - 4,191
-     - 0.09
+     - 393
+     - 2,139
    * - hold buffers
      - 438
      - 7,160
-     - 0.16
+     - 545
+     - 8,898
+   * - spares
+     - 0
+     - 0
+     - 378
+     - 4,507
    * - all cells
      - 38,752
      - 609,444
-     - 13.38
-   * - macros
-     - 13
-     - 1,846,538
-     - 40.55
+     - 36,868
+     - 602,934
+   * - utilization
+     -
+     - 53.94%
+     -
+     - 53.79%
 
 Run I's placement put one tie cell beside every tied SRAM pin: 2,546 of its 3,577 tie cells held the macros' BIST,
 mask and delay pins. Neighbouring pins of one macro that hold the same value now share a tie cell, up to the Liberty
@@ -1069,7 +1085,7 @@ Power
 -----
 
 Sign-off computes power at the typical corner (typ_1p20V_25C) from the activity of a gate-level run of the bench,
-and the static IR drop from that power. Both rows are from release 1.1 (run I, commit 4fb66de).
+and the static IR drop from that power. Both rows are from release 1.2 (run K, commit f28eef3).
 
 .. list-table::
    :header-rows: 1
@@ -1082,15 +1098,16 @@ and the static IR drop from that power. Both rows are from release 1.1 (run I, c
    * - func
      - ``test=workload``
      - 2,205.7 us
-     - 93.4 mW
-     - 4.83 mV (0.40%, VDD)
+     - 93.9 mW
+     - 5.18 mV (0.43%, VDD)
    * - shift
      - ``test=shift +shift_edges=3600 +shift_window=1800 +shift_only``, last 1,800 edges of the last burst
      - 60.0 us, 1,800 test-clock edges
-     - 19.3 mW
-     - 1.20 mV (0.10%, VDD and VSS)
+     - 19.5 mW
+     - 1.47 mV (0.12%, VDD)
 
-Release 1.0 (run E) gave 93.1 mW and 5.21 mV in func mode. Its shift window counted the whole last burst of 1,800
+Release 1.1 (run I) gave 93.4 mW and 4.83 mV in func mode and 19.3 mW and 1.20 mV in shift mode. The spare
+flip-flops and their leaves on the core clock add to the clock's power. Release 1.0 (run E) gave 93.1 mW and 5.21 mV in func mode. Its shift window counted the whole last burst of 1,800
 edges and gave 17.9 mW and 1.71 mV, and the same layout gave 19.1 mW and 1.73 mV with the window above. The drop
 maps of both modes and the drop beside each SRAM are in the run record IR drop per mode.
 

@@ -163,3 +163,5 @@ On run J, by hand after its sign-off:
   56.7 to 59.0% for the core clock at the slow corner and 44.1% at the ``vid_clk`` pad, against the chip's 40 to 60%.
 - Sign-off's unjudged ``clock_skew_ns`` reads 1.004 ns. It is the latches' falling edge against the registers'
   rising edge (run record "Duty cycle of the clocks").
+- ``scripts/antenna_strict.sh`` on run J's GDS (1,382 s): 16 markers against run I's 118, worst ratio 197.7, none over
+  220. Which of run I's markers went away, and why, was not traced.
