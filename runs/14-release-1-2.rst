@@ -92,6 +92,24 @@ Half of the SRAM-input antenna cells went with the ties, since a shared tie net 
 gained 77 delay cells, most of them in front of the 27 spare flip-flops, which hang on the ungated core clock and are
 delayed to the gated registers' latency. Hold buffers rose by 107 cells, to 1.48% of the cell area.
 
+Spares through the flow
+-----------------------
+
+The tree stage hangs each spare flip-flop on a leaf of the core tree and stops unless every spare is as planned. Its
+log in run K (lines 7,471 to 7,492 of ``4_cts.log``):
+
+::
+
+    spare flip-flop spare_01_flop (sg13g2_dfrbpq_1): leaf clknet_delay20642 of clkbuf_delay20643, 11 buffers below the core clock pad
+    spare flip-flop spare_02_flop (sg13g2_dfrbpq_1): leaf clknet_delay20361 of clkbuf_delay20362, 13 buffers below the core clock pad
+    ...
+    spare cells: 378 present as planned in 27 islands, gates and ties dont_touch
+    spare flip-flops: 27 present and unresized (sg13g2_dfrbpq_1 27), each on a leaf of the core clock tree (27 leaves)
+
+The ECO stage checks the plan again before it writes its database (``spare cells: 378 present as planned`` in its
+report). The final netlist view holds every spare (``build/views/rotorua_vdec.v``), and sign-off's LVS, equivalence
+and structure checks passed on it.
+
 Stages of run J
 ---------------
 

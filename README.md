@@ -8,21 +8,25 @@ cells, 13 SRAM macros and 68 pads, with staggered-clock scan in three groups.
 
 ![routed layout](runs/layout.png)
 
-**Release 1.1** is commit `4fb66de` with run I's layout (`runs/11-release-1-1.rst`): one `make signoff THREADS=8` from
-a fresh clone with an empty `build/`, which built every stage to a GDS with seal ring and fill, the ECO stage on the
-routed database and the hand-off views, and ran `signoff run` in all three modes and the project's own scripts.
-Its `signoff run signoff/rotorua_vdec.toml` ended **SIGNOFF PASS (30 passed; not applicable: frozen, rebuilt,
-levels, faults)**, its shift-mode power and IR run passed, and every project script that it ran passed: IR maps, the
-scan shift simulation at the slow and fast corners with the flush pattern, the clock tree report, hold buffers and
-utilization. The make target ended with exit 0 after 7,223 s. Scan groups, the strict antenna deck, the shift
-activity comparison (1.006), the pad order and the scan tables were run on its build afterwards and pass. The design
-is one flat level, so **release 1.1 is signed off**; `signoff/pending` is empty.
+**Release 1.2** is commit `f28eef3` with run K's layout (`runs/14-release-1-2.rst`): one `make signoff THREADS=8`
+from a fresh clone with an empty `build/`, which built every stage to a GDS with seal ring and fill, the ECO stage on
+the routed database and the hand-off views, and ran `signoff run` in all three modes and the project's own scripts.
+RESULT_K
 
-Run H, the same flow at `a4d8e2f`, made this layout first. Its
-`make signoff` passed every check but the record (SIGNOFF FAIL, 29 passed; failed: record), because its wire length
-was 4.9% under release 1.0's recorded figure. Commit `4fb66de` renews the record from run H's build; the commits
-between `a4d8e2f` and it change only run records and pictures, and those after it only documents. Run G, the first try at this release, stopped in the ECO stage on the trunk's wide routing rule, which
-was then dropped.
+Release 1.2 adds 27 islands of spare cells for a metal-only functional ECO (`doc/spec.rst`, Spare cells, and the
+generated `doc/spare_cells.rst`), holds utilization to the specification's band of 53% within one point, simulates
+capture on the final netlist with the layout's test-clock phases, measures and budgets the clocks' duty cycle, and
+checks the test-clock balance again on the ECO stage's extraction. Neighbouring SRAM pins of one value now share a
+tie cell, which made room for the spares inside the band and took 22% off the signal wire. Run J, the same flow at
+`d2fc68a`, made this layout first; commit `f28eef3` renews the record from run J's build, and the commits between
+them change only documents and run records.
+
+**The released database is `build/pnr/final.odb` of run K**, the start of the next job's `[frozen]` check (a
+metal-only ECO, `base_layers`). A clean `make signoff THREADS=8` at `f28eef3` rebuilds it; REPRO_K
+
+Release 1.1 is commit `4fb66de` with run I's layout (`runs/11-release-1-1.rst`): SIGNOFF PASS (30 passed), every
+project script passing, `signoff/pending` empty. Run H at `a4d8e2f` made that layout first, and run G, the first try,
+stopped in the ECO stage on the trunk's wide routing rule. It stays buildable from its commit.
 
 Release 1.0 is commit `6a114bd` with run E's layout (`runs/10-run-e.rst`, picture `runs/layout-run-e.png`). Its
 sign-off ended SIGNOFF OPEN (28 passed; open: clocks, electrical), with the core clock at 3.861 ns and 0.853 ns of
@@ -30,63 +34,81 @@ skew, 183 ps of clock-pin slew on 7 pins and 4 SRAM read-data pins over 1 ns. It
 
 ## Targets
 
-Figures come from run I, commit `4fb66de` (`runs/11-release-1-1.rst`): from its `signoff run` and from the project's
-scripts that its `make signoff` ran, or that ran on its build where the row says so. Bench figures are sign-off's
-bench and gate-level runs. The clock figures are those of `scripts/clock_tree_report.tcl` on sign-off's extraction.
+Figures come from run K, commit `f28eef3` (`runs/14-release-1-2.rst`): from its `signoff run` and from the project's
+scripts that its `make signoff` ran, or that ran on its build where the row says so. Run K rebuilt run J's layout,
+and rows that name run J were measured on run J's build. Bench figures are sign-off's bench and gate-level runs. The
+clock figures are those of `scripts/clock_tree_report.tcl` on sign-off's extraction.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Units, SRAMs, pads | all units, 13 SRAMs, 68 pads | all in the routed design | run I | met |
-| Cells | about 30,000 | 24,062 logic cells and 30,144 in all after synthesis; 38,752 placed cells with scan, tree, repairs, diodes and fill | `signoff` size and placement, run I | met |
-| Throughput: underflows in the workload | 0 | 0 | `signoff` bench and gate-level runs, run I | met |
-| Throughput: first bank write to end of horizontal synthesis | at most 6,815 cycles | 6,125 at the workload's pace; 6,104 (`decode_cycles`) at the full ingress rate, 11.6% frame-rate margin | `signoff` bench, run I | met at RTL |
+| Units, SRAMs, pads | all units, 13 SRAMs, 68 pads | all in the routed design | run K | met |
+| Cells | about 30,000 | 24,062 logic cells and 30,144 in all after synthesis; 36,868 placed cells with scan, tree, repairs, diodes, spares and fill | `signoff` size and placement, run K | met |
+| Throughput: underflows in the workload | 0 | 0 | `signoff` bench and gate-level runs, run K | met |
+| Throughput: first bank write to end of horizontal synthesis | at most 6,815 cycles | 6,125 at the workload's pace; 6,104 (`decode_cycles`) at the full ingress rate, 11.6% frame-rate margin | `signoff` bench, run K | met at RTL |
 | Latency, first byte to first pixel | at most 6 lines | at most 4.97 lines in the workload | bench at `21c4711` | met at RTL |
-| Coverage, lines and branches | 90% | 98.4% lines, 96.8% branches | `signoff` coverage, run I | met |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20; the 4 survivors fail their own checks in `make formal` | `signoff` mutants, run I | met |
-| Die outline | about 3:2, taller than wide; at most 8.15 mm2 | 2,331 x 3,494 um (1.499), 8,144,514 um2 | `scripts/check_floorplan.tcl`, `signoff` goals, run I | met |
-| Core utilization | 53% within one point | 53.9% (609,444 um2 of cells, 1,846,538 um2 of macros) | `scripts/utilization.tcl`, run I | met |
-| Setup, every mode and corner, extracted | no violation | func slow +0.177 ns; capture and shift above +8 ns | `signoff` slack, run I | met |
-| Hold, every mode and corner, extracted | no violation; the ECO stage's margin of 0.05 ns | +0.062 ns at the fast corner in every mode, with all 4,121 scan flip-flops clocked in shift | `signoff` slack, run I | met |
-| Insertion delay, each pad | at most 3.5 ns (aim 3.3 ns) | core and test clock 3.283 ns at the slow corner, 1.502 ns at the fast one; in_clk 1.731 ns, vid_refclk 2.648 ns | `scripts/clock_tree_report.tcl`, run I | met |
-| Skew per domain, every mode | at most 0.6 ns (aim 0.5 ns) | core clock 0.342 ns slow, 0.244 ns fast; test clock 0.357 ns slow, 0.244 ns fast in shift and capture; in_clk 0.072 ns, vid_refclk 0.130 ns | same | met |
-| Clock-pin slew | 150 ps at typical | at most 41 ps | `signoff` clocks, run I | met |
-| Video output budget | 5.4 ns setup, 1.0 ns hold at 8 pF | sign-off's output items pass at all three corners | `signoff` slack, run I | met |
-| Scan flip-flops per shift edge | at most 40% | 37.2%, 37.7%, 25.1% | `scripts/scan_groups.tcl`, run I | met |
-| Scan chain length | within 2% of the mean | 511 to 518 flip-flops, -0.8% to +0.6% of the mean | same | met |
-| Final-netlist shift simulation | every chain in staggered order | 8 chains of 511 to 518 flip-flops pass in staggered order at the slow and fast corners with the layout's test-clock phases, 0 bits wrong, and the flush pattern passes | `scripts/scan_shift.sh` in run I's `make signoff` | met |
-| Hold buffers | under 10% of cell area | 1.17% (438 cells) | `scripts/hold_buffers.tcl`, run I | met |
-| IR drop per core rail, functional | 1.6% of 1.2 V | 0.40% (4.83 mV) at 93.4 mW of workload power | `signoff` ir, run I; maps in `runs/ir/` | met |
-| IR drop per core rail, shift | 1.6% of 1.2 V | 0.10% (1.20 mV) on VSS at 19.3 mW, in a window whose scan toggle rate is 1.006 times the shift simulation's | `signoff run signoff/rotorua_vdec_shift.toml --only power,ir` in run I's `make signoff`; `scripts/shift_activity.py` | met |
-| Slew and capacitance | the cells' and SDC's limits | met in every mode and corner; SRAM read-data pins at most 0.09 ns (limit 1 ns) | `signoff` electrical, run I | met |
-| Global-route overflow | 0 | 0 in the route stage; 1 edge in the placement stage's congestion estimate | place and route stages, run I | met |
-| Detailed-route markers, antennas | none | 0 router violations, 0 antenna nets; strict SRAM-input deck 118 markers, worst ratio 196.3, none over 220 | antenna and ECO stages, `signoff` routing and antenna, `scripts/antenna_strict.sh` on run I's GDS | met |
-| DRC, LVS of the GDS with seal ring and fill | clean | clean | `signoff` drc, lvs, run I | met |
+| Coverage, lines and branches | 90% | 98.4% lines, 96.8% branches | `signoff` coverage, run K | met |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20; the 4 survivors fail their own checks in `make formal` | `signoff` mutants, run K | met |
+| Die outline | about 3:2, taller than wide; at most 8.15 mm2 | 2,331 x 3,494 um (1.499), 8,144,514 um2 | `scripts/check_floorplan.tcl`, `signoff` goals, run K | met |
+| Core utilization | 53% within one point (52.0 to 54.0%) | 53.79% (602,934 um2 of cells, 1,846,538 um2 of macros); placed 50.1% (band 48.0 to 54.0%) | `scripts/utilization.tcl`, `scripts/check_floorplan.tcl`, run K | met |
+| Spare cells | islands over every standard-cell region; reach stated; about 1% of cell area | 27 islands of 14 cells (ten gate types, a core-clock flip-flop, three ties), 378 cells, 4,507 um2 (0.75%); reach 347.7 to 361.5 um against 380 um | `scripts/spare_reach.tcl`, run K; `doc/spare_cells.rst` | met |
+| Setup, every mode and corner, extracted | no violation | func slow +0.132 ns; capture and shift above +8 ns | `signoff` slack, run K | met |
+| Hold, every mode and corner, extracted | no violation; the ECO stage's margin of 0.05 ns | +0.051 ns at the fast corner in func and capture, +0.082 ns in shift | `signoff` slack, run K; ECO report | met |
+| Insertion delay, each pad | at most 3.5 ns (aim 3.3 ns), rising edge | core and test clock 2.958 ns at the slow corner, 1.314 ns at the fast one; in_clk 1.723 ns, vid_refclk 2.429 ns | `scripts/clock_tree_report.tcl`, run K | met |
+| Skew per domain, every mode | at most 0.6 ns (aim 0.5 ns), rising edge | core and test clock 0.340 ns slow, 0.179 ns fast; in_clk 0.115 ns, vid_refclk 0.117 ns | same | met |
+| Duty cycle at the sinks | 35 to 65%; the chip's share 40 to 60% from 50% at the pin | core clock 56.7 to 59.0% slow, 52.8 to 53.7% fast; test clock 51.7 to 52.3%; in_clk 56.3 to 57.0%; vid_refclk 54.5 to 55.1%; `vid_clk` pad 44.1% slow, 45.4% fast | same | met |
+| Clock-pin slew | 150 ps at typical | at most 41 ps | `signoff` clocks, run K | met |
+| Video output budget | 5.4 ns setup, 1.0 ns hold at 8 pF | sign-off's output items pass at all three corners | `signoff` slack, run K | met |
+| Scan flip-flops per shift edge | at most 40% | 37.2%, 37.7%, 25.1% | `scripts/scan_groups.tcl`, run J | met |
+| Scan chain length | within 2% of the mean | 511 to 518 flip-flops, -0.8% to +0.6% of the mean; the spare flip-flops are out of the chains | same | met |
+| Final-netlist shift simulation | every chain in staggered order | SHIFT_K | `scripts/scan_shift.sh` in run K's `make signoff` | SHIFT_STATE |
+| Final-netlist capture simulation | random loads, one capture pulse, every flip-flop compared, slow and fast | CAPTURE_K | `scripts/scan_capture.sh` in run K's `make signoff` | CAPTURE_STATE |
+| Hold buffers | under 10% of cell area | 1.48% (545 cells) | `scripts/hold_buffers.tcl`, run K | met |
+| IR drop per core rail, functional | 1.6% of 1.2 V | 0.43% (5.18 mV) at 93.9 mW of workload power | `signoff` ir, run K; maps in `runs/ir/` | met |
+| IR drop per core rail, shift | 1.6% of 1.2 V | 0.12% (1.47 mV) at 19.5 mW | `signoff run signoff/rotorua_vdec_shift.toml --only power,ir` in run K's `make signoff` | met |
+| Slew and capacitance | the cells' and SDC's limits | met in every mode and corner | `signoff` electrical, run K | met |
+| Global-route overflow | 0 | 0 in the placement stage's estimate and in the route stage | place and route stages, run K | met |
+| Detailed-route markers, antennas | none | 0 router violations, 0 antenna nets; strict SRAM-input deck 16 markers (run I: 118), worst ratio 197.7, none over 220 | antenna and ECO stages, `signoff` routing and antenna, `scripts/antenna_strict.sh` on run J's GDS, equal to run K's | met |
+| DRC, LVS of the GDS with seal ring and fill | clean | clean | `signoff` drc, lvs, run K | met |
 
 ## Open items
 
 `signoff/pending` is empty. What is still open or was left out:
 
-- **Trunk on the ordinary layers.** The trunk runs on Metal2 to Metal5 like any net. A wide rule on its nets (0.6 um,
-  double spacing) routed clean in the route stage, but the ECO stage's incremental detailed route could not read
-  those wires and stopped (run G, DRT-0206), so the rule was dropped. A pre-routed trunk on TopMetal1 was not tried.
-- **Test-clock balance rests on the placement estimate.** The clock muxes' test inputs are delayed in the tree stage
-  to the middle of the core registers on the estimate. In run G this put the video registers 0.09 ns after the
-  latest core register at the route stage. Run I's 0.357 ns of test-clock skew has room for that, but the balance is
-  not checked again on the extraction.
-- **Sign-off's skew figure.** Among its figures `signoff` lists a clock skew of 1.02 ns, which its checks do not
-  judge (the clocks check passes). Which pins it compares was not traced. The project's script gives the spread of
-  the registers' arrivals per domain and mode, at most 0.357 ns, and that is the figure the Targets table holds to
-  the specification's 0.6 ns.
+- **Sign-off's skew figure.** `signoff` lists a clock skew (`clock_skew_ns`) of 1.004 ns for run K (1.02 ns for run
+  I), which its checks do not judge. It is the spread from the earliest rising edge at a register to the latest
+  falling edge at a negative lockup latch's GATE_N, counted from the falling source edge, on the core clock at the
+  slow corner. Each latch's rising edge arrives with the registers on its leaf; its falling edge comes about 0.68 ns
+  later, nearly all of it in the core clock input pad, whose output falls much more slowly than it rises. The
+  specification's skew limit is for the rising edge, which the clock tree report gives as 0.340 ns. The falling edge
+  is held by the duty-cycle budget instead (run record "Duty cycle of the clocks").
+- **Duty cycle near its limit.** The core clock is high for up to 59.0% of its period at the slow corner, against the
+  chip's 60%. The input pad sets nearly all of it, and neither a smaller trunk cell nor a stronger board driver
+  gained more than 0.6 point in the study on run I. The board must drive 45 to 55% with edges of at most 0.5 ns
+  (`doc/integration.rst`, Board clocks).
+- **Spare reach.** 27 islands of about 167 um2 give a reach of 380 um at most (361.5 um measured). A shorter reach
+  needs more islands; the east band's width alone puts 348 um between some rows and the nearest island centre. A
+  spare flip-flop is out of the scan chains, so a register built on one is tested only through functional paths.
+- **The metal-only ECO needs its own script.** The ECO stage's rounds remove and place the filler cells again and
+  add diodes, so they would move base-layer shapes. The next job must patch the released database without them.
+  That the base fill depends only on the base layers was shown once, with one Metal3 segment added to run I's
+  database (`runs/base-fill/`).
+- **Capture simulation memory.** Verilator's conversion of the phased netlist takes about 38 GB, so nothing else of
+  size may run beside it; run J's capture run was stopped at 38 GB for that reason. It covers hold-side timing and the
+  layout's capture phases, not setup, SRAM read paths or the ports.
+- **Trunk on the ordinary layers.** The trunk runs on Metal2 to Metal5 like any net. A wide rule broke the ECO
+  stage's incremental detailed route (run G, DRT-0206), and a pre-routed trunk on TopMetal1 was not tried.
+- **The tree stage balances the test inputs at the slow corner only**, on the placement estimate; the ECO stage now
+  corrects the mean of the two corners on the extraction to within 0.05 ns (run K: ingress +0.043 ns, video
+  -0.021 ns), but the two corners stay up to 0.1 ns apart.
 - **A source pause inside a precinct** of more than two lines darkens line 2k-1 of precinct k, and more lines for
   longer pauses (`doc/spec.rst`, Bank schedule).
 - **Mutant survivors.** Survivors 26, 28, 105 and 106 cannot be seen at the ports. `make formal` proves or checks each
   and is seen to fail on each mutant (`doc/spec.rst`, Verification). Sign-off's mutant check still counts them.
 - **Conformance.** The codestream is our subset of JPEG XS with compact headers, and no conformance stream was run.
-- **Capture on the netlist** was not simulated. Capture is covered by sign-off's static timing only.
 
 ## Hand-off views
 
-Each is built by `make` into `build/` (never committed). Run I's `make signoff` built them in its build folder.
+Each is built by `make` into `build/` (never committed). Run K's `make signoff` built them in its build folder.
 
 | View | Made by | File |
 |---|---|---|
@@ -99,6 +121,8 @@ Each is built by `make` into `build/` (never committed). Run I's `make signoff` 
 | Pad order | `make pad-order RUN_DIR=...` | `doc/pad_order.rst` |
 | Scan chains and test protocol | `make scan-protocol RUN_DIR=...` | `doc/scan_chains.rst`, `doc/integration.rst` |
 | IR maps per rail and mode | `make ir-maps RUN_DIR=...` | `runs/ir/` |
+| Spare cell list | `make spare-cells RUN_DIR=...` | `doc/spare_cells.rst` |
+| Released database, start of a `[frozen]` check | `make signoff` (ECO and finish stages) | `build/pnr/final.odb` |
 
 The views hold no typical-corner SPEF; sign-off extracts its own for each corner.
 
@@ -112,9 +136,9 @@ The views hold no typical-corner SPEF; sign-off extracts its own for each corner
 | `tests/` | generated codestreams and expected line checksums with their generator's command line, and the bad inputs of the scan checks |
 | `constraints/` | one SDC per mode: `func.sdc`, `shift.sdc`, `capture.sdc` |
 | `flow/` | the Yosys and OpenROAD scripts, one per stage, and their make rules |
-| `scripts/` | the project's own checks: floorplan rules, scan groups, scan shift simulation and its clock phases, clock trees, hold buffers, utilization, strict antenna run, pad order, test protocol, shift activity, IR maps, macro-net length |
+| `scripts/` | the project's own checks: floorplan rules, scan groups, scan shift and capture simulations and their clock phases, clock trees and duty cycle, hold buffers, utilization and area by class, spare reach and the spare cell list, base-layer XOR, strict antenna run, pad order, test protocol, shift activity, IR maps, macro-net length |
 | `signoff/` | the sign-off configuration; `rotorua_vdec.limits.toml` is the specification's locked limits |
-| `doc/` | `spec.rst` (the plan of record), `interface.rst` (ports and registers), `design_review.rst`, `integration.rst` with the test protocol and board notes, and the generated `pad_order.rst` and `scan_chains.rst` |
+| `doc/` | `spec.rst` (the plan of record), `interface.rst` (ports and registers), `design_review.rst`, `integration.rst` with the test protocol and board notes, and the generated `pad_order.rst`, `scan_chains.rst` and `spare_cells.rst` |
 | `runs/` | the table of runs, their records, report excerpts and layout pictures |
 
 ## Tools
@@ -126,7 +150,7 @@ machine's `signoff` command; only its verdict SIGNOFF PASS counts as signed off.
 
 ## Use
 
-    make test          # what CI runs: model checks, bench, coverage and mutants, formal checks, synthesis, placement, early sign-off, floorplan and scan rules with their bad inputs
+    make test          # what CI runs: model checks, bench, coverage and mutants, formal checks, synthesis, placement, early sign-off, floorplan, scan and spare-reach rules with their bad inputs
     make formal        # sby proofs, the reset check of every flip-flop, and each check failing on its mutant
     make signoff       # every stage from a clean checkout to GDS and the views, then signoff run in all modes and the project's own checks
     make antenna-strict  # the kit's antenna deck without the diode credit for gates reached through a higher metal, on the final GDS
