@@ -654,15 +654,15 @@ The expected bits come from the same bench and patterns with every delay at zero
 of the 4,121 scan flip-flops is compared, in 16 patterns at the slow and at the fast corner. The inputs are held
 fixed: ``in_data`` is 0 at the capture edge, the resets are high, ``spi_cs_n`` is high and every other input is low.
 The SRAMs are black boxes, so their read data is 0 in Verilator's two-state simulation, and the three flip-flops of
-``scan_stagger`` (the only ones outside the chains) are reset once and then clocked the same way in every run.
+``scan_stagger`` are reset once and then clocked the same way in every run. They and the 27 spare flip-flops, whose D
+is tied and whose Q is open, are the only flip-flops outside the chains.
 
 A group boundary is a pair of groups with a path from a flip-flop of the first into the D pin of a flip-flop of the
 second. It is crossed in a pattern when a flip-flop on it captures another bit than the one it was loaded with. A
 lockup latch hands the bit of the flip-flop before it to the unload, and it is crossed when that bit changes at a
 capture or takes both values over the patterns. The second case is needed for latches behind a FIFO entry or a
 counter, whose enable a random state seldom sets. The script fails on any wrong bit, and unless every boundary and
-every lockup latch is crossed at each corner.
-``make scan-capture-late`` moves the clock pins of group B's scan flip-flops 2 ns later on the fast corner's phases,
+every lockup latch is crossed at each corner. ``make scan-capture-late`` moves the clock pins of group B's scan flip-flops 2 ns later on the fast corner's phases,
 beyond the hold margin of the paths into group B, and the simulation must then fail.
 
 The simulation does not cover setup, since it models only the earliest arrivals, nor the SRAM read paths, the paths
