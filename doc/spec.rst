@@ -1122,7 +1122,7 @@ scan input reaches it. The 1,800 edges before the window give every chain 600 sh
 of the longest, so the window sees only random data moving through the chains. The shift simulation's window also
 opens once its chains are full of random data. With ``+shift_window`` the bench checks this on the netlist: each
 scan output must repeat its scan input, at a delay of the chain's length, from the window's first shift on. The check
-finds the chain report's 511 to 518 flip-flops. It fails for run E's window and for a window of 2,048 of the 3,600
+finds the chain report's 510 to 518 flip-flops in run K. It fails for run E's window and for a window of 2,048 of the 3,600
 edges, which leaves chain 3 (518 flip-flops) 517 shifts before it.
 
 ``scripts/shift_activity.py`` (``make shift-activity``) compares the activity of sign-off's shift power run with the
