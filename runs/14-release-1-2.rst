@@ -183,3 +183,38 @@ On run J, by hand after its sign-off:
   rising edge (run record "Duty cycle of the clocks").
 - ``scripts/antenna_strict.sh`` on run J's GDS (1,382 s): 16 markers against run I's 118, worst ratio 197.7, none over
   220. Which of run I's markers went away, and why, was not traced.
+
+Run K, the release run
+----------------------
+
+Run K (``f28eef3``) rebuilt run J's layout: the place, scan and tree reports and ``final.def`` are identical, a DEF
+written again from each ``final.odb`` and every net's guides, type and hold are equal, ``strmcmp`` finds the two GDS
+files equal (and run I's different), and the ECO report differs only in its run time. Its sign-off figures equal run
+J's. The binary ``final.odb`` and ``final.gds`` are not byte for byte equal.
+
+.. code-block:: text
+
+   SIGNOFF PASS rotorua_vdec: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   PASS  record       20 of 20 items passed, 0 s
+   SCAN SHIFT PASS at slow fast
+   slow: 16 patterns, 65936 flip-flop captures compared, 0 mismatches
+   slow: group boundaries crossed 5 of 5 (A>B, A>C, B>A, B>C, C>A), boundary flip-flops that changed at capture 837 of 1584
+   slow: lockup latches whose bit changed at capture 54 of 62, that carried both values after capture 58, crossed either way 62 of 62
+   fast: 16 patterns, 65936 flip-flop captures compared, 0 mismatches
+   run time 749 s, 16 patterns in 2 parts per run, 8 threads
+   SCAN CAPTURE PASS
+   mode func    slow clock core_clk   sinks  3742 latency  2.618 ..  2.958 ns skew  0.340 ns
+   mode func    slow clock core_clk   pins   3868 high  4.929 ..  5.126 ns duty  56.7 ..  59.0 % of 8.696 ns
+   CLOCK TREE PASS
+   hold buffer share 1.48% of the standard-cell area, limit below 10%
+   utilization       53.79 %   specification 53% +- 1.0
+   35157 logic cells, 27 islands planned, reach limit 380 um
+   SPARE REACH PASS
+   make: 7323.21 s, 38465788 kB peak
+
+Every project script in the make target passed, and it ended with exit 0. Afterwards, on its build: the scan tables
+(chains of 510 to 518 flip-flops, 62 lockup latches), the shift activity comparison (1.006), the IR maps, the pad
+order and the spare cell list.
+
+Not done in this release: the spare-cell ECO itself, a capture simulation of run J (stopped for memory, above), and a
+trace of which strict-antenna markers went away.

@@ -250,3 +250,12 @@ setup slack is per clock, with ideal clocks unless the row says otherwise. Each 
      - 0 at placement, 0 in the route stage
      - 0 router violations; DRC and LVS clean; 0 antenna nets; SIGNOFF PASS (30 passed, the record compared with figures renewed from its own build)
      - 602,934 (53.79% utilization)
+   * - :doc:`14-release-1-2` run K
+     - f28eef3 (release 1.2, run J's flow with the record renewed)
+     - GDS with seal ring and fill; ECO stage; sign-off in all modes (one ``make signoff`` from a clean checkout)
+     - func setup +0.132 (slow, extracted); test modes above +8
+     - 0
+     - +0.051 (func and capture, fast), +0.082 (shift)
+     - 0 at placement, 0 in the route stage
+     - 0 router violations; DRC and LVS clean; 0 antenna nets; SIGNOFF PASS (30 passed); every project script passed
+     - 602,934 (53.79% utilization)

@@ -11,7 +11,14 @@ cells, 13 SRAM macros and 68 pads, with staggered-clock scan in three groups.
 **Release 1.2** is commit `f28eef3` with run K's layout (`runs/14-release-1-2.rst`): one `make signoff THREADS=8`
 from a fresh clone with an empty `build/`, which built every stage to a GDS with seal ring and fill, the ECO stage on
 the routed database and the hand-off views, and ran `signoff run` in all three modes and the project's own scripts.
-RESULT_K
+Its `signoff run signoff/rotorua_vdec.toml` ended **SIGNOFF PASS (30 passed; not applicable: frozen, rebuilt,
+levels, faults)**, its shift-mode power and IR run passed, and every project script that it ran passed: IR maps, the
+scan shift simulation at the slow and fast corners with the flush pattern, the new capture simulation at both
+corners, the clock tree report with its duty-cycle figures, hold buffers, utilization in the specification's band,
+the spare reach check and the area by class. The make target ended with exit 0 after 7,323 s. Scan groups, the shift
+activity comparison (1.006), the scan tables, the pad order and the spare cell list were made from its build
+afterwards and pass, and the strict antenna deck passed on run J's GDS of the same layout. The design is one flat
+level, so **release 1.2 is signed off**; `signoff/pending` is empty.
 
 Release 1.2 adds 27 islands of spare cells for a metal-only functional ECO (`doc/spec.rst`, Spare cells, and the
 generated `doc/spare_cells.rst`), holds utilization to the specification's band of 53% within one point, simulates
@@ -22,7 +29,11 @@ tie cell, which made room for the spares inside the band and took 22% off the si
 them change only documents and run records.
 
 **The released database is `build/pnr/final.odb` of run K**, the start of the next job's `[frozen]` check (a
-metal-only ECO, `base_layers`). A clean `make signoff THREADS=8` at `f28eef3` rebuilds it; REPRO_K
+metal-only ECO, `base_layers`). A clean `make signoff THREADS=8` at `f28eef3` rebuilds it. Run K rebuilt run J's layout: its `final.def`, a DEF
+written again from each `final.odb`, every net's guides and type and every cell's hold and placement status are
+equal, `strmcmp` finds the two GDS files equal (and finds run I's different), and the ECO report and sign-off figures
+are the same. The binary `final.odb` and `final.gds` files are not byte for byte equal (the GDS carries its write
+time), so the next job's check should read the database, not compare its bytes.
 
 Release 1.1 is commit `4fb66de` with run I's layout (`runs/11-release-1-1.rst`): SIGNOFF PASS (30 passed), every
 project script passing, `signoff/pending` empty. Run H at `a4d8e2f` made that layout first, and run G, the first try,
@@ -59,9 +70,9 @@ clock figures are those of `scripts/clock_tree_report.tcl` on sign-off's extract
 | Clock-pin slew | 150 ps at typical | at most 41 ps | `signoff` clocks, run K | met |
 | Video output budget | 5.4 ns setup, 1.0 ns hold at 8 pF | sign-off's output items pass at all three corners | `signoff` slack, run K | met |
 | Scan flip-flops per shift edge | at most 40% | 37.2%, 37.7%, 25.1% | `scripts/scan_groups.tcl`, run J | met |
-| Scan chain length | within 2% of the mean | 511 to 518 flip-flops, -0.8% to +0.6% of the mean; the spare flip-flops are out of the chains | same | met |
-| Final-netlist shift simulation | every chain in staggered order | SHIFT_K | `scripts/scan_shift.sh` in run K's `make signoff` | SHIFT_STATE |
-| Final-netlist capture simulation | random loads, one capture pulse, every flip-flop compared, slow and fast | CAPTURE_K | `scripts/scan_capture.sh` in run K's `make signoff` | CAPTURE_STATE |
+| Scan chain length | within 2% of the mean | 510 to 518 flip-flops, -1.0% to +0.6% of the mean of 515.1; 62 lockup latches; the spare flip-flops are out of the chains | same | met |
+| Final-netlist shift simulation | every chain in staggered order | 8 chains of 510 to 518 flip-flops pass in staggered order at the slow and fast corners with the layout's test-clock phases, 0 bits wrong, and the flush pattern passes | `scripts/scan_shift.sh` in run K's `make signoff` | met |
+| Final-netlist capture simulation | random loads, one capture pulse, every flip-flop compared, slow and fast | 16 patterns at each of the slow and fast corners, 65,936 captured bits compared at each, 0 wrong; all 5 group boundaries and all 62 lockup latches crossed; seen to fail with group B clocked late (run I: 1,047 wrong bits at 2 ns, 167 at 0.25 ns) | `scripts/scan_capture.sh` in run K's `make signoff` | met |
 | Hold buffers | under 10% of cell area | 1.48% (545 cells) | `scripts/hold_buffers.tcl`, run K | met |
 | IR drop per core rail, functional | 1.6% of 1.2 V | 0.43% (5.18 mV) at 93.9 mW of workload power | `signoff` ir, run K; maps in `runs/ir/` | met |
 | IR drop per core rail, shift | 1.6% of 1.2 V | 0.12% (1.47 mV) at 19.5 mW | `signoff run signoff/rotorua_vdec_shift.toml --only power,ir` in run K's `make signoff` | met |
@@ -156,6 +167,7 @@ machine's `signoff` command; only its verdict SIGNOFF PASS counts as signed off.
     make antenna-strict  # the kit's antenna deck without the diode credit for gates reached through a higher metal, on the final GDS
     make cases         # regenerate tests/cases from the model
 
-`make signoff THREADS=8` took 7,223 s and 18.9 GB at its peak in run I, including the scan shift simulation with the layout's
-clock phases (about 45 minutes and 18 GB); the fill now takes under two minutes of it. `build/` holds every result and may
+`make signoff THREADS=8` took 7,323 s in run K, including the scan shift simulation with the layout's clock phases
+(about 45 minutes) and the capture simulation (749 s). Its peak of 38.5 GB is Verilator's conversion of the capture
+bench's netlist, so nothing else of size should run beside it on a 48 GB machine. `build/` holds every result and may
 be a link to a cache folder. A stage is redone when the content of its inputs changes.
