@@ -26,20 +26,20 @@ valid from 1.0 to 4.5 ns after the rising edge of ``in_clk`` at the pins, and th
 edge. ``in_hold`` is asynchronous and the MAC synchronizes it. The MAC must stop within four ``in_clk`` cycles of
 seeing ``in_hold`` high, and it must be able to hold at least 2,048 bytes while ``in_hold`` stays high.
 
-The 2,048 bytes come from the start rule. The bank of precinct k is freed when line 2k - 4 (the last line of
-precinct k - 2) has ended, and a source that spreads its precincts evenly has by then sent 960 (L - 3) bytes of the
-waiting precinct, where L is the latency in lines from the first byte to line 0. L is at most 5, which gives 1,920 bytes, and we round up to 2,048.
-``in_hold`` is also high while any of the three resets is asserted and until the ingress FIFO is out of reset on both
-sides.
+The 2,048 bytes come from the start rule. The bank of precinct k is freed when line 2k - 4 (the last line of precinct k
+- 2) has ended, and a source that spreads its precincts evenly has by then sent 960 (L - 3) bytes of the waiting
+precinct, where L is the latency in lines from the first byte to line 0. L is at most 5.13, which gives about 2,045
+bytes, within the 2,048. ``in_hold`` is also high while ``rst_in_n`` or ``rst_core_n`` is asserted and until the ingress
+FIFO is out of reset on both sides.
 
 Start latency
 ~~~~~~~~~~~~~
 
 The raster runs freely from the release of ``rst_vid_n`` and sends vertical blanking until a frame is announced, which
-happens when the first byte of precinct 0's header has arrived. Active video then starts 4 to 5 lines later
-(118.5 to 148.1 us at 29.63 us a line). A source that must show a frame at a given line has to start its codestream
-at least 5 lines ahead. Each following precinct must be in before its first line's slot, or the two lines are sent
-black and counted in UNDERFLOWS.
+happens when the first byte of precinct 0's header has arrived. Active video then starts 4.13 to 5.13 lines later (122.3
+to 151.9 us at 29.63 us a line). A source that must show a frame at a given line has to start its codestream at least
+5.13 lines ahead. Each following precinct must be in before its first line's slot, or the two lines are sent black and
+counted in UNDERFLOWS.
 
 Forwarded clocks
 ~~~~~~~~~~~~~~~~

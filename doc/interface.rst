@@ -91,9 +91,9 @@ after that may be lost: a byte that finds the FIFO full is dropped, which later 
 is also high from the assertion of ``rst_in_n`` or ``rst_core_n`` until the FIFO is out of reset on both sides, so no
 byte is taken while the logic behind the port is in reset. ``in_sop`` and ``in_eop`` are only read with ``in_valid``.
 
-The parser starts a frame at a byte with ``in_sop``. After a stream error, a dropped frame or a reset it discards bytes
-up to the next ``in_sop``. An ``in_sop`` inside a frame ends that frame as a stream error and starts a new one at that
-byte.
+The parser starts a frame at a byte with ``in_sop``. After a frame's EOC, a stream error, a dropped frame or a reset it
+discards bytes up to the next ``in_sop``, without an error. An ``in_sop`` inside a frame ends that frame as a stream
+error and starts a new one at that byte.
 
 Video
 -----
@@ -139,8 +139,9 @@ Registers
      - STATUS
      - RW1C
      - 0x0000
-     - bit 0 a line underflowed; bit 1 a stream error; bit 2 a stream break (a neighbour's reset seen by the core);
-       bit 3 a frame was completed
+     - bit 0 a line underflowed; bit 1 a stream error; bit 2 a stream break (a neighbour's reset seen by the core, not
+       set by resets of the ingress or video domain that overlap the core's own reset, as at power-up); bit 3 a frame
+       was completed
    * - 0x03
      - UNDERFLOWS
      - RO, write clears

@@ -125,16 +125,16 @@ with ``in_sop`` and its last byte with ``in_eop``.
 
 The 2,048 bytes follow from the start rule below. When the bank of precinct k is freed, line 2k-4 has ended, and a
 source that spreads its precincts evenly has sent 960 (L - 3) bytes of precinct k, where L is the latency in lines from
-the first byte to line 0. With L at most 5 that is 1,920 bytes.
+the first byte to line 0. With L at most 5.13 that is about 2,045 bytes.
 
 Codestream subset
 -----------------
 
-The codestream follows the structure of ISO/IEC 21122-1 (JPEG XS Part 1: Core coding system): markers, a picture
-header, precincts of packets, bitplane counts coded raw or vertically predicted, and the reversible 5/3 wavelet of its
-Annex E (Discrete wavelet transformation). It is a subset with our own compact headers, so a conformant JPEG XS stream
-is not accepted as it is. No conformance streams were run. Bit strings run from the most significant bit of each
-byte.
+The codestream follows the structure of ISO/IEC 21122-1 (JPEG XS Part 1: Core coding system): markers, a picture header,
+precincts of packets, bitplane counts coded raw or vertically predicted, and the reversible 5/3 wavelet of its Annex E
+(Discrete wavelet transformation). It is a subset with our own compact headers, so a conformant JPEG XS stream is not
+accepted as it is. No conformance streams were run. Bit strings run from the most significant bit of each byte. Fields
+of more than one byte (Lpih, Wf, Hf, Lprc, Lcnt, Ldat) are sent most significant byte first.
 
 .. list-table:: Frame syntax
    :header-rows: 1
@@ -147,7 +147,7 @@ byte.
      - ``FF 10``
    * - PIH
      - 10
-     - ``FF 12``, Lpih = 8, Wf (16 bits), Hf (16 bits), Qpih (8 bits), one zero byte
+     - ``FF 12``, Lpih = 8, Wf (16 bits), Hf (16 bits), Qpih (8 bits), one reserved byte, sent as zero and not checked
    * - precincts
      - each 5 + packets
      - Lprc (24 bits, the bytes of the 24 packets that follow), Q (8 bits), R (8 bits)
@@ -180,13 +180,13 @@ previous precinct (0 in precinct 0):
      - ``11``, then -delta - 1 ones, then ``0``
 
 Data. A group of count 0 takes no bits. A group of count M > 0 takes four sign bits (coefficient 0 first, 1 for
-negative) and then M bitplanes of four bits each, from plane M - 1 down to plane 0. Each sub-packet ends with zero
-bits up to its byte boundary.
+negative) and then M bitplanes of four bits each, coefficient 0 first, from plane M - 1 down to plane 0. Each sub-packet
+ends with zero bits up to its byte boundary, which are not checked.
 
 A stream error is any of: a wrong marker, Lpih other than 8, Wf other than 1920, a bad Hf or Qpih, flags bits 7 to 1
-set, Q above 15, R above 24, packets that do not add up to Lprc, counts or data that do not fill their sub-packet exactly (codes running past
-its end, or whole bytes left over), ``in_sop`` inside a frame, and ``in_eop`` anywhere but on the last byte of EOC. A
-frame with a stream error is dropped.
+set, Q above 15, R above 24, a predicted count outside 0 to 15, packets that do not add up to Lprc, counts or data that
+do not fill their sub-packet exactly (codes running past its end, or whole bytes left over), ``in_sop`` inside a frame,
+and ``in_eop`` anywhere but on the last byte of EOC. A frame with a stream error is dropped.
 
 Reconstruction
 --------------
@@ -416,12 +416,12 @@ samples, the EAV code (``3FF 000 000 XYZ`` on both halves) at samples 1920 to 19
 and the SAV code at samples 2196 to 2199. XYZ is 1, F, V, H, then the protection bits P3 = V xor H, P2 = F xor H,
 P1 = F xor V, P0 = F xor V xor H, then two zeros, with F = 0. V is 1 on vertical blanking lines and H is 1 in EAV.
 
-Horizontal timing runs freely from the release of the video reset. Vertically the raster shows blanking lines until
-the core announces a frame, when the first byte of precinct 0's header has arrived. Active video then starts at the
-first line boundary that is at least the fifth boundary after the announcement reached the video domain and follows at
-least four blanking lines, which gives a latency of 4 to 5 lines from the first byte to the first pixel. After Hf
-active lines the raster returns to blanking. At 30 frames a second the source's frame period sets the number of
-blanking lines, nominally 45.
+Horizontal timing runs freely from the release of the video reset. Vertically the raster shows blanking lines until the
+core announces a frame, when the first byte of precinct 0's header has arrived. Active video then starts at the first
+line boundary that is at least the fifth boundary after the announcement reached the video domain and follows at least
+four blanking lines, which gives a latency of 4.13 to 5.13 lines from the first byte to the first pixel (4 lines and 280
+samples to 5 lines and 280 samples, plus a few clocks for the crossing). After Hf active lines the raster returns to
+blanking. At 30 frames a second the source's frame period sets the number of blanking lines, nominally 45.
 
 The video domain sends a slot event for each active line n at the EAV of the line before it, and the core pushes that
 line's 960 FIFO entries, two video clocks each, from then on. The FIFO has 16 entries of 40 bits.
@@ -432,7 +432,9 @@ at both corners.
 
 A frame is dropped on a stream error, on ``in_sop`` inside a frame, or on a neighbour's reset. The units abandon it at
 once and both banks are freed. If the raster has already been told of the frame, it runs to its end with black lines,
-which are not counted as underflows, and the next frame is announced only after it.
+which are not counted as underflows, and the next frame is announced only after it. A frame whose first header byte
+arrives while the raster runs the previous frame is announced after that frame's last line. If it is dropped before
+then, the raster shows no run for it.
 
 Clocks, resets and modes
 ------------------------
