@@ -10,10 +10,12 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # MODE
-# Capture holds test_mode high and scan_en low: the clock muxes select the test clock, every reset comes straight from
-# its pin, and the clock gates, macros and output pins work as in functional operation, all on the test clock.
+# Capture holds test_mode high: the clock muxes select the test clock, every reset comes straight from its pin, the
+# scan outputs are selected onto vid_data[7:0], and with scan_en low the clock gates, macros and the other output pins
+# work as in functional operation, all on the test clock. scan_en is timed as data. It falls 13.333 ns after the last
+# shift edge and must reach every scan flip-flop, clock gate, SRAM enable and the stagger before the capture edge, and
+# it rises 13.333 ns after the capture edge and must reach them again before the next edge.
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 0 [get_ports scan_en]
 
 # TESTER
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]

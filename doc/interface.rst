@@ -53,7 +53,7 @@ Ports
    * - ``vid_data[19:0]``
      - out
      - ``vid_clk``
-     - BT.1120 video, Y on bits 19 to 10 and C on 9 to 0; bits 7 to 0 are the scan outputs in shift mode
+     - BT.1120 video, Y on bits 19 to 10 and C on 9 to 0; bits 7 to 0 are the scan outputs while ``test_mode`` is high
    * - ``spi_sclk``, ``spi_cs_n``, ``spi_mosi``
      - in
      - none

@@ -1046,6 +1046,11 @@ Timing budgets
   pins are held to their tables' range.
 - Crossings: Gray pointers, toggles with held data, synchronized static configuration and the asynchronous inputs are
   bounded by ``set_max_delay`` of at most 8.696 ns with ``set_false_path -hold``.
+- Scan enable: the capture constraints time ``scan_en`` as data from its pin, 13.333 ns after the test clock's edge.
+  Each change must reach every scan flip-flop, clock gate, SRAM enable and the stagger within the 20 ns left before
+  the next edge, less 1.0 ns of uncertainty. Func and shift hold it constant. The scan output muxes follow
+  ``test_mode`` alone, since the input and output pads take about 5 ns of the 5.7 ns that the tester's budgets leave
+  between a change of ``scan_en`` and the strobe.
 
 Verification
 ------------

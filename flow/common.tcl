@@ -195,3 +195,28 @@ proc check_supply_pins {} {
     error "$open supply pins are not connected"
   }
 }
+
+# PARASITICS
+# The specification's slow corner takes the maximum RC and the fast corner the minimum. The kit's rules describe the
+# nominal one, so its capacitance is scaled by 1.12 and 0.88 in the SPEF's unit, as in sign-off's parasitics of run B.
+# With one nominal SPEF for every scene, the route stage read +0.19 ns at the slow corner where sign-off found -0.49.
+set rc_scales {slow 1.12 fast 0.88}
+
+# Writes a copy of a SPEF with its capacitance unit scaled, which scales every capacitance in it.
+proc scaled_spef {source target scale} {
+  set in [open $source]
+  set out [open $target w]
+  while {[gets $in line] >= 0} {
+    if {[string match {\*C_UNIT *} $line]} {
+      set line "*C_UNIT $scale PF"
+    }
+    puts $out $line
+    if {[string match {\*NAME_MAP*} $line]} {
+      break
+    }
+  }
+  fcopy $in $out
+  close $in
+  close $out
+}
+

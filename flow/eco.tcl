@@ -11,12 +11,6 @@ routing_settings
 read_timing_constraints
 check_shift_clocks shift_fast
 
-# PARASITICS
-# The specification's slow corner takes the maximum RC and the fast corner the minimum. The kit's rules describe the
-# nominal one, so its capacitance is scaled by 1.12 and 0.88 in the SPEF's unit, as in sign-off's parasitics of run B.
-# With one nominal SPEF for every scene, the route stage read +0.19 ns at the slow corner where sign-off found -0.49.
-set rc_scales {slow 1.12 fast 0.88}
-
 # The repairs time the nets that they change on the placement estimate, whose platform RC is nominal in every scene,
 # so its capacitance is scaled by the same factors. Unscaled, a changed net carried 14% too much wire capacitance at
 # the fast corner, which slows its driver and hides hold misses. In run F a hold buffer on u_lift.line_upper_q[3]
@@ -39,23 +33,6 @@ foreach scene [get_scenes] {
   set capacitance [expr {$scale * [est::wire_clk_capacitance $corner]}]
   est::set_h_wire_clk_rc_cmd $corner $resistance $capacitance
   est::set_v_wire_clk_rc_cmd $corner $resistance $capacitance
-}
-
-proc scaled_spef {source target scale} {
-  set in [open $source]
-  set out [open $target w]
-  while {[gets $in line] >= 0} {
-    if {[string match {\*C_UNIT *} $line]} {
-      set line "*C_UNIT $scale PF"
-    }
-    puts $out $line
-    if {[string match {\*NAME_MAP*} $line]} {
-      break
-    }
-  }
-  fcopy $in $out
-  close $in
-  close $out
 }
 
 # Extraction rewrites the wires that it reads and drops the router's patches: on the next detailed route, 111 nets
@@ -451,7 +428,7 @@ proc test_clock_misses {figures} {
 # on a placed block, with the changed nets estimated from placement and every other net from the extraction.
 # The estimate misses the detours of the detailed route, so the repairs keep a margin and a second round runs on
 # the new extraction when the first leaves misses.
-set case_values {func {test_mode 0 scan_en 0} capture {test_mode 1 scan_en 0} shift {test_mode 1 scan_en 1}}
+set case_values {func {test_mode 0 scan_en 0} capture {test_mode 1} shift {test_mode 1 scan_en 1}}
 proc for_each_mode {script} {
   foreach scene [get_scenes] {
     set mode [lindex [split $scene _] 0]
@@ -658,8 +635,8 @@ for {set round 1} {$round <= $rounds && [timing_misses]} {incr round} {
   }
   repair_extracted_loads
 
-  # The scan enable and test-mode nets are constant in every mode, and repair_design passes over constant nets, so
-  # the case analysis is lifted for it as in the route stage.
+  # The test-mode net and, outside capture, the scan enable are constant, and repair_design passes over constant
+  # nets, so the case analysis is lifted for it as in the route stage.
   for_each_mode {
     unset_case_analysis [get_ports {scan_en test_mode}]
   }

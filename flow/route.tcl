@@ -161,10 +161,10 @@ proc place_and_reroute_changes {} {
 # 390 fF, inside the cells' own 2.5 ns limit, and 1.75 ns at an SRAM data pin (limit 0.6 ns). Such slews leave the
 # estimate far from the extraction, so the repair here holds every net to 1 ns of slew (this session only; the SDC
 # keeps the cells' limits) and takes 0.2 ns of setup margin.
-# The scan enable and test-mode nets are constant in every mode, and repair_design passes over constant nets: after
-# routing, the SCE pins of the clock gates saw 4.0 ns of slew in sign-off. The case analysis is lifted for the
-# repair and set again after it, as in the stitch stage.
-set case_values {func {test_mode 0 scan_en 0} capture {test_mode 1 scan_en 0} shift {test_mode 1 scan_en 1}}
+# The test-mode net is constant in every mode and the scan enable in all but capture, and repair_design passes over
+# constant nets: after routing, the SCE pins of the clock gates saw 4.0 ns of slew in sign-off. The case analysis is
+# lifted for the repair and set again after it, as in the stitch stage.
+set case_values {func {test_mode 0 scan_en 0} capture {test_mode 1} shift {test_mode 1 scan_en 1}}
 proc for_each_mode {script} {
   set done {}
   foreach scene [get_scenes] {

@@ -17,16 +17,16 @@ endef
 $(STAMPS)/views.sum: FORCE
 	$(call content_stamp,flow/views.tcl flow/common.tcl $(VIEWS_SDC))
 
-VIEWS_PHYSICAL := $(addprefix $(VIEWS_DIR)/rotorua_vdec,.lef .v _pg.v _slow.spef _fast.spef) \
+VIEWS_PHYSICAL := $(addprefix $(VIEWS_DIR)/rotorua_vdec,.lef .v _pg.v _slow.spef _typical.spef _fast.spef) \
   $(addprefix $(VIEWS_DIR)/,$(notdir $(VIEWS_SDC)))
 VIEWS_MODELS := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/rotorua_vdec_$(corner).lib)
 
 $(VIEWS_PHYSICAL) &: $(VIEWS_INPUT) $(STAMPS)/views.sum
 	$(call views_stage,,7_views)
 
-# The models read the extracted parasitics.
+# Each model reads its own corner's parasitics.
 $(VIEWS_MODELS): $(VIEWS_DIR)/rotorua_vdec_%.lib: $(VIEWS_INPUT) $(STAMPS)/views.sum \
-  $(VIEWS_DIR)/rotorua_vdec_slow.spef $(VIEWS_DIR)/rotorua_vdec_fast.spef
+  $(VIEWS_DIR)/rotorua_vdec_%.spef
 	$(call views_stage,$*,7_views_$*)
 
 .PHONY: views

@@ -44,14 +44,14 @@ if {$corner ne ""} {
   }
   read_db $input_db
 
-  # The model reads the extracted parasitics. VIEWS_PARASITICS=placement estimates them instead, for a trial model
-  # from an unrouted database. The typical model reads the slow SPEF, which is the same extraction.
+  # The model reads its own corner's extracted parasitics. VIEWS_PARASITICS=placement estimates them instead, for a
+  # trial model from an unrouted database.
   set parasitics [env_or VIEWS_PARASITICS extracted]
   if {$parasitics eq "placement"} {
     routing_settings
     estimate_parasitics -placement
   } elseif {$parasitics eq "extracted"} {
-    set spef $views_dir/${design}_[expr {$corner eq "fast" ? "fast" : "slow"}].spef
+    set spef $views_dir/${design}_$corner.spef
     if {![file exists $spef]} {
       error "no extracted parasitics for the $corner model: $spef is missing"
     }
@@ -136,11 +136,14 @@ if {$routed == 0} {
 }
 puts "routed nets: $routed"
 
-# The rules hold a single RC model (DensityModel 0), so the slow and fast SPEF are the same extraction.
+# The rules hold a single RC model (DensityModel 0), the nominal one. The slow and fast SPEF scale its capacitance as
+# the ECO stage does, and the typical SPEF keeps it.
 set rules_file $platform_dir/IHP_rcx_patterns.rules
 define_process_corner -ext_model_index 0 $rules_file
 extract_parasitics -ext_model_file $rules_file
-foreach spef_corner {slow fast} {
-  write_spef $views_dir/${design}_$spef_corner.spef
-  check_view $views_dir/${design}_$spef_corner.spef {^\*D_NET}
+write_spef $views_dir/${design}_typical.spef
+check_view $views_dir/${design}_typical.spef {^\*D_NET}
+dict for {spef_corner scale} $rc_scales {
+  scaled_spef $views_dir/${design}_typical.spef $views_dir/${design}_$spef_corner.spef $scale
+  check_view $views_dir/${design}_$spef_corner.spef "^\\*C_UNIT $scale PF"
 }

@@ -125,7 +125,7 @@ Each is built by `make` into `build/` (never committed). Run K's `make signoff` 
 |---|---|---|
 | GDS with seal ring and fill | `make gds` (finish stage) | `build/pnr/final.gds` |
 | Final netlist, with and without supply pins | `make views` | `build/views/rotorua_vdec.v`, `rotorua_vdec_pg.v` |
-| SPEF, slow and fast corner | `make views` | `build/views/rotorua_vdec_slow.spef`, `rotorua_vdec_fast.spef` |
+| SPEF per corner | `make views` | `build/views/rotorua_vdec_{slow,typical,fast}.spef` |
 | SDC per mode | `make views` | `build/views/func.sdc`, `capture.sdc`, `shift.sdc` |
 | LEF of the outline and pads | `make views` | `build/views/rotorua_vdec.lef` |
 | Timing model per corner, one session each | `make views` | `build/views/rotorua_vdec_{slow,typical,fast}.lib` |
@@ -135,7 +135,11 @@ Each is built by `make` into `build/` (never committed). Run K's `make signoff` 
 | Spare cell list | `make spare-cells RUN_DIR=...` | `doc/spare_cells.rst` |
 | Released database, start of a `[frozen]` check | `make signoff` (ECO and finish stages) | `build/pnr/final.odb` |
 
-The views hold no typical-corner SPEF; sign-off extracts its own for each corner.
+The three SPEF files come from one extraction of the routed database with the kit's rules, which describe the
+nominal interconnect. The typical SPEF holds it as extracted, and the slow and fast SPEF scale every capacitance by
+1.12 and 0.88 (the specification's maximum and minimum RC), as the ECO stage does. Each corner's timing model is
+written in a session of its own with only that corner's Liberty and SPEF loaded. Sign-off extracts its own
+parasitics for each corner.
 
 ## Layout of the repository
 
