@@ -969,6 +969,21 @@
       return;
     end
 
+    // ENTRY FROM RESET
+    // In the documented order scan_en rises while the resets are low, and they are released 13.333 ns after a rising
+    // edge at least eight test-clock cycles later. The next edge is shift edge 1, which clocks group A.
+    rst_core_n = 1'b0;
+    rst_in_n = 1'b0;
+    rst_vid_n = 1'b0;
+    scan_en = 1'b1;
+    repeat (10)
+      @(posedge core_clk);
+    #(0.4 * TEST_PERIOD);
+    rst_core_n = 1'b1;
+    rst_in_n = 1'b1;
+    rst_vid_n = 1'b1;
+    shift_burst(SHIFT_BURSTS);
+
     // Back to functional mode through a full reset.
     rst_core_n = 1'b0;
     rst_in_n = 1'b0;
