@@ -487,7 +487,8 @@ resets, combined and released through its own ``rst_sync``. Every reset must be 
 18 cycles of the video clock, the slowest clock that any reset must clear. A reset acts as follows:
 
 - ``rst_core_n``: the whole decoder restarts, ``in_hold`` is high, both crossing FIFOs are emptied and the raster
-  returns to vertical blanking. Registers return to their reset values.
+  returns to vertical blanking at the next EAV. A line whose EAV has already announced it as active keeps V = 0 in its
+  SAV and is sent black. Registers return to their reset values.
 - ``rst_in_n``: the ingress FIFO is emptied and ``in_hold`` is high. The core drops the frame in progress, frees both
   banks, and discards input until the ingress domain's released reset has come back through a synchronizer. The parser
   then waits for the next frame's ``in_sop``.
@@ -1072,7 +1073,7 @@ and ``tb/formal/mutants.sh`` plants each mutant in a copy of the RTL to show tha
        decoder waits in WAIT with no count RAM access left
      - the ``dat_pending`` condition inverted (a bounded run finds it at step 91)
    * - ``tb/reset_regs.sh``
-     - every flip-flop of the RTL has an asynchronous reset (378 cells), as the reset rules above require
+     - every flip-flop of the RTL has an asynchronous reset (379 cells), as the reset rules above require
      - ``lift53``'s ``pipe_last_q`` without reset
 
 The proofs (``tb/formal/intent.sby``, sby with ``abc pdr``) take the SRAM read data as free and model the kit's clock

@@ -358,11 +358,13 @@
 
   // RESETS
   // Each reset alone while the MAC sends and the raster shows the frame, an access in the first cycle after it
-  // ends, then the next frame against the model.
+  // ends, then the next frame against the model. The video checks stay on over rst_core_n, which leaves the video
+  // timing running.
   task automatic reset_with_access(input int domain, input real length_ns);
     logic [15:0] value;
 
-    video_disturb($realtime + length_ns + 2.0 * LINE_NS);
+    if (domain != 2)
+      video_disturb($realtime + length_ns + 2.0 * LINE_NS);
     case (domain)
       0:       rst_in_n = 1'b0;
       1:       rst_vid_n = 1'b0;
@@ -403,6 +405,8 @@
     int    swap;
     int    other;
     int    frames;
+    int    sample;
+    int    cut_line;
     string names [3];
 
     names[0] = "rst_in_n";
@@ -424,15 +428,27 @@
     #(1000.0);
     frames = 0;
 
-    // At the even pace the MAC is still sending the last precinct while the raster shows lines 1 and 2.
+    // At the even pace the MAC is still sending the last precinct while the raster shows lines 1 and 2. rst_core_n
+    // falls between an EAV that announced an active line and its SAV, where the SAV must carry the same V, the line
+    // after it is sent black, and the raster returns to blanking at its EAV.
     for (int step = 0; step < 3; step++) begin
       send_frame(busy, PACE_EVEN, EXPECT_GOOD, 1'b1, 1'b0);
       wait_raster_line(1, real'(frame_height[busy] + 8));
-      #(random_time(0.0, LINE_NS));
+      if (order[step] == 2) begin
+        sample = random_between(1936, 2183);
+        while (!(raster_in_frame && video_position == sample && !eav_vertical))
+          @(posedge vid_clk);
+        if (!video_checking)
+          bench_fail("the video checks are off before rst_core_n");
+        cut_line = raster_line;
+      end else begin
+        #(random_time(0.0, LINE_NS));
+      end
       if (!mac_active)
         $display("note: the MAC had finished the frame before %s", names[order[step]]);
       video_drop_current((order[step] == 0) ? EXPECT_DROPPED : EXPECT_CUT);
-      $display("%s alone at %0.1f ns, raster line %0d", names[order[step]], $realtime, raster_line);
+      $display("%s alone at %0.1f ns, raster line %0d, video sample %0d", names[order[step]], $realtime, raster_line,
+               video_position);
       reset_with_access(order[step], random_time(RESET_MIN_NS, 4.0 * RESET_MIN_NS));
       if (order[step] == 2)
         frames = 0;
@@ -440,6 +456,11 @@
         register_write(REG_STATUS, 16'h0004);
       mac_hurry();
       wait_quiet(real'(frame_height[busy] + 8), {"frame cut by ", names[order[step]]});
+      if (order[step] == 2 && last_frame_lines != cut_line + 1)
+        bench_fail($sformatf("rst_core_n after the EAV of line %0d, and the frame ran %0d lines", cut_line,
+                             last_frame_lines));
+      if (order[step] == 2 && (frame_black.size() == 0 || frame_black[frame_black.size() - 1] != cut_line))
+        bench_fail($sformatf("line %0d is not black after rst_core_n", cut_line));
       register_expect(REG_STATUS, 16'h0000, 16'h0004, "stream break cleared");
 
       next_frame_ns = $realtime;

@@ -182,6 +182,8 @@
                                raster_line, crc, expected));
         end
       end
+    end else if (crc == black_line_crc) begin
+      frame_black.push_back(raster_line);
     end
     raster_line++;
   endtask
