@@ -46,6 +46,7 @@ formal:
 	mkdir -p $(FORMAL_DIR)
 	cd tb/formal && sby -f -d $(FORMAL_DIR)/pbuf intent.sby pbuf > $(FORMAL_DIR)/pbuf.log
 	cd tb/formal && sby -f -d $(FORMAL_DIR)/front intent.sby front > $(FORMAL_DIR)/front.log
+	cd tb/formal && sby -f -d $(FORMAL_DIR)/counter intent.sby counter > $(FORMAL_DIR)/counter.log
 	bash tb/reset_regs.sh
 	FORMAL_DIR=$(FORMAL_DIR) bash tb/formal/mutants.sh
 

@@ -93,7 +93,8 @@ byte is taken while the logic behind the port is in reset. ``in_sop`` and ``in_e
 
 The parser starts a frame at a byte with ``in_sop``. After a stream error, a dropped frame or a reset it discards bytes
 up to the next ``in_sop``. An ``in_sop`` inside a frame ends that frame as a stream error and starts a new one at that
-byte.
+byte. While decoding is enabled, an ``in_sop`` byte other than ``FF`` is a wrong SOC and another stream error, so
+ERRORS counts two for such a byte inside a frame.
 
 Video
 -----

@@ -341,6 +341,28 @@
     wait_quiet(real'(5 * (frame_height[frame] + FRAME_GAP_LINES) + 6), "frame after header and EOC errors");
     check_counters(good, errors, 0, "header and EOC errors");
 
+    // TWO ERRORS ON ONE BYTE
+    // An in_sop byte that cuts a frame inside its picture header and is no SOC itself is two stream errors. A good
+    // in_sop byte followed by a wrong SOC marker is two as well, one on each byte.
+    plan_truncate(8);
+    send_frame(frame, PACE_BURST, EXPECT_NONE, 1'b0, 1'b0);
+    plan_edit(0, edited(frame, 0, 8'hfe));
+    plan_truncate(1);
+    send_frame(frame, PACE_BURST, EXPECT_NONE, 1'b0, 1'b0);
+    mac_wait();
+    #(1000.0);
+    errors = errors + 2;
+    register_expect(REG_ERRORS, 16'(errors), 16'hffff, "in_sop byte FE inside a picture header");
+    plan_truncate(8);
+    send_frame(frame, PACE_BURST, EXPECT_NONE, 1'b0, 1'b0);
+    plan_edit(1, edited(frame, 1, 8'h13));
+    plan_truncate(2);
+    send_frame(frame, PACE_BURST, EXPECT_NONE, 1'b0, 1'b0);
+    mac_wait();
+    #(1000.0);
+    errors = errors + 2;
+    register_expect(REG_ERRORS, 16'(errors), 16'hffff, "in_sop byte FF and SOC 13 inside a picture header");
+
     // CUT FRAME, THE NEXT IN_SOP ARRIVES AT ONCE
     // The in_sop byte that ends the cut frame begins the next one, which must decode.
     size = precinct_offset[frame_precinct[frame] + 1] - precinct_offset[frame_precinct[frame]];

@@ -70,7 +70,7 @@ module f_front (
     .frame_height  (),
     .frame_end     (),
     .frame_drop    (frame_drop),
-    .stream_error  (),
+    .stream_errors (),
     .frame_done    ()
   );
 

@@ -149,3 +149,39 @@ module f_front_top;
   );
 
 endmodule
+
+// EVENT COUNTER
+module f_counter_top;
+
+  (* anyseq *) wire [3:0] fresh;
+  reg [3:0] held;
+  reg       clk = 1'b0;
+  reg       first = 1'b1;
+
+  always @($global_clock) begin
+    clk <= !clk;
+    first <= 1'b0;
+    if (clk)
+      held <= fresh;
+  end
+
+  wire        rst_n;
+  wire        clear;
+  wire [1:0]  events;
+  wire [15:0] count;
+
+  assign {rst_n, clear, events} = held;
+
+  always @*
+    if (first)
+      assume (!rst_n);
+
+  counter16 u_counter (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .clear  (clear),
+    .events (events),
+    .count  (count)
+  );
+
+endmodule

@@ -72,3 +72,40 @@ bind bpc_decoder f_bpc_intent u_intent (
   .rst_n       (rst_n),
   .dat_pending (dat_pending)
 );
+
+// EVENT COUNTER
+// Each edge adds the cycle's events and stops at 0xFFFF, and a clear keeps the events of its own cycle. The bench
+// would need 256 frames to reach bit 8 of FRAMES, so the adder is proved here.
+module f_counter_intent (
+  input logic        clk,
+  input logic        rst_n,
+  input logic        clear,
+  input logic [1:0]  events,
+  input logic [15:0] count
+);
+
+  logic        armed;
+  logic [15:0] expected;
+
+  always @(posedge clk) begin
+    armed <= rst_n;
+    if (clear)
+      expected <= {14'd0, events};
+    else if ({1'b0, count} + {15'd0, events} > 17'h0ffff)
+      expected <= 16'hffff;
+    else
+      expected <= count + {14'd0, events};
+
+    if (armed && rst_n)
+      assert (count == expected);
+  end
+
+endmodule
+
+bind counter16 f_counter_intent u_intent (
+  .clk    (clk),
+  .rst_n  (rst_n),
+  .clear  (clear),
+  .events (events),
+  .count  (count)
+);
