@@ -114,6 +114,31 @@ address, and 16 data bits. For a read the chip drives the register's value on th
 address is complete. For a write the value is taken when the 24th bit arrives. A transfer cut short by ``spi_cs_n``
 writes nothing. ``spi_cs_n`` must stay high for at least four core cycles between transfers.
 
+A host must allow 25 ns at the pins from a falling edge of ``spi_sclk`` to the new bit on ``spi_miso``. The fall
+passes a two-flop synchronizer, and ``spi_miso`` follows the synchronizer's output through logic, without a register,
+so the delay adds up as follows at the slow corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Delay
+   * - input pad and path to the synchronizer
+     - 0.7 ns
+   * - wait for the sampling edge of the core clock
+     - up to 8.7 ns
+   * - second synchronizer stage
+     - 8.7 ns
+   * - clock to output and logic
+     - 1 ns
+   * - output pad (``sg13g2_IOPadOut30mA``) into 8 pF
+     - 3.9 ns
+   * - total
+     - 23 ns
+
+With each level four core cycles long (34.8 ns, 14.3 MHz), the 25 ns leave the host 9.8 ns of setup before the next
+rising edge.
+
 Registers
 ---------
 

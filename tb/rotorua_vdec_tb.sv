@@ -205,6 +205,8 @@ module rotorua_vdec_tb;
     reset_core_before = 1'b0;
     spi_idle_cycles = 0;
     spi_busy = 1'b0;
+    spi_level_ns = 0.0;
+    spi_lead_ns = 0.0;
     in_clock_held = 1'b0;
     traffic_done = 1'b0;
     next_frame_ns = 0.0;

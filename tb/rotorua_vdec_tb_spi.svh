@@ -11,7 +11,9 @@
   localparam int REG_SYNTH_CYCLES = 'h08;
   localparam logic [15:0] ID_VALUE = 16'h5844;
 
-  bit spi_busy;
+  bit  spi_busy;
+  real spi_level_ns;  // length of each spi_sclk level, spi_half_ns() when 0
+  real spi_lead_ns;   // spi_miso is sampled this long before each rising edge
 
   function automatic real spi_half_ns();
     return 4.0 * core_period + 0.1;
@@ -24,19 +26,24 @@
 
     wait (!spi_busy);
     spi_busy = 1'b1;
-    half = spi_half_ns();
+    half = (spi_level_ns > 0.0) ? spi_level_ns : spi_half_ns();
+    // A level of a whole number of core cycles keeps its phase to the core clock, so each transfer draws a new one.
+    if (spi_level_ns > 0.0)
+      #(random_time(0.0, core_period));
     frame = {read, 7'(address), read ? 16'h0000 : write_data};
     read_data = 16'h0000;
     spi_cs_n = 1'b0;
     spi_mosi = frame[23];
     for (int index = 23; index >= 0; index--) begin
-      #(half);
-      spi_sclk = 1'b1;
+      #(half - spi_lead_ns);
       if (read && index < 16)
         read_data[index] = spi_miso;
       else if (checks_armed && !chaos && spi_miso !== 1'b0)
         bench_fail($sformatf("spi_miso is 1 outside the data bits of a read (address %02h, bit %0d)", address,
                              index));
+      if (spi_lead_ns > 0.0)
+        #(spi_lead_ns);
+      spi_sclk = 1'b1;
       #(half);
       spi_sclk = 1'b0;
       if (index > 0)

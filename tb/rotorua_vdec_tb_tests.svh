@@ -674,6 +674,7 @@
     int          synth_cycles;
     int          unmapped [8];
     logic [15:0] value;
+    logic [15:0] reference;
 
     load_case("short");
     load_case("directed");
@@ -681,6 +682,11 @@
     find_frame(6, 8, 1'b1, busy);
     power_on(1000.0);
     #(1000.0);
+
+    // Transfers run at the rated clock, each level exactly four core cycles. spi_miso is sampled 10 ns before each
+    // rising edge, which stands for the output path and pad into 8 pF and the host's setup.
+    spi_level_ns = 4.0 * core_period;
+    spi_lead_ns = 10.0;
 
     // RESET VALUES
     register_expect(REG_ID, ID_VALUE, 16'hffff, "ID");
@@ -840,6 +846,18 @@
     wait_quiet(real'(frame_height[busy] + 10), "frame in progress when decoding is turned off");
     check_counters(3, 0, 0, "frames decoded");
     register_write(REG_CTRL, 16'h0001);
+
+    // READS AT THE RATED CLOCK
+    // The other registers were checked against known values above. The two cycle maxima are read with six core
+    // cycles a level and sampled at the rising edge, then again at the rated clock.
+    for (int address = REG_PRC_CYCLES; address <= REG_SYNTH_CYCLES; address++) begin
+      spi_level_ns = 6.0 * core_period;
+      spi_lead_ns = 0.0;
+      register_read(address, reference);
+      spi_level_ns = 4.0 * core_period;
+      spi_lead_ns = 10.0;
+      register_expect(address, reference, 16'hffff, "read at the rated clock");
+    end
   endtask
 
   // SHIFT MODE
