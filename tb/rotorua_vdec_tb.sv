@@ -165,6 +165,7 @@ module rotorua_vdec_tb;
   bit reset_in_before;
   bit reset_core_before;
   int spi_idle_cycles;
+  bit spi_quiet;  // spi_miso must stay 0, as in a transfer that was running when rst_core_n ended
 
   always @(posedge in_clk) begin
     if (checks_armed && !test_mode) begin
@@ -180,6 +181,8 @@ module rotorua_vdec_tb;
         bench_fail("irq is high while the core domain is in reset");
       if (spi_idle_cycles >= 8 && spi_miso !== 1'b0)
         bench_fail("spi_miso is not 0 while spi_cs_n is high");
+      if (spi_quiet && spi_miso !== 1'b0)
+        bench_fail("spi_miso is not 0 in a transfer that was running when rst_core_n ended");
     end
     reset_core_before = !rst_core_n;
     spi_idle_cycles = spi_cs_n ? spi_idle_cycles + 1 : 0;
@@ -207,6 +210,8 @@ module rotorua_vdec_tb;
     spi_busy = 1'b0;
     spi_level_ns = 0.0;
     spi_lead_ns = 0.0;
+    spi_release_bit = -1;
+    spi_quiet = 1'b0;
     in_clock_held = 1'b0;
     traffic_done = 1'b0;
     next_frame_ns = 0.0;

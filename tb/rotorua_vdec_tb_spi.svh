@@ -12,8 +12,9 @@
   localparam logic [15:0] ID_VALUE = 16'h5844;
 
   bit  spi_busy;
-  real spi_level_ns;  // length of each spi_sclk level, spi_half_ns() when 0
-  real spi_lead_ns;   // spi_miso is sampled this long before each rising edge
+  real spi_level_ns;     // length of each spi_sclk level, spi_half_ns() when 0
+  real spi_lead_ns;      // spi_miso is sampled this long before each rising edge
+  int  spi_release_bit;  // rst_core_n rises in the low level before this bit's rising edge, -1 for none
 
   function automatic real spi_half_ns();
     return 4.0 * core_period + 0.1;
@@ -35,7 +36,13 @@
     spi_cs_n = 1'b0;
     spi_mosi = frame[23];
     for (int index = 23; index >= 0; index--) begin
-      #(half - spi_lead_ns);
+      if (23 - index == spi_release_bit) begin
+        #(half / 2.0);
+        rst_core_n = 1'b1;
+        #(half / 2.0 - spi_lead_ns);
+      end else begin
+        #(half - spi_lead_ns);
+      end
       if (read && index < 16)
         read_data[index] = spi_miso;
       else if (checks_armed && !chaos && spi_miso !== 1'b0)

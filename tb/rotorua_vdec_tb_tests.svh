@@ -673,8 +673,10 @@
     int          precinct_cycles;
     int          synth_cycles;
     int          unmapped [8];
+    int          release_bit;
     logic [15:0] value;
     logic [15:0] reference;
+    logic [23:0] bits;
 
     load_case("short");
     load_case("directed");
@@ -858,6 +860,33 @@
       spi_lead_ns = 10.0;
       register_expect(address, reference, 16'hffff, "read at the rated clock");
     end
+
+    // TRANSFERS RUNNING WHEN RST_CORE_N ENDS
+    // Chip select falls while rst_core_n is low. Released before the first rising edge, a write of CTRL must be
+    // ignored. Released before a later bit, the bits from there on form a read of ID, which must not be answered.
+    spi_level_ns = 0.0;
+    spi_lead_ns = 0.0;
+    video_disturb($realtime + 2.0 * RESET_MIN_NS + 2.0 * LINE_NS);
+    rst_core_n = 1'b0;
+    #(RESET_MIN_NS);
+    spi_release_bit = 0;
+    register_write(REG_CTRL, 16'hf00e);
+    spi_release_bit = -1;
+    register_expect(REG_CTRL, 16'h0001, 16'hffff, "write begun while rst_core_n was low");
+
+    release_bit = random_between(1, 11);
+    bits = 24'h800000 >> release_bit;
+    video_disturb($realtime + RESET_MIN_NS + 24.0 * 2.0 * spi_half_ns() + 2.0 * LINE_NS);
+    rst_core_n = 1'b0;
+    #(RESET_MIN_NS);
+    spi_release_bit = release_bit;
+    spi_quiet = 1'b1;
+    register_write(int'(bits[22:16]), bits[15:0]);
+    spi_quiet = 1'b0;
+    spi_release_bit = -1;
+    register_expect(REG_ID, ID_VALUE, 16'hffff, $sformatf("after a transfer that rst_core_n left before bit %0d",
+                                                          release_bit));
+    register_expect(REG_CTRL, 16'h0001, 16'hffff, "after a transfer that rst_core_n left");
   endtask
 
   // SHIFT MODE
