@@ -64,12 +64,15 @@ set_output_delay -clock core_clk 0.0 [get_ports {spi_miso irq}]
 
 # The SPI pins are oversampled through two-flop synchronizers and the resets are asserted asynchronously and released
 # through rst_sync, so each path from these pins is bounded by one core period.
-set_max_delay 8.696 -ignore_clock_latency -from [get_ports {spi_sclk spi_cs_n spi_mosi rst_core_n rst_in_n rst_vid_n}]
+set_max_delay 8.696 -ignore_clock_latency -from [get_ports {spi_cs_n spi_mosi rst_core_n rst_in_n rst_vid_n}]
 set_false_path -hold -from [get_ports {spi_sclk spi_cs_n spi_mosi rst_core_n rst_in_n rst_vid_n}]
 
 # spi_miso is sampled by the host on its own slower clock and irq is asynchronous, so only their delay from the register
-# is bounded.
-set_max_delay 8.696 -ignore_clock_latency -to [get_ports {spi_miso irq}]
+# is bounded. The host allows 28 ns from a fall of spi_sclk to spi_miso: 2.5 ns into the synchronizer, two core
+# periods and 8.0 ns out to the pin.
+set_max_delay 2.5 -ignore_clock_latency -from [get_ports spi_sclk]
+set_max_delay 8.0 -ignore_clock_latency -to [get_ports spi_miso]
+set_max_delay 8.696 -ignore_clock_latency -to [get_ports irq]
 set_false_path -hold -to [get_ports {spi_miso irq}]
 
 # SCAN DATA

@@ -93,7 +93,8 @@ byte is taken while the logic behind the port is in reset. ``in_sop`` and ``in_e
 
 The parser starts a frame at a byte with ``in_sop``. After a frame's EOC, a stream error, a dropped frame or a reset it
 discards bytes up to the next ``in_sop``, without an error. An ``in_sop`` inside a frame ends that frame as a stream
-error and starts a new one at that byte.
+error and starts a new one at that byte. While decoding is enabled, an ``in_sop`` byte other than ``FF`` is a wrong SOC
+and another stream error, so ERRORS counts two for such a byte inside a frame.
 
 Video
 -----
@@ -112,6 +113,29 @@ cycles. A transfer is 24 bits, most significant first, with ``spi_cs_n`` low thr
 address, and 16 data bits. For a read the chip drives the register's value on the 16 data bits, taken when the
 address is complete. For a write the value is taken when the 24th bit arrives. A transfer cut short by ``spi_cs_n``
 writes nothing. ``spi_cs_n`` must stay high for at least four core cycles between transfers.
+
+A host must allow 28 ns at the pins from a falling edge of ``spi_sclk`` to the new bit on ``spi_miso``. The fall
+passes a two-flop synchronizer, and ``spi_miso`` follows the second stage through logic, without a register. The
+constraints bound the two pad paths, and sign-off times them at every corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Delay
+   * - pin ``spi_sclk`` to the first stage, with its setup
+     - at most 2.5 ns
+   * - wait for the sampling edge of the core clock
+     - at most 8.7 ns
+   * - second synchronizer stage
+     - 8.7 ns
+   * - registers to pin ``spi_miso``, with 8 pF
+     - at most 8.0 ns
+   * - total
+     - at most 27.9 ns
+
+With each level four core cycles long (34.8 ns, 14.3 MHz), the host keeps 6.8 ns of setup before the next rising
+edge.
 
 Registers
 ---------

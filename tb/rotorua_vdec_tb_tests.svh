@@ -341,6 +341,28 @@
     wait_quiet(real'(5 * (frame_height[frame] + FRAME_GAP_LINES) + 6), "frame after header and EOC errors");
     check_counters(good, errors, 0, "header and EOC errors");
 
+    // TWO ERRORS ON ONE BYTE
+    // An in_sop byte that cuts a frame inside its picture header and is no SOC itself is two stream errors. A good
+    // in_sop byte followed by a wrong SOC marker is two as well, one on each byte.
+    plan_truncate(8);
+    send_frame(frame, PACE_BURST, EXPECT_NONE, 1'b0, 1'b0);
+    plan_edit(0, edited(frame, 0, 8'hfe));
+    plan_truncate(1);
+    send_frame(frame, PACE_BURST, EXPECT_NONE, 1'b0, 1'b0);
+    mac_wait();
+    #(1000.0);
+    errors = errors + 2;
+    register_expect(REG_ERRORS, 16'(errors), 16'hffff, "in_sop byte FE inside a picture header");
+    plan_truncate(8);
+    send_frame(frame, PACE_BURST, EXPECT_NONE, 1'b0, 1'b0);
+    plan_edit(1, edited(frame, 1, 8'h13));
+    plan_truncate(2);
+    send_frame(frame, PACE_BURST, EXPECT_NONE, 1'b0, 1'b0);
+    mac_wait();
+    #(1000.0);
+    errors = errors + 2;
+    register_expect(REG_ERRORS, 16'(errors), 16'hffff, "in_sop byte FF and SOC 13 inside a picture header");
+
     // CUT FRAME, THE NEXT IN_SOP ARRIVES AT ONCE
     // The in_sop byte that ends the cut frame begins the next one, which must decode.
     size = precinct_offset[frame_precinct[frame] + 1] - precinct_offset[frame_precinct[frame]];
@@ -358,11 +380,13 @@
 
   // RESETS
   // Each reset alone while the MAC sends and the raster shows the frame, an access in the first cycle after it
-  // ends, then the next frame against the model.
+  // ends, then the next frame against the model. The video checks stay on over rst_core_n, which leaves the video
+  // timing running.
   task automatic reset_with_access(input int domain, input real length_ns);
     logic [15:0] value;
 
-    video_disturb($realtime + length_ns + 2.0 * LINE_NS);
+    if (domain != 2)
+      video_disturb($realtime + length_ns + 2.0 * LINE_NS);
     case (domain)
       0:       rst_in_n = 1'b0;
       1:       rst_vid_n = 1'b0;
@@ -403,6 +427,8 @@
     int    swap;
     int    other;
     int    frames;
+    int    sample;
+    int    cut_line;
     string names [3];
 
     names[0] = "rst_in_n";
@@ -424,15 +450,27 @@
     #(1000.0);
     frames = 0;
 
-    // At the even pace the MAC is still sending the last precinct while the raster shows lines 1 and 2.
+    // At the even pace the MAC is still sending the last precinct while the raster shows lines 1 and 2. rst_core_n
+    // falls between an EAV that announced an active line and its SAV, where the SAV must carry the same V, the line
+    // after it is sent black, and the raster returns to blanking at its EAV.
     for (int step = 0; step < 3; step++) begin
       send_frame(busy, PACE_EVEN, EXPECT_GOOD, 1'b1, 1'b0);
       wait_raster_line(1, real'(frame_height[busy] + 8));
-      #(random_time(0.0, LINE_NS));
+      if (order[step] == 2) begin
+        sample = random_between(1936, 2183);
+        while (!(raster_in_frame && video_position == sample && !eav_vertical))
+          @(posedge vid_clk);
+        if (!video_checking)
+          bench_fail("the video checks are off before rst_core_n");
+        cut_line = raster_line;
+      end else begin
+        #(random_time(0.0, LINE_NS));
+      end
       if (!mac_active)
         $display("note: the MAC had finished the frame before %s", names[order[step]]);
       video_drop_current((order[step] == 0) ? EXPECT_DROPPED : EXPECT_CUT);
-      $display("%s alone at %0.1f ns, raster line %0d", names[order[step]], $realtime, raster_line);
+      $display("%s alone at %0.1f ns, raster line %0d, video sample %0d", names[order[step]], $realtime, raster_line,
+               video_position);
       reset_with_access(order[step], random_time(RESET_MIN_NS, 4.0 * RESET_MIN_NS));
       if (order[step] == 2)
         frames = 0;
@@ -440,6 +478,11 @@
         register_write(REG_STATUS, 16'h0004);
       mac_hurry();
       wait_quiet(real'(frame_height[busy] + 8), {"frame cut by ", names[order[step]]});
+      if (order[step] == 2 && last_frame_lines != cut_line + 1)
+        bench_fail($sformatf("rst_core_n after the EAV of line %0d, and the frame ran %0d lines", cut_line,
+                             last_frame_lines));
+      if (order[step] == 2 && (frame_black.size() == 0 || frame_black[frame_black.size() - 1] != cut_line))
+        bench_fail($sformatf("line %0d is not black after rst_core_n", cut_line));
       register_expect(REG_STATUS, 16'h0000, 16'h0004, "stream break cleared");
 
       next_frame_ns = $realtime;
@@ -630,7 +673,10 @@
     int          precinct_cycles;
     int          synth_cycles;
     int          unmapped [8];
+    int          release_bit;
     logic [15:0] value;
+    logic [15:0] reference;
+    logic [23:0] bits;
 
     load_case("short");
     load_case("directed");
@@ -638,6 +684,11 @@
     find_frame(6, 8, 1'b1, busy);
     power_on(1000.0);
     #(1000.0);
+
+    // Transfers run at the rated clock, each level exactly four core cycles. spi_miso is sampled 10 ns before each
+    // rising edge, which stands for the output path and pad into 8 pF and the host's setup.
+    spi_level_ns = 4.0 * core_period;
+    spi_lead_ns = 10.0;
 
     // RESET VALUES
     register_expect(REG_ID, ID_VALUE, 16'hffff, "ID");
@@ -797,6 +848,45 @@
     wait_quiet(real'(frame_height[busy] + 10), "frame in progress when decoding is turned off");
     check_counters(3, 0, 0, "frames decoded");
     register_write(REG_CTRL, 16'h0001);
+
+    // READS AT THE RATED CLOCK
+    // The other registers were checked against known values above. The two cycle maxima are read with six core
+    // cycles a level and sampled at the rising edge, then again at the rated clock.
+    for (int address = REG_PRC_CYCLES; address <= REG_SYNTH_CYCLES; address++) begin
+      spi_level_ns = 6.0 * core_period;
+      spi_lead_ns = 0.0;
+      register_read(address, reference);
+      spi_level_ns = 4.0 * core_period;
+      spi_lead_ns = 10.0;
+      register_expect(address, reference, 16'hffff, "read at the rated clock");
+    end
+
+    // TRANSFERS RUNNING WHEN RST_CORE_N ENDS
+    // Chip select falls while rst_core_n is low. Released before the first rising edge, a write of CTRL must be
+    // ignored. Released before a later bit, the bits from there on form a read of ID, which must not be answered.
+    spi_level_ns = 0.0;
+    spi_lead_ns = 0.0;
+    video_disturb($realtime + 2.0 * RESET_MIN_NS + 2.0 * LINE_NS);
+    rst_core_n = 1'b0;
+    #(RESET_MIN_NS);
+    spi_release_bit = 0;
+    register_write(REG_CTRL, 16'hf00e);
+    spi_release_bit = -1;
+    register_expect(REG_CTRL, 16'h0001, 16'hffff, "write begun while rst_core_n was low");
+
+    release_bit = random_between(1, 11);
+    bits = 24'h800000 >> release_bit;
+    video_disturb($realtime + RESET_MIN_NS + 24.0 * 2.0 * spi_half_ns() + 2.0 * LINE_NS);
+    rst_core_n = 1'b0;
+    #(RESET_MIN_NS);
+    spi_release_bit = release_bit;
+    spi_quiet = 1'b1;
+    register_write(int'(bits[22:16]), bits[15:0]);
+    spi_quiet = 1'b0;
+    spi_release_bit = -1;
+    register_expect(REG_ID, ID_VALUE, 16'hffff, $sformatf("after a transfer that rst_core_n left before bit %0d",
+                                                          release_bit));
+    register_expect(REG_CTRL, 16'h0001, 16'hffff, "after a transfer that rst_core_n left");
   endtask
 
   // SHIFT MODE
@@ -828,8 +918,8 @@
     return (pin == 2) ? "in_hold" : (pin == 1) ? "spi_miso" : "irq";
   endfunction
 
-  // Entered 40% of a test period after an edge. Outputs are strobed 40% of a period before the next edge. The last
-  // shift edge is not strobed, because scan_en falls before its strobe and switches the scan output muxes.
+  // Entered 40% of a test period after an edge. Outputs are strobed 40% of a period before the next edge, except
+  // after the last shift edge, where scan_en falls before the strobe and the tester strobes nothing.
   task automatic shift_burst(input int burst);
     logic [SHIFT_PINS-1:0] value;
     int                    phase;
@@ -968,6 +1058,21 @@
       figures.push_back($sformatf("shift_to_ns %0.3f", shift_to_ns));
       return;
     end
+
+    // ENTRY FROM RESET
+    // In the documented order scan_en rises while the resets are low, and they are released 13.333 ns after a rising
+    // edge at least eight test-clock cycles later. The next edge is shift edge 1, which clocks group A.
+    rst_core_n = 1'b0;
+    rst_in_n = 1'b0;
+    rst_vid_n = 1'b0;
+    scan_en = 1'b1;
+    repeat (10)
+      @(posedge core_clk);
+    #(0.4 * TEST_PERIOD);
+    rst_core_n = 1'b1;
+    rst_in_n = 1'b1;
+    rst_vid_n = 1'b1;
+    shift_burst(SHIFT_BURSTS);
 
     // Back to functional mode through a full reset.
     rst_core_n = 1'b0;
