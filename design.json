@@ -82,6 +82,7 @@
       "+test=workload",
       "+test=directed",
       "+test=corrupt",
+      "+test=drops",
       "+test=short",
       "+test=resets +seed=1",
       "+test=reset_min +seed=3",

@@ -57,8 +57,9 @@ First review
    * - 6
      - ``rst_vid_n`` alone hung the chip, and ``rst_in_n`` alone left the parser decoding from the wrong bytes.
      - high
-     - Each side of a crossing FIFO takes both resets. The core treats a neighbour's reset as a stream break: the
-       frame is dropped, both banks are freed and the parser resynchronizes at the next ``in_sop``.
+     - Each side of a crossing FIFO takes both resets. The core treats a neighbour's reset as a stream break.
+       ``rst_in_n`` drops the frame being received and frees its banks, ``rst_vid_n`` drops every frame and frees
+       both banks, and the parser resynchronizes at the next ``in_sop``.
      - ``resets``: each reset alone in mid-traffic, then the next frame against the model; ``reset_min``.
    * - 7
      - An underflowed line was never read, so its bank was never freed, or all later lines slipped by two.

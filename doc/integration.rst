@@ -141,8 +141,8 @@ the clock of a domain must run while its reset is released. The order at power-u
    have come back through its synchronizers, and ``in_hold`` stays high until the ingress FIFO is out of reset.
 #. The MAC sends the first ``in_sop`` once ``in_hold`` is low.
 
-A single reset later (for example ``rst_vid_n`` alone) drops the frame in progress, and the decoder resumes at the
-next ``in_sop``.
+A single reset later drops frames. ``rst_in_n`` alone drops the frame being received, and ``rst_vid_n`` alone drops
+every frame that the core holds. The decoder resumes at the next ``in_sop``.
 
 Test protocol
 -------------

@@ -193,7 +193,7 @@ Where two requests can meet on one register, bank or resource, the outcome is fi
 - The parser waits for a free bank before it decodes a precinct, so the stream stalls (and ``in_hold`` rises) rather
   than overwriting a bank that is still in use.
 - A reset in the middle of a transfer: bytes in flight when ``rst_in_n`` or ``rst_core_n`` falls are lost, and the
-  frame is dropped. A video reset drops the frame and restarts the raster. An SPI transfer cut by ``rst_core_n`` writes
+  frame being received is dropped. A video reset drops every frame that the core holds and restarts the raster. An SPI transfer cut by ``rst_core_n`` writes
   nothing, and one in flight when it ends is ignored until ``spi_cs_n`` has been high.
 - A frame's first byte that arrives while the raster is still running the previous frame waits for a free bank; its
   active video starts after the previous frame's last line and at least four blanking lines.

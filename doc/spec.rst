@@ -338,7 +338,7 @@ A bank moves through these states:
      - Entered when
      - Owner of the macros
    * - FREE
-     - reset, a dropped frame, or release
+     - reset, a drop of the frame that it holds, or release
      - nobody
    * - FILL(k)
      - the parser asks for precinct k, k mod 2 is this bank and the bank is free
@@ -430,9 +430,11 @@ line's 960 FIFO entries, two video clocks each, from then on. The FIFO has 16 en
 that the data, launched on the rising edge, sits in the middle of the board's window of 5.4 ns setup and 1.0 ns hold
 at both corners.
 
-A frame is dropped on a stream error, on ``in_sop`` inside a frame, or on a neighbour's reset. The units abandon it at
-once and both banks are freed. If the raster has already been told of the frame, it runs to its end with black lines,
-which are not counted as underflows, and the next frame is announced only after it.
+A frame is dropped on a stream error, on ``in_sop`` inside a frame, or on a neighbour's reset. A stream error and
+``rst_in_n`` drop only the frame being received, and a frame whose EOC was accepted runs to its end. The units abandon
+the dropped frame at once and the banks of the dropped frame are freed. If the raster has already been told of the
+frame, it runs to its end with black lines, which are not counted as underflows, and the next frame is announced only
+after it. If not, the raster shows no run for it. ``rst_vid_n`` drops every frame that the core holds.
 
 Clocks, resets and modes
 ------------------------
@@ -488,12 +490,12 @@ resets, combined and released through its own ``rst_sync``. Every reset must be 
 
 - ``rst_core_n``: the whole decoder restarts, ``in_hold`` is high, both crossing FIFOs are emptied and the raster
   returns to vertical blanking. Registers return to their reset values.
-- ``rst_in_n``: the ingress FIFO is emptied and ``in_hold`` is high. The core drops the frame in progress, frees both
-  banks, and discards input until the ingress domain's released reset has come back through a synchronizer. The parser
-  then waits for the next frame's ``in_sop``.
-- ``rst_vid_n``: the raster restarts with blanking and the video FIFO is emptied. The core drops the frame in progress
-  and discards input until the video domain's released reset has come back through a synchronizer, so that no frame
-  starts while the raster cannot drain it.
+- ``rst_in_n``: the ingress FIFO is emptied and ``in_hold`` is high. The core drops the frame being received and frees
+  its banks; a frame whose EOC was accepted is shown whole. The core discards input until the ingress domain's
+  released reset has come back through a synchronizer. The parser then waits for the next frame's ``in_sop``.
+- ``rst_vid_n``: the raster restarts with blanking and the video FIFO is emptied. The core drops every frame that it
+  holds, frees both banks, and discards input until the video domain's released reset has come back through a
+  synchronizer, so that no frame starts while the raster cannot drain it.
 
 No port accepts a transfer while the logic behind it is in reset: ``in_hold`` is high, and SPI accesses are ignored.
 

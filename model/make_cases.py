@@ -185,6 +185,12 @@ def smooth_case(rng, height=16):
     return [frame(vm.encode_picture(picture, vm.DEADZONE, bytes_per_precinct=2400), vm.DEADZONE)]
 
 
+def drop_case(rng, height=10):
+    """One frame of five precincts, so that its end pass takes bank B while the next frame's precinct 0 takes bank A."""
+    picture = textured_picture(height, rng, phase=int(rng.integers(0, 640)))
+    return [frame(vm.encode_picture(picture, vm.DEADZONE, bytes_per_precinct=1920), vm.DEADZONE)]
+
+
 def full_case(rng):
     return workload_case(rng, height=vm.MAX_HEIGHT, frames=1)
 
@@ -196,8 +202,9 @@ CASES = {
     "short": (short_case, "frames of 2 and 4 lines"),
     "smooth": (smooth_case, "smooth picture at 2,400 bytes a precinct"),
     "full": (full_case, "one noise frame of 1080 lines at 4 bits per pixel (not committed)"),
+    "drop": (drop_case, "one frame of 10 lines, which the dropped frames follow"),
 }
-DEFAULT_CASES = ("workload", "directed", "corrupt", "short", "smooth")
+DEFAULT_CASES = ("workload", "directed", "corrupt", "short", "smooth", "drop")
 
 
 # OUTPUT

@@ -126,6 +126,7 @@
       "directed":  test_directed();
       "short":     test_short();
       "corrupt":   test_corrupt();
+      "drops":     test_drops();
       "resets":    test_resets();
       "reset_min": test_reset_min();
       "late":      test_late();
@@ -354,6 +355,74 @@
     wait_quiet(real'(2 * (frame_height[frame] + FRAME_GAP_LINES) + 6), "frame after a cut frame");
     check_counters(good, errors, 0, "cut frame");
     register_expect(REG_STATUS, 16'h000a, 16'hffff, "stream error and frame done");
+  endtask
+
+  // DROPS BEHIND A COMPLETE FRAME
+  // A frame whose EOC has been accepted is shown whole, whatever happens to the frames behind it. A ten-line frame is
+  // followed at once by five bad frames, one for each point where the parser can drop a frame: the SOC, the picture
+  // header, the precinct header, the first packet once bank A is granted, and a cut 200 bytes into precinct 0 by the
+  // next in_sop. The last two hold bank A while the end pass of the ten-line frame holds bank B. The two-line frame
+  // that cuts the fifth is complete and waits for the raster when a sixth bad frame is dropped in its precinct
+  // header. Last, rst_in_n falls while the four-line frame after it is on the raster with its EOC accepted.
+  task automatic send_bad_frame(input int frame, input int length);
+    plan_truncate(length);
+    mac_wait();
+    next_frame_ns = $realtime;
+    send_frame(frame, PACE_BURST, EXPECT_NONE, 1'b0, 1'b0);
+  endtask
+
+  task automatic test_drops();
+    int tall;
+    int waiting;
+    int last;
+    int offset;
+
+    load_case("drop");
+    load_case("short");
+    tall = case_frame("drop", 0);
+    find_frame(2, 2, 1'b0, waiting);
+    find_frame(4, 4, 1'b0, last);
+    power_on(1000.0);
+    #(1000.0);
+    send_frame(tall, PACE_BURST, EXPECT_GOOD, 1'b1, 1'b0);
+
+    // FIVE WAYS TO DROP
+    plan_edit(1, edited(last, 1, 8'h13));
+    send_bad_frame(last, 2);
+    plan_edit(8, edited(last, 8, 8'h00));
+    plan_edit(9, edited(last, 9, 8'h00));
+    send_bad_frame(last, 10);
+    offset = precinct_offset[frame_precinct[last]] + 3;
+    plan_edit(offset, edited(last, offset, 8'h20));
+    send_bad_frame(last, offset + 1);
+    offset = packet_offset(last, 0, 0);
+    plan_edit(offset, edited(last, offset, frame_byte(last, offset) | 8'h80));
+    send_bad_frame(last, offset + 1);
+    send_bad_frame(last, precinct_offset[frame_precinct[last]] + 200);
+
+    // A COMPLETE FRAME WAITING
+    mac_wait();
+    next_frame_ns = $realtime;
+    send_frame(waiting, PACE_BURST, EXPECT_GOOD, 1'b0, 1'b0);
+    offset = precinct_offset[frame_precinct[last]] + 3;
+    plan_edit(offset, edited(last, offset, 8'h20));
+    send_bad_frame(last, offset + 1);
+    mac_wait();
+    next_frame_ns = $realtime;
+    send_frame(last, PACE_BURST, EXPECT_GOOD, 1'b0, 1'b0);
+
+    // INGRESS RESET WITH THE EOC ACCEPTED
+    wait (expect_queue.size() == 0);
+    wait_raster_line(1, real'(frame_height[last] + 8));
+    register_expect(REG_FRAMES, 16'h0003, 16'hffff, "EOC of the frame on the raster accepted");
+    $display("rst_in_n at %0.1f ns, raster line %0d of the last frame", $realtime, raster_line);
+    rst_in_n = 1'b0;
+    #(RESET_MIN_NS);
+    rst_in_n = 1'b1;
+    wait_quiet(real'(frame_height[last] + 10), "frames behind the dropped ones");
+    check_counters(3, 6, 0, "dropped frames behind complete ones");
+    register_expect(REG_STATUS, 16'h000e, 16'hffff, "stream error, stream break and frame done");
+    register_expect(REG_LEVEL, 16'h0000, 16'hffff, "idle");
   endtask
 
   // RESETS

@@ -3,8 +3,8 @@
 // PRECINCT BUFFER
 module f_pbuf_top;
 
-  localparam integer WIDTH = 1 + 1 + 3 + 1 + 10 + 1 + 1 + 1 + 4 + 36 + 256 + 1 + 1 + 9 + 4 + 4 + 36 + 256 + 10 + 1
-                             + 2 + 9 + 1 + 1 + 1;
+  localparam integer WIDTH = 1 + 1 + 3 + 1 + 10 + 1 + 1 + 1 + 1 + 4 + 36 + 256 + 1 + 1 + 9 + 4 + 4 + 36 + 256 + 10
+                             + 1 + 2 + 9 + 1 + 1 + 1;
 
   (* anyseq *) wire [WIDTH-1:0] fresh;
   reg [WIDTH-1:0] held;
@@ -26,6 +26,7 @@ module f_pbuf_top;
   wire         prc_fill_done;
   wire         frame_end;
   wire         frame_drop;
+  wire         drop_all;
   wire [3:0]   wr_en;
   wire [35:0]  wr_row;
   wire [255:0] wr_data;
@@ -44,8 +45,8 @@ module f_pbuf_top;
   wire         clr_prc_cycles;
   wire         clr_synth_cycles;
 
-  assign {rst_n, scan_en, shift, prc_req, prc_num, prc_fill_done, frame_end, frame_drop, wr_en, wr_row, wr_data,
-          lift_h_done, lift_v_done, lift_vcol, lr_en, lr_we, lr_row, lr_wdata, fmt_prc, fmt_rd_en, fmt_rd_macro,
+  assign {rst_n, scan_en, shift, prc_req, prc_num, prc_fill_done, frame_end, frame_drop, drop_all, wr_en, wr_row,
+          wr_data, lift_h_done, lift_v_done, lift_vcol, lr_en, lr_we, lr_row, lr_wdata, fmt_prc, fmt_rd_en, fmt_rd_macro,
           fmt_rd_row, fmt_line_done, clr_prc_cycles, clr_synth_cycles} = held;
 
   // Reset is asserted in the first steps, so that every register starts from its reset value.
@@ -64,12 +65,14 @@ module f_pbuf_top;
     .prc_fill_done    (prc_fill_done),
     .frame_end        (frame_end),
     .frame_drop       (frame_drop),
+    .drop_all         (drop_all),
     .wr_en            (wr_en),
     .wr_row           (wr_row),
     .wr_data          (wr_data),
     .lift_go          (),
     .lift_first       (),
     .lift_endpass     (),
+    .lift_abort       (),
     .lift_h_done      (lift_h_done),
     .lift_v_done      (lift_v_done),
     .lift_vcol        (lift_vcol),

@@ -38,12 +38,12 @@ prove() {
 status=0
 
 # BANK A'S CYCLE-COUNTER GATE ENABLE STUCK ON
-plant count_gate precinct_buf.sv 523 \
+plant count_gate precinct_buf.sv 563 \
   '\.enable_i  (prc_run\[b\] || prc_first_write\[b\])' '.enable_i  ((b == 0) || prc_run[b] || prc_first_write[b])' &&
   prove count_gate pbuf || status=1
 
 # SCAN TERM OF BANK B'S FOURTH MACRO GATE STUCK
-plant macro_gate precinct_buf.sv 315 '\.scan_en_i (scan_en)' '.scan_en_i (scan_en \&\& !(b == 1 \&\& m == 3))' &&
+plant macro_gate precinct_buf.sv 355 '\.scan_en_i (scan_en)' '.scan_en_i (scan_en \&\& !(b == 1 \&\& m == 3))' &&
   prove macro_gate pbuf || status=1
 
 # DAT_PENDING CONDITION INVERTED

@@ -16,3 +16,4 @@ three bytes a word, least significant byte first.
 | corrupt | wrong PIH marker, wrong Lprc and early in_eop, each followed by a good frame | 21626 | 24 | 3 | 1088 |
 | short | frames of 2 and 4 lines | 5695 | 6 | 0 | 1903 |
 | smooth | smooth picture at 2,400 bytes a precinct | 19183 | 16 | 0 | 2414 |
+| drop | one frame of 10 lines, which the dropped frames follow | 9555 | 10 | 0 | 1959 |
