@@ -1086,7 +1086,7 @@ and ``tb/formal/mutants.sh`` plants each mutant in a copy of the RTL to show tha
        keeps the events of its own cycle. The bench would need 256 frames to reach bit 8 of FRAMES.
      - bit 8 of the adder stuck at 0
    * - ``tb/reset_regs.sh``
-     - every flip-flop of the RTL has an asynchronous reset (379 cells), as the reset rules above require
+     - every flip-flop of the RTL has an asynchronous reset (384 cells), as the reset rules above require
      - ``lift53``'s ``pipe_last_q`` without reset
 
 The proofs (``tb/formal/intent.sby``, sby with ``abc pdr``) take the SRAM read data as free and model the kit's clock
