@@ -11,7 +11,7 @@ export TMPDIR := /tmp
 
 .DELETE_ON_ERROR:
 
-.PHONY: all test cases model-test bench reset-x formal ci early check-scan check-spares signoff antenna-strict clean FORCE
+.PHONY: all test cases model-test bench reset-x pause-sweep formal ci early check-scan check-spares signoff antenna-strict clean FORCE
 
 # CONTENT STAMPS
 # A stage depends on the stamp of its inputs, which changes only when their content does, so a fresh checkout with new
@@ -38,6 +38,11 @@ bench:
 
 reset-x:
 	bash tb/reset_x.sh
+
+# PAUSE BEFORE A PRECINCT
+# Not run by CI: about half an hour of Verilator runs, THREADS at a time, which write runs/pause/pause_sweep.rst.
+pause-sweep:
+	$(PYTHON) scripts/pause_sweep.py --work $(abspath $(BUILD))/pause --jobs $(THREADS)
 
 # PROOFS AND THE RESET OF EVERY REGISTER
 # sby runs from tb/formal, where its file list is relative. mutants.sh then shows each check failing on its mutant.

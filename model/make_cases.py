@@ -189,6 +189,19 @@ def full_case(rng):
     return workload_case(rng, height=vm.MAX_HEIGHT, frames=1)
 
 
+def ones_groups(rng, height):
+    """Every code group of count 1: magnitudes of 0 and 1, at least one 1 a group."""
+    groups = rng.integers(-1, 2, (height // 2, vm.GROUPS, 4))
+    zero = (groups == 0).all(axis=-1)
+    groups[..., 0] = np.where(zero, rng.choice([-1, 1], zero.shape), groups[..., 0])
+    return groups
+
+
+def pause_case(rng):
+    ones = [frame(vm.encode_groups(ones_groups(rng, height), vm.DEADZONE, q=0), vm.DEADZONE) for height in (10, 32)]
+    return [ones[0], workload_case(rng, height=10, frames=1)[0], ones[1]]
+
+
 CASES = {
     "workload": (workload_case, "noise, 4 bits per pixel, two frames of 32 lines back to back"),
     "directed": (directed_case, "codestream features on 8-line frames"),
@@ -196,6 +209,8 @@ CASES = {
     "short": (short_case, "frames of 2 and 4 lines"),
     "smooth": (smooth_case, "smooth picture at 2,400 bytes a precinct"),
     "full": (full_case, "one noise frame of 1080 lines at 4 bits per pixel (not committed)"),
+    "pause": (pause_case, "frames of 10 lines (every code group of count 1, then noise at 4 bits per pixel) and "
+                          "32 lines (count 1), for scripts/pause_sweep.py (not committed)"),
 }
 DEFAULT_CASES = ("workload", "directed", "corrupt", "short", "smooth")
 

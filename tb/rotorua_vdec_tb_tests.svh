@@ -129,6 +129,7 @@
       "resets":    test_resets();
       "reset_min": test_reset_min();
       "late":      test_late();
+      "pause":     test_pause();
       "spread":    test_spread();
       "spi":       test_spi();
       "shift":     test_shift();
@@ -589,6 +590,62 @@
     send_frame(short_frame, PACE_NOMINAL, EXPECT_GOOD, 1'b1, 1'b0);
     wait_quiet(real'(frame_height[short_frame] + 10), "frame after the late one");
     check_counters(2, 0, 0, "after the late precinct");
+  endtask
+
+  // PAUSE BEFORE A PRECINCT
+  // One frame of a case with one precinct held back and then sent at once. Its first byte is placed a number of video
+  // clocks ahead of an EAV at the pins, which sets the start latency. This run is for scripts/pause_sweep.py, not for
+  // sign-off: black lines are reported, not judged.
+  task automatic test_pause();
+    string name;
+    int    index;
+    int    frame;
+    int    precinct;
+    int    lead_clocks;
+    int    underflows;
+    real   pause_lines;
+    real   eav_ns;
+    real   start_ns;
+
+    if (!$value$plusargs("case=%s", name))
+      name = "workload";
+    if (!$value$plusargs("frame=%d", index))
+      index = 0;
+    if (!$value$plusargs("precinct=%d", precinct))
+      precinct = 3;
+    if (!$value$plusargs("pause_lines=%f", pause_lines))
+      pause_lines = 0.0;
+    if (!$value$plusargs("lead_clocks=%d", lead_clocks))
+      lead_clocks = 0;
+    load_case(name);
+    frame = case_frame(name, index);
+    if (frame < 0)
+      bench_fail($sformatf("case %s has no frame %0d", name, index));
+    extend_watchdog(frame_height[frame] + 20);
+    power_on(1000.0);
+
+    // The monitor takes the EAV's last word at an edge, so it is read one step later.
+    wait (video_checking);
+    do begin
+      @(posedge vid_clk);
+      #(1.0);
+    end while (video_position != 1923);
+    eav_ns = $realtime - 1.0 - 3.0 * VID_PERIOD;
+    start_ns = eav_ns + 3.0 * LINE_NS - real'(lead_clocks) * VID_PERIOD;
+
+    plan_pause(precinct, pause_lines * LINE_NS);
+    mac_start(frame, PACE_PAUSE, start_ns);
+    expect_frame(EXPECT_GOOD, frame, mac_job, 1'b1, 1'b1);
+    wait_quiet(real'(frame_height[frame] + 12), "frame with a paused precinct");
+
+    register_value(REG_UNDERFLOWS, underflows);
+    if (underflows != last_black.size())
+      bench_fail($sformatf("UNDERFLOWS reads %0d for %0d black lines", underflows, last_black.size()));
+    check_counters(1, 0, underflows, "after the paused frame");
+    $write("pause: case %s frame %0d of %0d lines, precinct %0d, pause %0.4f lines, lead %0d clocks: ", name, index,
+           frame_height[frame], precinct, pause_lines, lead_clocks);
+    $display("latency %0.4f lines (%0.1f video clocks), black lines%s", latency_max_ns / LINE_NS,
+             latency_max_ns / VID_PERIOD, line_list(last_black));
   endtask
 
   // SPREAD FRAME
