@@ -204,8 +204,8 @@ def main():
                  f"     - {clocks:,.1f} video clocks ({latency:.4f} lines)"]
     text += [
         "",
-        f"Every run of a seed had the same latency. The longest pause without a black line and the shortest with",
-        f"one are {arguments.step} line apart:",
+        "Every run of a seed had the same latency. The longest pause without a black line and the shortest with",
+        f"one are at most {arguments.step} line apart:",
         "",
         ".. list-table::",
         "   :header-rows: 1",
