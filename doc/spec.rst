@@ -369,34 +369,39 @@ announced, so a late precinct turns lines black but never moves them.
 
 A late precinct costs only its own lines when the bytes behind it are on time. When the source pauses inside precinct
 k, every later byte waits behind the pause, so precinct k+1 starts late as well. Its horizontal synthesis also waits
-until the lifting engine has finished the vertical pass of k, about 1,900 cycles. We measured this with the bench run
-``late`` (a 32-line workload frame at the nominal pace, precinct 3 held back and then sent at once, the pause set with
-``+pause_lines``, commit ``21c4711``):
+until the lifting engine has finished the vertical pass of k, about 1,900 cycles. We measured this at the smallest
+start latency, 4.13 lines, with the bench run ``pause`` (a 32-line workload frame at the nominal pace, precinct 3 held
+back and then sent at once, ``make pause-sweep``):
 
 .. list-table::
    :header-rows: 1
 
    * - Pause
      - Black lines
-   * - up to 2 lines
+   * - up to 1.23 lines
      - none
-   * - 2.5 lines
+   * - 1.5 and 2 lines
      - 5
-   * - 3 lines (the run as in CI)
-     - 5 and 7
-   * - 3.5 lines
+   * - 2.5 lines
      - 5 to 7
-   * - 4 lines
+   * - 3 lines
+     - 5 to 7 and 9
+   * - 3.5 lines
      - 5 to 9
-   * - 5 lines
+   * - 4 lines
      - 5 to 11
+   * - 5 lines
+     - 5 to 13
 
-The latency was 4.90 lines in every run with black lines, every black line was counted in UNDERFLOWS, and all later
-lines were on time. At the nominal pace a precinct arrives in the first line of its two-line window, so a pause of up to two lines
-is absorbed. At three lines, precinct 3 misses line 5 and is ready for line 6. Precinct 4 is then late for line 7,
-because its bytes follow precinct 3's and its synthesis follows precinct 3's vertical pass. It is ready for line 8.
-A longer pause darkens two to three more lines for each further line of pause, because the decoder gains only part
-of a window on each precinct while it catches up.
+Every black line was counted in UNDERFLOWS, and all later lines were on time. At the nominal pace precinct k is due 2k
+lines after the frame's first byte, which is L - 1.13 lines before the slot of line 2k-1 at a start latency of L lines.
+A precinct sent at once is ready 1.8 to 1.9 lines after its first byte, so a pause of about L - 3 lines is absorbed. At
+the smallest latency that is 1.11 lines with every code group of count 1 and 1.21 lines with the workload's content,
+before precincts 1 to 4 of a 10-line frame and 1, 2, 3, 8 and 15 of a 32-line frame. At 4.90 lines, the latency of the
+bench run ``late``, it is 1.88 and 2.00 lines. At two lines, precinct 3 misses line 5 and is ready for line 6. At three
+lines it misses both of its lines, and precincts 4 and 5 each miss their first line, because their bytes follow precinct
+3's and their synthesis follows the vertical pass before them. A longer pause darkens two to three more lines for each
+further line of pause, because the decoder gains only part of a window on each precinct while it catches up.
 
 The bench reads these figures from the registers:
 

@@ -111,8 +111,9 @@ clock figures are those of `scripts/clock_tree_report.tcl` on sign-off's extract
 - **The tree stage balances the test inputs at the slow corner only**, on the placement estimate; the ECO stage now
   corrects the mean of the two corners on the extraction to within 0.05 ns (run K: ingress +0.043 ns, video
   -0.021 ns), but the two corners stay up to 0.1 ns apart.
-- **A source pause inside a precinct** of more than two lines darkens line 2k-1 of precinct k, and more lines for
-  longer pauses (`doc/spec.rst`, Bank schedule).
+- **A source pause before precinct k** longer than about the start latency less 3 lines darkens line 2k-1, and more
+  lines for longer pauses. At the smallest latency of 4.13 lines that is a pause of more than 1.11 lines with every
+  code group of count 1 and 1.21 lines with the workload's content (specification, Bank schedule; `make pause-sweep`).
 - **Mutant survivors.** Survivors 26, 28, 105 and 106 cannot be seen at the ports. `make formal` proves or checks each
   and is seen to fail on each mutant (`doc/spec.rst`, Verification). Sign-off's mutant check still counts them.
 - **Conformance.** The codestream is our subset of JPEG XS with compact headers, and no conformance stream was run.
@@ -147,7 +148,7 @@ The views hold no typical-corner SPEF; sign-off extracts its own for each corner
 | `tests/` | generated codestreams and expected line checksums with their generator's command line, and the bad inputs of the scan checks |
 | `constraints/` | one SDC per mode: `func.sdc`, `shift.sdc`, `capture.sdc` |
 | `flow/` | the Yosys and OpenROAD scripts, one per stage, and their make rules |
-| `scripts/` | the project's own checks: floorplan rules, scan groups, scan shift and capture simulations and their clock phases, clock trees and duty cycle, hold buffers, utilization and area by class, spare reach and the spare cell list, base-layer XOR, strict antenna run, pad order, test protocol, shift activity, IR maps, macro-net length |
+| `scripts/` | the project's own checks: floorplan rules, scan groups, scan shift and capture simulations and their clock phases, clock trees and duty cycle, hold buffers, utilization and area by class, spare reach and the spare cell list, base-layer XOR, strict antenna run, pad order, test protocol, shift activity, IR maps, macro-net length, the pause sweep |
 | `signoff/` | the sign-off configuration; `rotorua_vdec.limits.toml` is the specification's locked limits |
 | `doc/` | `spec.rst` (the plan of record), `interface.rst` (ports and registers), `design_review.rst`, `integration.rst` with the test protocol and board notes, and the generated `pad_order.rst`, `scan_chains.rst` and `spare_cells.rst` |
 | `runs/` | the table of runs, their records, report excerpts and layout pictures |
@@ -165,6 +166,7 @@ machine's `signoff` command; only its verdict SIGNOFF PASS counts as signed off.
     make formal        # sby proofs, the reset check of every flip-flop, and each check failing on its mutant
     make signoff       # every stage from a clean checkout to GDS and the views, then signoff run in all modes and the project's own checks
     make antenna-strict  # the kit's antenna deck without the diode credit for gates reached through a higher metal, on the final GDS
+    make pause-sweep   # the longest source pause before a precinct without a black line, at the smallest start latency
     make cases         # regenerate tests/cases from the model
 
 `make signoff THREADS=8` took 7,323 s in run K, including the scan shift simulation with the layout's clock phases
