@@ -1081,6 +1081,10 @@ and ``tb/formal/mutants.sh`` plants each mutant in a copy of the RTL to show tha
      - ``dat_pending`` is never set, because the parser sends ``dat_start`` only after ``cnt_done``, when the count
        decoder waits in WAIT with no count RAM access left
      - the ``dat_pending`` condition inverted (a bounded run finds it at step 91)
+   * - proof ``front``
+     - once every count word of a packet has been read and taken, the count decoder leaves DATA for IDLE on the next
+       edge, so its control clock gate closes. A decoder left in DATA differs at no port.
+     - the DATA to IDLE condition stuck at 0 (a bounded run finds it at step 107)
    * - proof ``counter``
      - an event counter adds the events of each cycle (up to two stream errors) and stops at 0xFFFF, and a clear
        keeps the events of its own cycle. The bench would need 256 frames to reach bit 8 of FRAMES.
@@ -1092,7 +1096,7 @@ and ``tb/formal/mutants.sh`` plants each mutant in a copy of the RTL to show tha
 The proofs (``tb/formal/intent.sby``, sby with ``abc pdr``) take the SRAM read data as free and model the kit's clock
 gate as a latch. A clock toggles every step, and the inputs change only as it falls. The RTL's own assertions are
 left out of the proofs, because their inputs are free there. Note that sign-off's mutant check runs the bench alone,
-so it still counts the five mutants of the proofs and the reset check as survivors. The count decoder's
+so it still counts the six mutants of the proofs and the reset check as survivors. The count decoder's
 ``dat_pending`` lines are also the uncovered lines of ``bpc_decoder``, which the proof shows cannot be reached.
 
 Power

@@ -55,22 +55,45 @@ bind precinct_buf f_pbuf_intent #(.GROUP(GROUP)) u_intent (
 // COUNT DECODER
 // The parser sends dat_start only after cnt_done, when the decoder waits in WAIT with no count RAM access left, so
 // the decoder always takes it at once and dat_pending is never set.
+// Once every count word of a packet has been read and taken, the decoder leaves DATA for IDLE on the next edge, where
+// its control clock gate closes. A decoder left in DATA shows the same ports and takes the next packet alike, so only
+// the clock that runs on until then tells the two apart.
 module f_bpc_intent (
-  input logic clk,
-  input logic rst_n,
-  input logic dat_pending
+  input logic       clk,
+  input logic       rst_n,
+  input logic       dat_pending,
+  input logic       restart,
+  input logic       data,
+  input logic       idle,
+  input logic [5:0] read_word,
+  input logic [5:0] count_words,
+  input logic [2:0] credit
 );
 
-  always @(posedge clk)
-    if (rst_n)
+  logic all_taken;
+
+  always @(posedge clk) begin
+    all_taken <= rst_n && !restart && data && (read_word == count_words) && (credit == 3'd0);
+
+    if (rst_n) begin
       assert (!dat_pending);
+      if (all_taken)
+        assert (idle);
+    end
+  end
 
 endmodule
 
 bind bpc_decoder f_bpc_intent u_intent (
   .clk         (clk),
   .rst_n       (rst_n),
-  .dat_pending (dat_pending)
+  .dat_pending (dat_pending),
+  .restart     (restart),
+  .data        (state == DATA),
+  .idle        (state == IDLE),
+  .read_word   (read_word),
+  .count_words (count_words),
+  .credit      (credit)
 );
 
 // EVENT COUNTER

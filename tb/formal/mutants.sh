@@ -51,6 +51,10 @@ plant macro_gate precinct_buf.sv 355 '\.scan_en_i (scan_en)' '.scan_en_i (scan_e
 plant dat_pending bpc_decoder.sv 499 'state_next == DATA' 'state_next != DATA' &&
   prove dat_pending front_deep || status=1
 
+# DATA TO IDLE CONDITION STUCK AT 0
+plant data_end bpc_decoder.sv 292 "(read_word == count_words) \& (credit == 3'd0)" "1'b0" &&
+  prove data_end front_deep || status=1
+
 # BIT 8 OF THE EVENT COUNTERS' ADDER STUCK AT 0
 plant count_bit counter16.sv 12 "{1'b0, count} + {15'd0, events};" "({1'b0, count} + {15'd0, events}) \& 17'h1feff;" &&
   prove count_bit counter || status=1
