@@ -114,8 +114,9 @@ clock figures are those of `scripts/clock_tree_report.tcl` on sign-off's extract
 - **A source pause before precinct k** longer than about the start latency less 3 lines darkens line 2k-1, and more
   lines for longer pauses. At the smallest latency of 4.13 lines that is a pause of more than 1.11 lines with every
   code group of count 1 and 1.21 lines with the workload's content (specification, Bank schedule; `make pause-sweep`).
-- **Mutant survivors.** Survivors 26, 28, 105 and 106 cannot be seen at the ports. `make formal` proves or checks each
-  and is seen to fail on each mutant (`doc/spec.rst`, Verification). Sign-off's mutant check still counts them.
+- **Mutant survivors.** Survivors 20, 25, 27, 102, 103 and 109 cannot be seen at the ports in a bench of sign-off's
+  length. `make formal` proves or checks each and is seen to fail on each mutant (`doc/spec.rst`, Verification).
+  Sign-off's mutant check still counts them.
 - **Conformance.** The codestream is our subset of JPEG XS with compact headers, and no conformance stream was run.
 
 ## Hand-off views
