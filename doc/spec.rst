@@ -1108,7 +1108,7 @@ Power
 -----
 
 Sign-off computes power at the typical corner (typ_1p20V_25C) from the activity of a gate-level run of the bench,
-and the static IR drop from that power. Both rows are from release 1.2 (run K, commit f28eef3).
+and the static IR drop from that power. Both rows are from release 1.2.1 (run M, commit 1946159).
 
 .. list-table::
    :header-rows: 1
@@ -1120,19 +1120,20 @@ and the static IR drop from that power. Both rows are from release 1.2 (run K, c
      - Worst IR drop
    * - func
      - ``test=workload``
-     - 2,205.7 us
-     - 93.9 mW
-     - 5.18 mV (0.43%, VDD)
+     - 3,296.4 us, the whole run
+     - 93.6 mW
+     - 4.45 mV (0.37%, VDD)
    * - shift
      - ``test=shift +shift_edges=3600 +shift_window=1800 +shift_only``, last 1,800 edges of the last burst
      - 60.0 us, 1,800 test-clock edges
-     - 19.5 mW
-     - 1.47 mV (0.12%, VDD)
+     - 19.3 mW
+     - 1.10 mV (0.09%, VDD)
 
-Release 1.1 (run I) gave 93.4 mW and 4.83 mV in func mode and 19.3 mW and 1.20 mV in shift mode. The spare
-flip-flops and their leaves on the core clock add to the clock's power. Release 1.0 (run E) gave 93.1 mW and 5.21 mV in func mode. Its shift window counted the whole last burst of 1,800
-edges and gave 17.9 mW and 1.71 mV, and the same layout gave 19.1 mW and 1.73 mV with the window above. The drop
-maps of both modes and the drop beside each SRAM are in the run record IR drop per mode.
+Release 1.2 (run K) gave 93.9 mW and 5.18 mV in func mode and 19.5 mW and 1.47 mV in shift mode, and release 1.1
+(run I) 93.4 mW, 4.83 mV, 19.3 mW and 1.20 mV. Release 1.0 (run E) gave 93.1 mW and 5.21 mV in func mode. Its shift
+window counted the whole last burst of 1,800 edges and gave 17.9 mW and 1.71 mV, and the same layout gave 19.1 mW and
+1.73 mV with the window above. The drop maps of both modes and the drop beside each SRAM are in the run record IR drop
+per mode.
 
 Shift activity
 ~~~~~~~~~~~~~~

@@ -17,8 +17,10 @@ fail() {
 }
 
 [ -f "$gds" ] || fail "no $gds"
+gds=$(cd "$(dirname "$gds")" && pwd)/$(basename "$gds")
 [ -f "$decks/antenna.drc" ] || fail "no antenna deck in $decks"
 mkdir -p "$out"
+out=$(cd "$out" && pwd)
 
 # DECK
 # A run-time copy outside the repository, changed as the tool notes for SRAM inputs describe.
