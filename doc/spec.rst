@@ -661,7 +661,7 @@ other shifts run with zero delays, because a phased edge takes about a second of
 already times every shift.
 
 The expected bits come from the same bench and patterns with every delay at zero (ideal clocks). Every captured bit
-of the 4,121 scan flip-flops is compared, in 16 patterns at the slow and at the fast corner. The inputs are held
+of the 4,128 scan flip-flops is compared, in 16 patterns at the slow and at the fast corner. The inputs are held
 fixed: ``in_data`` is 0 at the capture edge, the resets are high, ``spi_cs_n`` is high and every other input is low.
 The SRAMs are black boxes, so their read data is 0 in Verilator's two-state simulation, and the three flip-flops of
 ``scan_stagger`` are reset once and then clocked the same way in every run. They and the 27 spare flip-flops, whose D
@@ -1138,21 +1138,21 @@ per mode.
 Shift activity
 ~~~~~~~~~~~~~~
 
-The shift figure is only as good as the power run's activity, which must move data through the chains the way the
-tester does. The power run shifts four bursts of 3,600 test-clock edges, each followed by a capture edge, and counts
-the last 1,800 edges of the last burst. The capture edge before that burst loads functional data into every chain,
-and the flip-flop at position p of a chain shifts that data out for its first p shifts before random data from the
-scan input reaches it. The 1,800 edges before the window give every chain 600 shifts, more than the 518 flip-flops
-of the longest, so the window sees only random data moving through the chains. The shift simulation's window also
-opens once its chains are full of random data. With ``+shift_window`` the bench checks this on the netlist: each
-scan output must repeat its scan input, at a delay of the chain's length, from the window's first shift on. The check
-finds the chain report's 510 to 518 flip-flops in run K. It fails for run E's window and for a window of 2,048 of the 3,600
-edges, which leaves chain 3 (518 flip-flops) 517 shifts before it.
+The shift figure is only as good as the power run's activity, which must move data through the chains the way the tester
+does. The power run shifts four bursts of 3,600 test-clock edges, each followed by a capture edge, and counts the last
+1,800 edges of the last burst. The capture edge before that burst loads functional data into every chain, and the
+flip-flop at position p of a chain shifts that data out for its first p shifts before random data from the scan input
+reaches it. The 1,800 edges before the window give every chain 600 shifts, more than the 519 flip-flops of the longest,
+so the window sees only random data moving through the chains. The shift simulation's window also opens once its chains
+are full of random data. With ``+shift_window`` the bench checks this on the netlist: each scan output must repeat its
+scan input, at a delay of the chain's length, from the window's first shift on. The check finds the chain report's 512
+to 519 flip-flops in run M. It fails for run E's window and for a window of 2,048 of the 3,600 edges, which leaves chain
+3 (518 flip-flops) 517 shifts before it.
 
 ``scripts/shift_activity.py`` (``make shift-activity``) compares the activity of sign-off's shift power run with the
 shift simulation of the final netlist (integration notes, Exit checks; ``scripts/scan_shift.sh``, whose activity
 covers the last 768 test-clock edges of a shift of random data with the slow corner's clock phases). For every one
-of the 4,121 scan flip-flops it counts the transitions of Q and the pulses on CLK per test-clock edge. Run E's power
+of the 4,128 scan flip-flops it counts the transitions of Q and the pulses on CLK per test-clock edge. Run E's power
 run and shift simulation are from its ``make signoff``, and
 the new window's power run is the one in the Power table.
 
@@ -1177,8 +1177,8 @@ the new window's power run is the one in the Power table.
      - 0.3333, 0.3333, 0.3333
    * - Q toggles in the first, second, third and last quarter of each chain
      - 0.1622, 0.1543, 0.1481, 0.1395
-     - 0.1688, 0.1709, 0.1702, 0.1695
-     - 0.1708, 0.1676, 0.1674, 0.1693
+     - 0.1689, 0.1709, 0.1701, 0.1694
+     - 0.1707, 0.1677, 0.1674, 0.1693
 
 Random data toggles a flip-flop on half of its shifts, and each flip-flop shifts on one edge in three, so about
 0.167 toggles an edge are expected. Every run clocks each group on one edge in three. Run E's window opened at the
