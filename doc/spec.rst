@@ -898,11 +898,12 @@ the east edge) and one in each strip. No island stands over an SRAM or its halo,
 stage's log lists every island with its centre and its run of rows, and the generated Spare cells list gives each
 island's place on the final database.
 
-Reach is the largest Manhattan distance from any logic cell (a standard cell other than a spare, fill, decap or
-antenna diode) to the nearest spare of a given type. The tiles put every point of the rows within 348 um of an
-island's centre, at the corners of the east band's tiles (half the band's 416 um plus half a 279 um tile). An island's
-cells lie up to about 30 um from its centre once legalized, so the reach of every type is at most 380 um. On the final
-database of the spare-cell trial (commit ba9385e) it was 350 to 372 um, and on release 1.2's (run K) 347.7 to 361.5 um.
+Reach is the largest Manhattan distance from any logic cell (a standard cell other than a spare, fill, decap or antenna
+diode) to the nearest spare of a given type. The tiles put every point of the rows within 348 um of an island's centre,
+at the corners of the east band's tiles (half the band's 416 um plus half a 279 um tile). An island's cells lie up to
+about 30 um from its centre once legalized, so the reach of every type is at most 380 um. On the final database of the
+spare-cell trial (commit ba9385e) it was 350 to 372 um, on release 1.2's (run K) 347.7 to 361.5 um, and on release
+1.2.1's (run M) 344.9 to 358.8 um.
 
 An ECO that puts a spare into a path adds at most two nets of that length. At the slow corner, with the flow's wire
 estimate (2.07 ohm and 0.173 fF per um, with the capacitance scaled by 1.12 as in the ECO stage), 380 um of wire is
@@ -995,7 +996,7 @@ The Spare cells list is generated from a finished run by ``scripts/spare_cells.t
 each island's place, cells and flip-flop clock. ``scripts/spare_reach.tcl`` runs in ``make signoff`` and ``make
 check-spares``. It fails when an island of the rule is missing, incomplete or more than 50 um from its centre, or when
 a type's reach exceeds 380 um, and ``make check-spares-bad`` shows it failing on a database without island
-``spare_20``. The picture of the islands in the runs folder (spares) is from run K's final database.
+``spare_20``. The picture of the islands in the runs folder (spares) is from run M's final database.
 
 A metal-only ECO must leave the base layers as they are. The finish stage's fill of the layers below Metal1 (Activ
 and GatPoly) must therefore depend only on those layers and the cells' outlines, never on the metal layers or the

@@ -259,3 +259,21 @@ setup slack is per clock, with ideal clocks unless the row says otherwise. Each 
      - 0 at placement, 0 in the route stage
      - 0 router violations; DRC and LVS clean; 0 antenna nets; SIGNOFF PASS (30 passed); every project script passed
      - 602,934 (53.79% utilization)
+   * - :doc:`15-release-1-2-1` run L
+     - 226ba99
+     - GDS with seal ring and fill; ECO stage; sign-off in all modes; stopped at the shift simulation
+     - func setup +0.458 (slow, extracted); capture and shift above +9
+     - 0
+     - +0.051 (func and capture, fast), +0.083 (shift)
+     - 0 at placement, 0 in the route stage
+     - 0 router violations; DRC and LVS clean; 0 antenna nets; SIGNOFF FAIL on the record alone (29 passed), which its clone held from release 1.2
+     - 601,648 (53.76% utilization)
+   * - :doc:`15-release-1-2-1` run M
+     - 1946159 (release 1.2.1, run L's flow with the record renewed)
+     - GDS with seal ring and fill; ECO stage; sign-off in all modes (one ``make signoff`` from a clean checkout)
+     - func setup +0.458 (slow, extracted); capture and shift above +9
+     - 0
+     - +0.051 (func and capture, fast), +0.083 (shift)
+     - 0 at placement, 0 in the route stage
+     - 0 router violations; DRC and LVS clean; 0 antenna nets; SIGNOFF PASS (30 passed); every project script passed
+     - 601,648 (53.76% utilization)

@@ -8,32 +8,43 @@ cells, 13 SRAM macros and 68 pads, with staggered-clock scan in three groups.
 
 ![routed layout](runs/layout.png)
 
-**Release 1.2** is commit `f28eef3` with run K's layout (`runs/14-release-1-2.rst`): one `make signoff THREADS=8`
-from a fresh clone with an empty `build/`, which built every stage to a GDS with seal ring and fill, the ECO stage on
-the routed database and the hand-off views, and ran `signoff run` in all three modes and the project's own scripts.
-Its `signoff run signoff/rotorua_vdec.toml` ended **SIGNOFF PASS (30 passed; not applicable: frozen, rebuilt,
-levels, faults)**, its shift-mode power and IR run passed, and every project script that it ran passed: IR maps, the
-scan shift simulation at the slow and fast corners with the flush pattern, the new capture simulation at both
+**Release 1.2.1** is commit `1946159` with run M's layout (`runs/15-release-1-2-1.rst`): one `make signoff
+THREADS=8` from a fresh clone with an empty `build/`, which built every stage to a GDS with seal ring and fill, the
+ECO stage on the routed database and the hand-off views, and ran `signoff run` in all three modes and the project's
+own scripts. Its `signoff run signoff/rotorua_vdec.toml` ended **SIGNOFF PASS (30 passed; not applicable: frozen,
+rebuilt, levels, faults)**, its shift-mode power and IR run passed, and every project script that it ran passed: IR
+maps, the scan shift simulation at the slow and fast corners with the flush pattern, the capture simulation at both
 corners, the clock tree report with its duty-cycle figures, hold buffers, utilization in the specification's band,
-the spare reach check and the area by class. The make target ended with exit 0 after 7,323 s. Scan groups, the shift
-activity comparison (1.006), the scan tables, the pad order and the spare cell list were made from its build
-afterwards and pass, and the strict antenna deck passed on run J's GDS of the same layout. The design is one flat
-level, so **release 1.2 is signed off**; `signoff/pending` is empty.
+the spare reach check and the area by class. The make target ended with exit 0 after 11,882 s. The design is
+one flat level, so **release 1.2.1 is signed off**; `signoff/pending` is empty.
 
-Release 1.2 adds 27 islands of spare cells for a metal-only functional ECO (`doc/spec.rst`, Spare cells, and the
-generated `doc/spare_cells.rst`), holds utilization to the specification's band of 53% within one point, simulates
-capture on the final netlist with the layout's test-clock phases, measures and budgets the clocks' duty cycle, and
-checks the test-clock balance again on the ECO stage's extraction. Neighbouring SRAM pins of one value now share a
-tie cell, which made room for the spares inside the band and took 22% off the signal wire. Run J, the same flow at
-`d2fc68a`, made this layout first; commit `f28eef3` renews the record from run J's build, and the commits between
-them change only documents and run records.
+Release 1.2.1 mends the eight faults found in release 1.2 and changes nothing else:
 
-**The released database is `build/pnr/final.odb` of run K**, the start of the next job's `[frozen]` check (a
-metal-only ECO, `base_layers`). A clean `make signoff THREADS=8` at `f28eef3` rebuilds it. Run K rebuilt run J's layout: its `final.def`, a DEF
-written again from each `final.odb`, every net's guides and type and every cell's hold and placement status are
-equal, `strmcmp` finds the two GDS files equal (and finds run I's different), and the ECO report and sign-off figures
-are the same. The binary `final.odb` and `final.gds` files are not byte for byte equal (the GDS carries its write
-time), so the next job's check should read the database, not compare its bytes.
+- a dropped frame (stream error, `in_sop` inside a frame, `rst_in_n`) takes only itself, with its banks and its
+  place in the frame queue, and a frame whose EOC was accepted is shown whole;
+- SPI reads work at one eighth of the core clock: `spi_miso` follows the second synchronizer stage without a
+  register, and a host allows 28 ns from a fall of `spi_sclk` (`doc/interface.rst`, SPI);
+- a transfer in flight when `rst_core_n` ends is ignored until `spi_cs_n` has been high;
+- the SAV of a line keeps its EAV's V bit when `rst_core_n` falls between them;
+- an `in_sop` byte that ends a frame and is a wrong SOC counts two stream errors;
+- `a_rotates` no longer fires on shift edge 1 of the test protocol;
+- capture times `scan_en` from its pin, and the scan output muxes follow `test_mode` alone;
+- each corner's SPEF view holds its own scaling of the extraction (Hand-off views).
+
+Each RTL fault has a directed test in the bench that fails on release 1.2's RTL. The documents also state the start
+latency (4.13 to 5.13 lines), the pause that a precinct absorbs at the smallest latency, and seven rules that they
+had left open. Run L, the same flow at `226ba99`, made this layout first; commit `1946159` renews the record from its
+build, and the commits between them change only documents, proofs, the pause sweep and run records. No ECO script or
+metal patch was written for these repairs, so none is kept outside the flow.
+
+**The released database is `build/pnr/final.odb` of run M**, the start of the deferred release 1.3 job (the
+frame-completion interrupt as a metal-only ECO) and its `[frozen]` check. A clean `make signoff THREADS=8` at
+`1946159` rebuilds it. The binary `final.odb` and `final.gds` files of two such runs are not byte for byte equal (the
+GDS carries its write time), so that check should read the database, not compare its bytes.
+
+Release 1.2 is commit `f28eef3` with run K's layout (`runs/14-release-1-2.rst`): SIGNOFF PASS (30 passed), every
+project script passing, `signoff/pending` empty. It added the spare cells, the utilization band, the capture
+simulation and the duty-cycle budget, and it stays buildable from its commit.
 
 Release 1.1 is commit `4fb66de` with run I's layout (`runs/11-release-1-1.rst`): SIGNOFF PASS (30 passed), every
 project script passing, `signoff/pending` empty. Run H at `a4d8e2f` made that layout first, and run G, the first try,
@@ -45,58 +56,59 @@ skew, 183 ps of clock-pin slew on 7 pins and 4 SRAM read-data pins over 1 ns. It
 
 ## Targets
 
-Figures come from run K, commit `f28eef3` (`runs/14-release-1-2.rst`): from its `signoff run` and from the project's
-scripts that its `make signoff` ran, or that ran on its build where the row says so. Run K rebuilt run J's layout,
-and rows that name run J were measured on run J's build. Bench figures are sign-off's bench and gate-level runs. The
-clock figures are those of `scripts/clock_tree_report.tcl` on sign-off's extraction.
+Figures come from run M, commit `1946159` (`runs/15-release-1-2-1.rst`): from its `signoff run` and from the
+project's scripts that its `make signoff` ran, or that ran on its build where the row says so. Run M rebuilt run L's
+layout, and rows that name run L were measured on run L's build. Bench figures are sign-off's bench and gate-level
+runs. The clock figures are those of `scripts/clock_tree_report.tcl` on sign-off's extraction.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Units, SRAMs, pads | all units, 13 SRAMs, 68 pads | all in the routed design | run K | met |
-| Cells | about 30,000 | 24,062 logic cells and 30,144 in all after synthesis; 36,868 placed cells with scan, tree, repairs, diodes, spares and fill | `signoff` size and placement, run K | met |
-| Throughput: underflows in the workload | 0 | 0 | `signoff` bench and gate-level runs, run K | met |
-| Throughput: first bank write to end of horizontal synthesis | at most 6,815 cycles | 6,125 at the workload's pace; 6,104 (`decode_cycles`) at the full ingress rate, 11.6% frame-rate margin | `signoff` bench, run K | met at RTL |
+| Units, SRAMs, pads | all units, 13 SRAMs, 68 pads | all in the routed design | run M | met |
+| Cells | about 30,000 | 24,002 logic cells and 30,126 in all after synthesis; 36,642 placed cells with scan, tree, repairs, diodes, spares and fill | `signoff` size and placement, run M | met |
+| Throughput: underflows in the workload | 0 | 0 | `signoff` bench and gate-level runs, run M | met |
+| Throughput: first bank write to end of horizontal synthesis | at most 6,815 cycles | 6,125 at the workload's pace; 6,104 (`decode_cycles`) at the full ingress rate, 11.6% frame-rate margin | `signoff` bench, run M | met at RTL |
 | Latency, first byte to first pixel | at most 6 lines | at most 4.97 lines in the workload | bench at `21c4711` | met at RTL |
-| Coverage, lines and branches | 90% | 98.4% lines, 96.8% branches | `signoff` coverage, run K | met |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20; the 4 survivors fail their own checks in `make formal` | `signoff` mutants, run K | met |
-| Die outline | about 3:2, taller than wide; at most 8.15 mm2 | 2,331 x 3,494 um (1.499), 8,144,514 um2 | `scripts/check_floorplan.tcl`, `signoff` goals, run K | met |
-| Core utilization | 53% within one point (52.0 to 54.0%) | 53.79% (602,934 um2 of cells, 1,846,538 um2 of macros); placed 50.1% (band 48.0 to 54.0%) | `scripts/utilization.tcl`, `scripts/check_floorplan.tcl`, run K | met |
-| Spare cells | islands over every standard-cell region; reach stated; about 1% of cell area | 27 islands of 14 cells (ten gate types, a core-clock flip-flop, three ties), 378 cells, 4,507 um2 (0.75%); reach 347.7 to 361.5 um against 380 um | `scripts/spare_reach.tcl`, run K; `doc/spare_cells.rst` | met |
-| Setup, every mode and corner, extracted | no violation | func slow +0.132 ns; capture and shift above +8 ns | `signoff` slack, run K | met |
-| Hold, every mode and corner, extracted | no violation; the ECO stage's margin of 0.05 ns | +0.051 ns at the fast corner in func and capture, +0.082 ns in shift | `signoff` slack, run K; ECO report | met |
-| Insertion delay, each pad | at most 3.5 ns (aim 3.3 ns), rising edge | core and test clock 2.958 ns at the slow corner, 1.314 ns at the fast one; in_clk 1.723 ns, vid_refclk 2.429 ns | `scripts/clock_tree_report.tcl`, run K | met |
-| Skew per domain, every mode | at most 0.6 ns (aim 0.5 ns), rising edge | core and test clock 0.340 ns slow, 0.179 ns fast; in_clk 0.115 ns, vid_refclk 0.117 ns | same | met |
-| Duty cycle at the sinks | 35 to 65%; the chip's share 40 to 60% from 50% at the pin | core clock 56.7 to 59.0% slow, 52.8 to 53.7% fast; test clock 51.7 to 52.3%; in_clk 56.3 to 57.0%; vid_refclk 54.5 to 55.1%; `vid_clk` pad 44.1% slow, 45.4% fast | same | met |
-| Clock-pin slew | 150 ps at typical | at most 41 ps | `signoff` clocks, run K | met |
-| Video output budget | 5.4 ns setup, 1.0 ns hold at 8 pF | sign-off's output items pass at all three corners | `signoff` slack, run K | met |
-| Scan flip-flops per shift edge | at most 40% | 37.2%, 37.7%, 25.1% | `scripts/scan_groups.tcl`, run J | met |
-| Scan chain length | within 2% of the mean | 510 to 518 flip-flops, -1.0% to +0.6% of the mean of 515.1; 62 lockup latches; the spare flip-flops are out of the chains | same | met |
-| Final-netlist shift simulation | every chain in staggered order | 8 chains of 510 to 518 flip-flops pass in staggered order at the slow and fast corners with the layout's test-clock phases, 0 bits wrong, and the flush pattern passes | `scripts/scan_shift.sh` in run K's `make signoff` | met |
-| Final-netlist capture simulation | random loads, one capture pulse, every flip-flop compared, slow and fast | 16 patterns at each of the slow and fast corners, 65,936 captured bits compared at each, 0 wrong; all 5 group boundaries and all 62 lockup latches crossed; seen to fail with group B clocked late (run I: 1,047 wrong bits at 2 ns, 167 at 0.25 ns) | `scripts/scan_capture.sh` in run K's `make signoff` | met |
-| Hold buffers | under 10% of cell area | 1.48% (545 cells) | `scripts/hold_buffers.tcl`, run K | met |
-| IR drop per core rail, functional | 1.6% of 1.2 V | 0.43% (5.18 mV) at 93.9 mW of workload power | `signoff` ir, run K; maps in `runs/ir/` | met |
-| IR drop per core rail, shift | 1.6% of 1.2 V | 0.12% (1.47 mV) at 19.5 mW | `signoff run signoff/rotorua_vdec_shift.toml --only power,ir` in run K's `make signoff` | met |
-| Slew and capacitance | the cells' and SDC's limits | met in every mode and corner | `signoff` electrical, run K | met |
-| Global-route overflow | 0 | 0 in the placement stage's estimate and in the route stage | place and route stages, run K | met |
-| Detailed-route markers, antennas | none | 0 router violations, 0 antenna nets; strict SRAM-input deck 16 markers (run I: 118), worst ratio 197.7, none over 220 | antenna and ECO stages, `signoff` routing and antenna, `scripts/antenna_strict.sh` on run J's GDS, equal to run K's | met |
-| DRC, LVS of the GDS with seal ring and fill | clean | clean | `signoff` drc, lvs, run K | met |
+| Coverage, lines and branches | 90% | 98.4% lines, 96.7% branches | `signoff` coverage, run M | met |
+| Mutants | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 (one more proved equivalent); the 6 survivors fail their own checks in `make formal` | `signoff` mutants, run M | met |
+| Die outline | about 3:2, taller than wide; at most 8.15 mm2 | 2,331 x 3,494 um (1.499), 8,144,514 um2 | `scripts/check_floorplan.tcl`, `signoff` goals, run M | met |
+| Core utilization | 53% within one point (52.0 to 54.0%) | 53.76% (601,648 um2 of cells, 1,846,538 um2 of macros); placed 50.1% (band 48.0 to 54.0%) | `scripts/utilization.tcl`, `scripts/check_floorplan.tcl`, run M | met |
+| Spare cells | islands over every standard-cell region; reach stated; about 1% of cell area | 27 islands of 14 cells (ten gate types, a core-clock flip-flop, three ties), 378 cells, 4,507 um2 (0.75%); reach 344.9 to 358.8 um against 380 um | `scripts/spare_reach.tcl`, run M; `doc/spare_cells.rst` | met |
+| Setup, every mode and corner, extracted | no violation | func slow +0.458 ns (recovery of the core reset; registers +0.520 ns); capture and shift above +9 ns, `scan_en` in capture +10.227 ns | `signoff` slack, run M | met |
+| Hold, every mode and corner, extracted | no violation; the ECO stage's margin of 0.05 ns | +0.051 ns at the fast corner in func and capture, +0.083 ns in shift | `signoff` slack, run M; ECO report | met |
+| Insertion delay, each pad | at most 3.5 ns (aim 3.3 ns), rising edge | core and test clock 3.058 ns at the slow corner, 1.344 ns at the fast one; in_clk 1.722 ns, vid_refclk 2.624 ns | `scripts/clock_tree_report.tcl`, run M | met |
+| Skew per domain, every mode | at most 0.6 ns (aim 0.5 ns), rising edge | core and test clock 0.433 ns slow, 0.196 ns fast; in_clk 0.083 ns, vid_refclk 0.112 ns | same | met |
+| Duty cycle at the sinks | 35 to 65%; the chip's share 40 to 60% from 50% at the pin | core clock 56.5 to 58.4% slow, 52.8 to 53.4% fast; test clock 50.7 to 52.3%; in_clk 56.4 to 57.0%; vid_refclk 54.3 to 54.7%; `vid_clk` pad 43.8 to 44.0% slow, 45.3 to 45.4% fast | same | met |
+| Clock-pin slew | 150 ps at typical | at most 41 ps | `signoff` clocks, run M | met |
+| Video output budget | 5.4 ns setup, 1.0 ns hold at 8 pF | sign-off's output items pass at all three corners | `signoff` slack, run M | met |
+| SPI read data | a host allows 28 ns from a fall of `spi_sclk` to `spi_miso` (2.5 ns in, two core periods, 8.0 ns out) | slow corner: 1.275 ns plus 0.444 ns of setup in, 5.880 ns out with 8 pF | `signoff` slack, run M | met |
+| Scan flip-flops per shift edge | at most 40% | 37.2%, 37.6%, 25.1% | `scripts/scan_groups.tcl`, run M | met |
+| Scan chain length | within 2% of the mean | 512 to 519 flip-flops, -0.8% to +0.6% of the mean of 516.0; 62 lockup latches; the spare flip-flops are out of the chains | same | met |
+| Final-netlist shift simulation | every chain in staggered order | 8 chains of 512 to 519 flip-flops pass in staggered order at the slow and fast corners with the layout's test-clock phases, 0 bits wrong, and the flush pattern passes | `scripts/scan_shift.sh` in run M's `make signoff` | met |
+| Final-netlist capture simulation | random loads, one capture pulse, every flip-flop compared, slow and fast | 16 patterns at each of the slow and fast corners, 66,048 captured bits compared at each, 0 wrong; all 6 group boundaries and all 62 lockup latches crossed; seen to fail with group B clocked late (run I: 1,047 wrong bits at 2 ns, 167 at 0.25 ns) | `scripts/scan_capture.sh` in run M's `make signoff` | met |
+| Hold buffers | under 10% of cell area | 1.16% (427 cells) | `scripts/hold_buffers.tcl`, run M | met |
+| IR drop per core rail, functional | 1.6% of 1.2 V | 0.37% (4.46 mV) at 93.6 mW of workload power | `signoff` ir, run M; maps in `runs/ir/` | met |
+| IR drop per core rail, shift | 1.6% of 1.2 V | 0.09% (1.10 mV) at 19.3 mW | `signoff run signoff/rotorua_vdec_shift.toml --only power,ir` in run M's `make signoff` | met |
+| Slew and capacitance | the cells' and SDC's limits | met in every mode and corner | `signoff` electrical, run M | met |
+| Global-route overflow | 0 | 0 in the placement stage's estimate and in the route stage | place and route stages, run M | met |
+| Detailed-route markers, antennas | none | 0 router violations, 0 antenna nets; strict SRAM-input deck 12 markers (run K: 16), worst ratio 163.3, none over 220 | antenna and ECO stages, `signoff` routing and antenna, run M; `scripts/antenna_strict.sh` on run L's GDS, which `strmcmp` finds equal to run M's | met |
+| DRC, LVS of the GDS with seal ring and fill | clean | clean | `signoff` drc, lvs, run M | met |
 
 ## Open items
 
 `signoff/pending` is empty. What is still open or was left out:
 
-- **Sign-off's skew figure.** `signoff` lists a clock skew (`clock_skew_ns`) of 1.004 ns for run K (1.02 ns for run
-  I), which its checks do not judge. It is the spread from the earliest rising edge at a register to the latest
+- **Sign-off's skew figure.** `signoff` lists a clock skew (`clock_skew_ns`) of 0.973 ns for run M (1.004 ns for run
+  K), which its checks do not judge. It is the spread from the earliest rising edge at a register to the latest
   falling edge at a negative lockup latch's GATE_N, counted from the falling source edge, on the core clock at the
   slow corner. Each latch's rising edge arrives with the registers on its leaf; its falling edge comes about 0.68 ns
   later, nearly all of it in the core clock input pad, whose output falls much more slowly than it rises. The
-  specification's skew limit is for the rising edge, which the clock tree report gives as 0.340 ns. The falling edge
+  specification's skew limit is for the rising edge, which the clock tree report gives as 0.433 ns. The falling edge
   is held by the duty-cycle budget instead (run record "Duty cycle of the clocks").
-- **Duty cycle near its limit.** The core clock is high for up to 59.0% of its period at the slow corner, against the
+- **Duty cycle near its limit.** The core clock is high for up to 58.4% of its period at the slow corner, against the
   chip's 60%. The input pad sets nearly all of it, and neither a smaller trunk cell nor a stronger board driver
   gained more than 0.6 point in the study on run I. The board must drive 45 to 55% with edges of at most 0.5 ns
   (`doc/integration.rst`, Board clocks).
-- **Spare reach.** 27 islands of about 167 um2 give a reach of 380 um at most (361.5 um measured). A shorter reach
+- **Spare reach.** 27 islands of about 167 um2 give a reach of 380 um at most (358.8 um measured). A shorter reach
   needs more islands; the east band's width alone puts 348 um between some rows and the nearest island centre. A
   spare flip-flop is out of the scan chains, so a register built on one is tested only through functional paths.
 - **The metal-only ECO needs its own script.** The ECO stage's rounds remove and place the filler cells again and
@@ -109,8 +121,8 @@ clock figures are those of `scripts/clock_tree_report.tcl` on sign-off's extract
 - **Trunk on the ordinary layers.** The trunk runs on Metal2 to Metal5 like any net. A wide rule broke the ECO
   stage's incremental detailed route (run G, DRT-0206), and a pre-routed trunk on TopMetal1 was not tried.
 - **The tree stage balances the test inputs at the slow corner only**, on the placement estimate; the ECO stage now
-  corrects the mean of the two corners on the extraction to within 0.05 ns (run K: ingress +0.043 ns, video
-  -0.021 ns), but the two corners stay up to 0.1 ns apart.
+  corrects the mean of the two corners on the extraction to within 0.05 ns (run M: ingress -0.044 ns, video
+  -0.011 ns), but the two corners stay up to 0.1 ns apart.
 - **A source pause before precinct k** longer than about the start latency less 3 lines darkens line 2k-1, and more
   lines for longer pauses. At the smallest latency of 4.13 lines that is a pause of more than 1.11 lines with every
   code group of count 1 and 1.21 lines with the workload's content (specification, Bank schedule; `make pause-sweep`).
@@ -118,10 +130,22 @@ clock figures are those of `scripts/clock_tree_report.tcl` on sign-off's extract
   length. `make formal` proves or checks each and is seen to fail on each mutant (`doc/spec.rst`, Verification).
   Sign-off's mutant check still counts them.
 - **Conformance.** The codestream is our subset of JPEG XS with compact headers, and no conformance stream was run.
+- **Bench time.** The bench's runs take 42 to 45 s together on a loaded machine, over the 40 s after which sign-off
+  notes that gate-level and mutant runs slow down. Sign-off notes it and does not fail it.
+- **SPI timing in the bench.** The bench has no pad delays, so its SPI test samples `spi_miso` 10 ns before each
+  rising edge in their place. The 28 ns that a host must allow rest on the constraints' two pad bounds and sign-off.
+- **Drops.** The `drops` run puts four of its five bad frames behind the previous bad frame rather than right behind
+  the complete frame, and its waiting frame has 2 lines, to keep the bench short; each case was run alone once on
+  release 1.2's RTL and failed there. A dropped frame gives back its sequence number unless the raster has begun to
+  drain it, which relies on the raster never being more than one frame behind the frame being received; the bank
+  schedule ensures it, and no proof covers it. `rst_vid_n` drops every frame that the core holds.
+- **Scan data hold in func mode.** `constraints/func.sdc` sets a false hold path to every SCD pin, which rests on
+  `scan_en` being 0 in func mode. Sign-off notes that a false path inside one clock needs the project's proof or
+  assertion, and there is none beyond the case analysis.
 
 ## Hand-off views
 
-Each is built by `make` into `build/` (never committed). Run K's `make signoff` built them in its build folder.
+Each is built by `make` into `build/` (never committed). Run M's `make signoff` built them in its build folder.
 
 | View | Made by | File |
 |---|---|---|
@@ -174,7 +198,8 @@ machine's `signoff` command; only its verdict SIGNOFF PASS counts as signed off.
     make pause-sweep   # the longest source pause before a precinct without a black line, at the smallest start latency
     make cases         # regenerate tests/cases from the model
 
-`make signoff THREADS=8` took 7,323 s in run K, including the scan shift simulation with the layout's clock phases
-(about 45 minutes) and the capture simulation (749 s). Its peak of 38.5 GB is Verilator's conversion of the capture
+`make signoff THREADS=8` took 11,882 s in run M on a machine shared with run L's sign-off and other runs (run K, alone,
+took 7,323 s), including the scan shift simulation with the layout's clock phases and the capture simulation
+(1,340 s). Its peak of 38.5 GB is Verilator's conversion of the capture
 bench's netlist, so nothing else of size should run beside it on a 48 GB machine. `build/` holds every result and may
 be a link to a cache folder. A stage is redone when the content of its inputs changes.
