@@ -18,7 +18,7 @@ corners, the clock tree report with its duty-cycle figures, hold buffers, utiliz
 the spare reach check and the area by class. The make target ended with exit 0 after 11,882 s. The design is
 one flat level, so **release 1.2.1 is signed off**; `signoff/pending` is empty.
 
-Release 1.2.1 mends the eight faults found in release 1.2 and changes nothing else:
+Release 1.2.1 mends the eight faults found in release 1.2, and the chip changes in nothing else:
 
 - a dropped frame (stream error, `in_sop` inside a frame, `rst_in_n`) takes only itself, with its banks and its
   place in the frame queue, and a frame whose EOC was accepted is shown whole;
@@ -32,7 +32,7 @@ Release 1.2.1 mends the eight faults found in release 1.2 and changes nothing el
 - each corner's SPEF view holds its own scaling of the extraction (Hand-off views).
 
 Each RTL fault has a directed test in the bench that fails on release 1.2's RTL. The documents also state the start
-latency (4.13 to 5.13 lines), the pause that a precinct absorbs at the smallest latency, and seven rules that they
+latency (4.13 to 5.13 lines), the pause that a precinct absorbs at the smallest latency, and eight rules that they
 had left open. Run L, the same flow at `226ba99`, made this layout first; commit `1946159` renews the record from its
 build, and the commits between them change only documents, proofs, the pause sweep and run records. No ECO script or
 metal patch was written for these repairs, so none is kept outside the flow.
