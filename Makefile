@@ -86,6 +86,20 @@ check-scan-bad: $(PNR_DIR)/3_scan.odb
 	  then echo "scan_shift.sh passed a chain report with chain 3 in group A"; exit 1; fi
 	grep "chain 3 is in group A" $(BUILD)/tests/scan_shift.log
 
+# TOPMETAL2 WIDE-SPACE CHECK
+# Sign-off's DRC does not report two wide TopMetal2 lines beside each other (TM2.bR): scripts/tm2_wide_space.py
+# stands in for it, on the power grid here and on the final GDS in the full run. The bad input adds a wide and a
+# narrow bar 3 um beside the inner south ring, and the check must find both.
+check-grid: $(PNR_DIR)/2_pdn.odb
+	$(PYTHON) scripts/tm2_wide_space.py --odb $(PNR_DIR)/2_pdn.odb --work $(BUILD)/tests/grid
+
+check-grid-bad: check-grid
+	$(PYTHON) tests/grid/wide_bars.py $(BUILD)/tests/grid/grid.gds $(BUILD)/tests/grid/wide_bars.gds
+	if $(PYTHON) scripts/tm2_wide_space.py --gds $(BUILD)/tests/grid/wide_bars.gds > $(BUILD)/tests/grid/wide_bars.log; \
+	  then cat $(BUILD)/tests/grid/wide_bars.log; echo "tm2_wide_space.py passed two bars 3 um beside a 10 um ring"; exit 1; fi
+	cat $(BUILD)/tests/grid/wide_bars.log
+	grep -q "^\[tm2_wide_space\] 2 markers" $(BUILD)/tests/grid/wide_bars.log
+
 # BAD INPUT OF THE SPARE CHECK
 # A database without the spare island in the middle of the east band.
 check-spares-bad: $(PNR_DIR)/3_scan.odb
@@ -98,7 +112,8 @@ check-spares-bad: $(PNR_DIR)/3_scan.odb
 	grep "^SPARE REACH FAIL" $(BUILD)/tests/spare_reach.log
 
 # CI
-test: model-test bench reset-x formal check-floorplan check-scan check-scan-bad check-spares check-spares-bad early
+test: model-test bench reset-x formal check-floorplan check-scan check-scan-bad check-spares check-spares-bad check-grid \
+  check-grid-bad early
 
 ci:
 	bash .ci/run
@@ -109,6 +124,7 @@ SIGNOFF_DIR := $(BUILD)/signoff/rotorua_vdec
 signoff: $(PNR_DIR)/final.gds views
 	status=0; \
 	signoff run signoff/rotorua_vdec.toml || status=1; \
+	$(PYTHON) scripts/tm2_wide_space.py --gds $(PNR_DIR)/final.gds || status=1; \
 	signoff run signoff/rotorua_vdec_shift.toml --only power,ir || status=1; \
 	RUN="$(RUN)" $(PYTHON) scripts/ir_maps.py || status=1; \
 	SHIFT_DB=$(PNR_DIR)/final.odb CHAIN_REPORT=$(PNR_DIR)/scan_chains.rpt SHIFT_DIR=$(BUILD)/scan \
@@ -133,7 +149,7 @@ antenna-strict: $(PNR_DIR)/final.gds
 # documents. Their own output goes to this build folder, doc/ and runs/ir/.
 RUN_DIR ?= $(BUILD)
 RUN ?= the build at commit $(shell git rev-parse --short HEAD 2>/dev/null)
-.PHONY: pad-order spare-cells scan-shift scan-capture scan-capture-late scan-protocol shift-activity ir-maps check-scan-bad check-spares-bad
+.PHONY: check-grid check-grid-bad pad-order spare-cells scan-shift scan-capture scan-capture-late scan-protocol shift-activity ir-maps check-scan-bad check-spares-bad
 
 pad-order:
 	ODB=$(RUN_DIR)/pnr/final.odb RUN="$(RUN)" $(PNR_OPENROAD) scripts/pad_order.tcl

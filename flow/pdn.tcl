@@ -23,7 +23,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # mesh takes nearly all of it, and its drop follows pitch over width: 13.4 mV at 100/10, 21.3 mV at 150/10 and
 # 10.5 mV at 75/10 (worst rail, trial placement at full size). 100/10 leaves 30% for the real power map.
 set ring_width 10.0
-set ring_spacing 3.0
+# Ring spacing by layer: TopMetal2 (north and south) and TopMetal1 (west and east). TopMetal2 lines wider than 5 um
+# need 5 um beside them over a run of more than 50 um (TM2.bR), and the two 10 um rings run the width of the core;
+# TopMetal1 has no such rule. The ring offset keeps the inner ring where it was, so the outer TopMetal2 ring lies
+# 2 um nearer the pads than the outer TopMetal1 ring.
+set ring_spacing {5.0 3.0}
 set ring_offset 3.0
 set stripe_width 10.0
 set stripe_pitch 100.0
