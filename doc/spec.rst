@@ -724,9 +724,12 @@ The turned macros' Metal4 supply bars run across the column, one every 5.62 um, 
 straps of 4 um over each macro, VDD and VSS alternating 40 um apart, cross them and meet the TopMetal2 stripes. Via
 stacks join the straps to one bar in four of each net and to the end bars, so that the Metal5 pads of the stacks leave
 most Metal5 tracks free to cross the column. The macro's own grid joins its bars. The Metal1 rails meet the TopMetal1
-stripes with stacks two cuts wide, to keep Metal2 to Metal4 open under the stripes. The rest of the grid is a
-TopMetal1 and TopMetal2 ring fed from the core supply pads, stripes on both over the core and Metal1 rails. Its pitch is set from the drop budget of 1.6% of 1.2 V
-(19.2 mV) on each core rail.
+stripes with stacks two cuts wide, to keep Metal2 to Metal4 open under the stripes. The rest of the grid is a TopMetal1
+and TopMetal2 ring fed from the core supply pads, stripes on both over the core and Metal1 rails. Its pitch is set from
+the drop budget of 1.6% of 1.2 V (19.2 mV) on each core rail. The ring's two 10 um TopMetal2 segments on the north and
+south edges are 5 um apart, the space that the kit asks beside TopMetal2 lines wider than 5 um over a run of more than
+50 um; its TopMetal1 segments on the west and east edges, where the kit has no such rule, are 3 um apart. Each TopMetal2
+stripe is two 5 um strips 2 um apart, so that no stripe is a wide line.
 
 The video output flip-flops, the scan output muxes and the forwarded clock's inverter and delay cells are placed in
 a 100 by 300 um area at the east side of the east band, at the core's mid-height beside the ``vid_clk`` pad.
