@@ -87,8 +87,8 @@ check-scan-bad: $(PNR_DIR)/3_scan.odb
 	grep "chain 3 is in group A" $(BUILD)/tests/scan_shift.log
 
 # TOPMETAL2 WIDE-SPACE CHECK
-# Sign-off's DRC does not report two wide TopMetal2 lines beside each other (TM2.bR): scripts/tm2_wide_space.py
-# stands in for it, on the power grid here and on the final GDS in the full run. The bad input adds a wide and a
+# Sign-off's drc check passed two wide TopMetal2 ring segments 3 um apart (TM2.bR, run M): scripts/tm2_wide_space.py
+# stands in for the rule, on the power grid here and on the final GDS in the full run. The bad input adds a wide and a
 # narrow bar 3 um beside the inner south ring, and the check must find both.
 check-grid: $(PNR_DIR)/2_pdn.odb
 	$(PYTHON) scripts/tm2_wide_space.py --odb $(PNR_DIR)/2_pdn.odb --work $(BUILD)/tests/grid

@@ -1,9 +1,9 @@
 """Space beside wide TopMetal2 lines (the kit's TM2.bR), on a GDS of the chip or of its power grid.
 
 The kit's rule: TopMetal2 lines wider than 5.0 um need 5.0 um of space beside them where the parallel run is more
-than 50.0 um. Sign-off's DRC does not report two wide lines beside each other (its deck measures the wide lines
-against all TopMetal2 with a two-layer separation, which passed the two 10 um rings 3 um apart), so this script
-stands in for that case and reports every pair it finds, wide or not on the other side:
+than 50.0 um. Two 10 um ring segments 3 um apart over 1,664 um passed sign-off's drc check (run M) and the kit's
+topmetal2 table with its recommended rules (scripts/grid_drc.py), so this script stands in for the rule and reports
+every pair it finds, wide or not on the other side:
 
 - TopMetal2 (134/0) of the top cell, flat and merged;
 - the wide part: the metal that survives shrinking by 2.5 um and growing back, as the kit's deck derives it;
