@@ -277,3 +277,21 @@ setup slack is per clock, with ideal clocks unless the row says otherwise. Each 
      - 0 at placement, 0 in the route stage
      - 0 router violations; DRC and LVS clean; 0 antenna nets; SIGNOFF PASS (30 passed); every project script passed
      - 601,648 (53.76% utilization)
+   * - :doc:`16-release-1-2-2` run N
+     - c7e06e5
+     - GDS with seal ring and fill; ECO stage; hand-off views (``make build/pnr/final.gds views``); the record renewed from its build
+     - func setup +0.129 (slow, extracted, ECO report); test modes above +9
+     - 0
+     - +0.055 (func and capture, fast), +0.062 (shift)
+     - 0 at placement, 0 in the route stage
+     - 0 router violations; 0 antenna nets; TopMetal2 wide-space check 0 markers; strict SRAM-input deck 18 markers, worst 163.3
+     - 601,650 (53.76% utilization)
+   * - :doc:`16-release-1-2-2` run O
+     - ca62ee0 (release 1.2.2, run N's flow with the record renewed)
+     - GDS with seal ring and fill; ECO stage; sign-off in all modes (one ``make signoff`` from a clean checkout)
+     - func setup +0.129 (slow, extracted); capture and shift above +9
+     - 0
+     - +0.055 (func and capture, fast), +0.062 (shift)
+     - 0 at placement, 0 in the route stage
+     - 0 router violations; DRC and LVS clean; 0 antenna nets; TopMetal2 wide-space check 0 markers; SIGNOFF PASS (30 passed); every project script passed, the TopMetal2 wide-space check among them
+     - 601,650 (53.76% utilization)
